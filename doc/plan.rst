@@ -1,0 +1,330 @@
+.. ============================================================================
+.. plan.rst
+.. Specification, floorplan, clocking and budgets
+.. ============================================================================
+
+=================================
+Awasa-XIP implementation plan
+=================================
+
+1 Design
+========
+
+Awasa-XIP is the decrypting execute-in-place flash cache of a secure wireless
+microcontroller, built as one flat hard block on IHP SG13G2 at 120 MHz. Two
+AHB-Lite read ports share one lookup per core cycle into a 32 KiB four-way
+cache with 32-byte lines, held in nine single-port SRAM macros. Missing lines
+are read from an octal DDR flash through the flash PHY, in the PHY's own
+50 MHz clock, and decrypted with AES-128 in counter mode on their way into the
+cache. Keys, address windows and flush commands arrive as packets on a 32-bit
+valid/ready configuration stream. The behaviour at the ports is specified in
+the Awasa-XIP interface document, and the messages between the two clock
+domains in the Awasa-XIP core to PHY protocol document.
+
+The block has one implementation level, ``awasa_xip``. The ECO level,
+``awasa_xip_eco``, is the frozen database after the late kit update.
+
+The targets of the specification are listed below. All hold at the slow corner
+(1.08 V, 125 C) with 5% OCV, and hold checks also at the fast corner.
+
+.. table:: Targets
+
+   ==================================  ==========================================
+   item                                target
+   ==================================  ==========================================
+   core clock ``clk``                  120 MHz, setup uncertainty 250 ps, hold 50 ps
+   PHY clock ``phy_clk``               50 MHz, asynchronous, setup uncertainty 600 ps
+   modes                               ``func``, ``shift`` (both clocks 25 MHz)
+   AHB port delays                     3.3 ns in and out
+   configuration port delays           4.2 ns in and out
+   flash PHY port delays               9.0 ns in and out
+   outline                             3:2, AHB and configuration north, PHY south
+   routing layers                      Metal1 to TopMetal1
+   utilization at RTL freeze           56%
+   static IR drop                      2% per rail
+   hold buffers                        under 8% of cell area
+   hit latency                         at most 5 core cycles
+   miss latency                        at most 6 core cycles after the PHY delivers
+                                       the critical word
+   ==================================  ==========================================
+
+2 Units
+=======
+
+Each unit is one module in one file. The table gives the function of each.
+Cell and flop counts are those of the first full synthesis (section 13).
+
+.. table:: Units
+
+   ==========================  ===================  ================================================
+   unit                        module               function
+   ==========================  ===================  ================================================
+   AHB port (x2)               ``xip_ahb_port``     address capture, stream buffer, lookahead,
+                                                    read data and ERROR responses
+   window map                  ``xip_window_map``   window match and remap of the granted request
+   configuration               ``xip_cfg_parser``   packet parser, window registers, key slots,
+                                                    key staging, flush requests
+   lookup                      ``xip_lookup``       arbiter, SRAM control, array output registers,
+                                                    tag check, way select, tag sweeps
+   replacement                 ``xip_plru``         tree pseudo-LRU, 3 bits for each of 256 sets
+   miss sequencer              ``xip_miss_seq``     fill queue, prefetch, fill buffer, critical-word
+                                                    forwarding, line install
+   AES engine                  ``xip_aes_ctr``,     AES-128, one round per cycle, on-the-fly key step,
+                               ``xip_aes_sbox``     two-block keystream buffer
+   flash sequencer             ``xip_flash_seq``    29-cycle read transaction, abort, PHY domain
+   crossings                   ``xip_async_fifo``,  command and data FIFOs with Gray pointers,
+                               ``xip_sync``,        synchronizers, reset status of the other domain
+                               ``xip_reset_sync``
+   wrappers                    ``xip_sram_512x64``, macros with BIST pins tied off and ``A_DLY`` high,
+                               ``xip_sram_256x64``, clock gate on ``sg13g2_slgcp_1``
+                               ``xip_clock_gate``
+   ==========================  ===================  ================================================
+
+3 Memories
+==========
+
+The cache is 256 sets of four ways. Each way has two
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros, one for the even and one for the
+odd doublewords of its lines. A data macro is addressed by the set index and
+address bit 4, so one lookup reads the aligned 16-byte half-line of every way.
+One ``RM_IHPSG13_1P_256x64_c2_bm_bist`` holds the four 16-bit tags of each
+set. The pseudo-LRU bits are kept in flip-flops, since the tag word has no
+spare bits.
+
+The macro sizes and read timing, from the kit's LEF and slow-corner Liberty,
+are given below.
+
+.. table:: Macros
+
+   ==================================  ==================  =======  ====================
+   macro                               size (um)           count    clock to A_DOUT, slow
+   ==================================  ==================  =======  ====================
+   ``RM_IHPSG13_1P_512x64_c2_bm_bist``  784.48 x 191.34     8        6.42 to 6.56 ns
+   ``RM_IHPSG13_1P_256x64_c2_bm_bist``  784.48 x 118.78     1        6.4 to 6.6 ns
+   ==================================  ==================  =======  ====================
+
+The nine macros cover 8 x 150,100 + 93,180 = 1,293,980 um2.
+
+4 Hit pipeline
+==============
+
+A lookup takes the stages below. Edge 1 is the rising edge of ``clk`` that
+ends the address phase.
+
+.. table:: Lookup stages
+
+   =====  ======  ==========================================================  ===================
+   stage  cycle   work                                                        registered at
+   =====  ======  ==========================================================  ===================
+   L0     0       address phase, stream-buffer check from ``haddr``           edge 1
+   L1     1       arbitration, window match and remap, SRAM address           edge 2 (SRAM clock)
+   L2     2       SRAM access                                                 edge 3, at the pins
+   L3     3       parity and tag compare, way select, stream-buffer and       edge 4
+                  ``hrdata`` load
+   L4     4       data phase completes with ``hreadyout`` high                 edge 5
+   =====  ======  ==========================================================  ===================
+
+A cache hit completes 4 edges after the address phase, and 5 after a lost
+arbitration. In L3 the array output registers of the eight data macros fan
+into the way select and both ports. Each macro's registered word is gated by
+its way's hit next to the macro and ORed with its neighbour's in the same pin
+channel, so 64 bits leave each channel for the spine.
+
+5 Miss, fill and decryption
+===========================
+
+A miss allocates a pseudo-LRU victim and enters the two-entry fill queue. The
+miss sequencer issues fills to the flash in order, each as one wrap burst that
+starts at the critical word and holds the flash for 29 ``phy_clk`` cycles. The
+AES engine builds the line's two keystream blocks in 22 core cycles, while the
+flash runs the 13 command, address and dummy cycles (31 core cycles).
+
+The miss latency is derived as follows. The PHY edge that delivers the second
+halfword of the critical word writes it into the data FIFO and advances the
+Gray write pointer, whose path to the first synchronizer flop is bounded to
+3 ns. The first flop therefore captures the new pointer at the first or second
+core edge after the PHY edge, the third flop two edges later, at the third or
+fourth. In the next cycle the FIFO read, the keystream XOR and the word select
+go in one register stage into the port's ``hrdata`` register (fourth or fifth
+edge), and the read completes at the following edge, at most 6 edges after the
+PHY edge. The third synchronizer stage costs one edge against the plan's
+two-flop figure of 5. It makes the reset status of the PHY domain, which
+crosses through two flops, arrive no later than a pointer change caused by
+that reset.
+
+6 Clocks, resets and crossings
+==============================
+
+The two clocks are asynchronous. Only the crossings below pass between them.
+Each is bounded by ``set_max_delay -ignore_clock_latency`` with its hold check
+cut.
+
+.. table:: Crossings
+
+   ==================================  ====================  ======  ==============
+   crossing                            scheme                stages  bound
+   ==================================  ====================  ======  ==============
+   command FIFO write pointer          Gray pointer          3       8.333 ns
+   command FIFO read pointer           Gray pointer          3       8.333 ns
+   command FIFO entries                held data, qualified  .       8.333 ns
+   data FIFO write pointer             Gray pointer          3       3.0 ns
+   data FIFO read pointer              Gray pointer          3       8.333 ns
+   data FIFO entries                   held data, qualified  .       8.333 ns
+   abort toggle                        synchronizer          2       8.333 ns
+   abort transaction number            held data, qualified  .       8.333 ns
+   ``phy_rst_n`` into ``clk``          reset status          2       8.333 ns
+   ``rst_n`` into ``phy_clk``          reset status          2       8.333 ns
+   ==================================  ====================  ======  ==============
+
+Each reset is asserted asynchronously and released synchronously to its own
+clock by the system, so ``rst_n`` and ``phy_rst_n`` are timed as inputs
+(recovery and removal) at their interface's budget. A domain's flops are reset
+asynchronously by that domain's reset only. The other domain's reset reaches a
+domain only as data, through ``xip_reset_sync``, and acts as a synchronous
+clear of that domain's side of both FIFOs and of its fill state. This keeps
+every flop of a running clock domain out of asynchronous clears from the
+other domain.
+
+The minimum reset lengths of the interface document follow from the status
+crossing. A reset clears its own domain's pointers at once, and the other
+domain's three-stage copies of them read zero three or four edges later. The
+other domain sees the reset status two or three edges after the fall and
+keeps its clear until two or three edges after the rise, so a reset held for
+two cycles of the other clock already covers the copies. The specification
+asks for 5 ``phy_clk`` cycles of ``rst_n`` (100 ns) and 8 ``clk`` cycles of
+``phy_rst_n`` (67 ns), which leave a margin of two cycles or more and also
+cover the end of a flash transaction after the status is seen.
+
+7 Timing budgets
+================
+
+The main budgets at the slow corner with 5% OCV are derived below.
+
+.. table:: Budgets
+
+   ==================================  =====================================  ==============================
+   path                                budget                                 use
+   ==================================  =====================================  ==============================
+   AHB input to register               8.333 - 3.3 - 0.25 = 4.78 ns           stream-buffer compare, word
+                                                                              select into ``hrdata``
+   AHB register to output              8.333 - 3.3 - 0.25 = 4.78 ns           registered outputs only
+   configuration input                 8.333 - 4.2 - 0.25 = 3.88 ns           registered at the port
+   PHY input and output                20 - 9 - 0.6 = 10.4 ns                 registered outputs; inputs
+                                                                              into the data FIFO entries
+   SRAM read (L2)                      8.083 - 1.05 x 6.56 = 1.19 ns, plus    capture flops at the pins
+                                       the early SRAM clock (section 10)
+   AES round                           (8.333 - 0.25 - 0.33) / 1.05 - 0.4     S-box, MixColumns,
+                                       = 7.0 ns                               AddRoundKey, key step
+   SRAM input hold                     1.05 ns on ``A_DIN`` and ``A_BM``,     covered by the early SRAM
+                                       0.87 ns on ``A_ADDR``                  clock branch
+   crossings                           8.333 ns, data FIFO write pointer      ``set_max_delay``
+                                       3.0 ns
+   ==================================  =====================================  ==============================
+
+8 Floorplan
+===========
+
+The trial outline is 2,250 um by 1,500 um (3:2), with the core inset by
+10 um. It is replaced at RTL freeze by the outline that gives 56%
+utilization, counted as standard-cell area plus macro area over core area. The
+scripts find each macro by query and place it relative to the core edges, so
+the same script serves the final outline.
+
+The macro placement for the trial outline is given below, in um from the die
+origin.
+
+.. table:: Macro placement
+
+   ===================================  ===========  ===================================
+   macros                               orientation  placement
+   ===================================  ===========  ===================================
+   tag                                  MX, pins     (732.76, 70.00), 80 um channel above
+                                        north
+   even ways 0 and 1, west column       R0 over MX   x 10, y 771.46 to 1,254.14
+   even ways 2 and 3, west column       R0 over MX   x 10, y 268.78 to 751.46
+   odd ways 0 to 3, east column         as west      x 1,455.52, same rows
+   ===================================  ===========  ===================================
+
+The pairs in a column stand 20 um apart back to back, and that gap is a
+placement blockage. Each pair faces a 100 um pin channel that holds its array
+output flops and the hit gating. The 661 um spine between the columns holds
+the logic, and its north end opens onto a 236 um band across the die, so the
+wide traffic between the ports and the spine is not squeezed past a macro. The
+code port lies in the north-west of that band and the system port in the
+north-east, each below its pins, with the arbiter, window map, configuration
+parser and key store between them at the top of the spine. The miss sequencer
+and fill buffer lie in the middle of the spine, the AES engine and the core
+side of the data FIFO in the lower spine. The tag macro sits at the south end
+of the spine with its pins facing north, so its output flops and the tag
+compare lie at the spine's south mouth. The PHY-domain logic lies in the south
+band west of the tag macro, below the PHY pins, and the 60 um under the tag
+macro is kept for routing.
+
+9 Power grid
+============
+
+Metal1 rails follow the rows. Metal5 stripes run east to west over the whole
+core, macros included, and cross the SRAMs' vertical Metal4 supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``). TopMetal1 stripes run north to south and
+are the block's supply pins. TopMetal2 is not used. The chip grid's TopMetal2
+straps cross the TopMetal1 stripes, and those crossings are the feed points
+given to sign-off. Stripe widths and pitches follow from the 2% static drop
+limit and the measured power (section 13).
+
+10 Clock trees and scan
+=======================
+
+The ``clk`` tree is rooted near the centre of the spine and reaches every flop
+and every clock gate, with at most 8 loads on each buffer, the fanout limit of
+the kit's Liberty. The nine SRAM clock pins hang on a branch built by script
+after the tree, to arrive about 0.7 ns ahead of the register tree at the slow
+corner. That skew covers the macros' input hold without hold buffers and adds
+the same time to the SRAM read path. The ``phy_clk`` tree serves the PHY
+domain in the south band. Register banks with an enable are clocked through
+``xip_clock_gate``, whose test enable is ``scan_en``.
+
+Every flop is on a scan chain. Chains 0 to 7 are in the ``clk`` domain and
+balanced in length, and chain 8 is in the ``phy_clk`` domain. Flops are
+swapped for scan flops before the power grid is built and stitched by
+location after global placement. No chain ends on the first stage of a
+synchronizer.
+
+11 ECO readiness
+================
+
+The late kit update bans ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``
+and ``sg13g2_dlygate4sd3_1`` and raises Metal2 to Metal5 wire capacitance by
+10%. The ECO may change at most 6% of the standard-cell instances. With about
+270 SRAM input nets needing about 0.6 ns of hold each, fixing them with delay
+gates would use most of that allowance in the ECO, since a removed delay gate
+takes five or six ``sg13g2_buf_1``. The early SRAM clock branch removes that
+demand by design, and the frozen level closes with setup slack in hand at the
+slow corner.
+
+12 Verification
+===============
+
+The self-checking testbench is written from the interface document. It has a
+flash and PHY model that encrypts with its own AES, two AHB masters and a
+configuration master. Every run prints the figures below, and the sign-off
+limits hold goals on them.
+
+.. table:: Verification figures
+
+   ==================================  =============================================  ==========
+   figure line                         meaning                                        goal
+   ==================================  =============================================  ==========
+   ``FIGURE hit_latency_cycles N``     largest latency of a read that hit             at most 5
+   ``FIGURE miss_latency_cycles N``    largest latency of a critical word after the   at most 6
+                                       PHY edge that delivers it
+   ``FIGURE hit_words_per_cycle X``    both ports stream 2,048 sequential hits;        at least
+                                       the lower port's words per cycle                0.99
+   ==================================  =============================================  ==========
+
+The protocol models, their findings and what they leave out are described in
+the Awasa-XIP protocol models document.
+
+13 Sizes from synthesis
+=======================
+
+This section is filled from the first full synthesis.

@@ -1,0 +1,32 @@
+# ============================================================================
+# awasa_xip.toml
+# Sign-off configuration of the main level
+# ============================================================================
+
+include = "signoff/awasa_xip.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/synth/awasa_xip.v"
+odb   = "build/flow/final/awasa_xip.odb"
+gds   = "build/flow/final/awasa_xip.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/awasa_xip_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/awasa_xip_shift.sdc"]
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement"
