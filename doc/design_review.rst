@@ -1,0 +1,75 @@
+.. ============================================================================
+.. design_review.rst
+.. Faults found in the plan and their fixes
+.. ============================================================================
+
+=============================
+Awasa-XIP design review
+=============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked from the requirements and the plan alone. A second reading of the
+plan added findings DR12 to DR15. Each finding gives a failing case, its
+severity, the fix now in the specification, and the test or run that covers
+it. The findings and their status are listed below.
+
+.. table:: Review findings
+
+   =====  ==============================================  ========  ==============================================  ==============================
+   id     failing case                                    severity  fix                                             covered by
+   =====  ==============================================  ========  ==============================================  ==============================
+   DR1    a fill overwrites a victim's data while the     serious   four-write install: tag invalid, even and odd   pipeline model; bench
+          victim's tag is still valid, so a hit returns             doublewords, tag valid                          ``basic``, ``conflict``
+          the new line's data with OKAY
+   DR2    two queued fills in one set take the same       serious   allocation counts as an access; a victim equal  pipeline model; bench
+          victim way, and the second overwrites the                 to the other fill's takes its sibling           ``conflict``
+          first
+   DR3    a lookup across the tag write misses both the   minor     the fill keeps matching until every lookup      pipeline model; bench
+          array and the retired fill entry, and the line            that read the old tag has passed L3             ``basic``
+          is fetched twice
+   DR4    the miss latency of 5 edges is not guaranteed   serious   data FIFO write pointer bounded to 3 ns; one    bench ``latency``; SDC
+          with the pointer bounded to one core period               register stage into ``hrdata``; 6 edges with    bound checked at sign-off
+                                                                    the three-stage synchronizer (DR13)
+   DR5    the first fetch after ``rst_n`` is lost, or     serious   resets timed as inputs; first address phase     bench ``reset_core``
+          the port and the post-reset sweep deadlock                taken; ``hreadyout`` low until the sweep ends;
+                                                                    sweeps before ports
+   DR6    an aborted prefetch's halfwords are taken as    serious   transaction numbers, prefetch flag, abort       message model; bench
+          the next fill's, or a late abort kills a                  honoured only for its transaction, an end mark  ``prefetch``
+          demand fill                                               for every transaction
+   DR7    a reset of one domain alone leaves the Gray     serious   both sides of both FIFOs cleared by either      message model; bench
+          pointers out of step, and stale data is read              domain's reset; PHY reset answers waiting       ``reset_phy``, ``reset_core``
+          with OKAY                                                 reads with ERROR
+   DR8    stream buffers survive window, key and flush    serious   a window write, key write or flush empties      pipeline model; bench
+          commands and serve old plaintext                          both buffers                                    ``config``
+   DR9    about 375 signals from the north ports must     serious   tag macro moved to the south end of the spine;  placement run, congestion map
+          pass two 80 um gaps beside the tag macro                  236 um band across the north of the die
+   DR10   SRAM input hold of about 1 ns at the slow       serious   the SRAM clock pins hang on a branch about      clock tree run (not yet built)
+          corner would take about 1,600 of the ECO's                0.7 ns ahead of the register tree
+          1,860 allowed changes
+   DR11   the AES round was given 8.083 ns, and the       minor     budgets corrected in the plan (7.0 ns round,    trial synthesis of the AES
+          window-count swing was misstated                          1,440 cells across the window range)            engine
+   DR12   a demand read in flight at a window write,      serious   a lookup or fill in flight at the change may    pipeline model; bench
+          key write or flush refills the cleared stream             answer its waiting read but never leaves data   ``config``
+          buffer with old data, served later with no                in a stream buffer
+          wait state
+   DR13   each reset clears flops of the other, running   serious   the other domain's reset is synchronized on     message model; bench
+          domain asynchronously, so logic that samples              assertion too and used as a synchronous clear;  ``reset_phy``, ``reset_core``,
+          the FIFO state sees half-cleared values                   pointers cross through three flops so the       ``reset_both``
+                                                                    clear arrives first
+   DR14   halfwords still in flight after a prefetch      serious   the PHY's return delay is specified (at most    message model; bench
+          abort are taken as data of the next fill                  4 edges); after an abort the flash sequencer    ``prefetch`` with L = 0 and 4
+                                                                    discards halfwords for 6 edges and ends the
+                                                                    transaction with a separate end-mark entry
+   DR15   a miss during a key write whose words arrive    serious   key words are collected in a staging register   bench ``config``
+          slowly is decrypted with half the old and half            and copied into the slot in one cycle, only
+          the new key                                               between two lines' keystreams
+   =====  ==============================================  ========  ==============================================  ==============================
+
+2 Status
+========
+
+The status of each covering test or run is kept in the runs table and the
+sign-off report, not here.
