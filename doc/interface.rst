@@ -276,8 +276,9 @@ sibling (way number XOR 1) is taken instead. Invalid ways are not preferred.
 ----------------
 
 A complete line is installed in four SRAM write cycles, in this order: the
-victim's tag is written invalid, the even doublewords of both half-lines, the
-odd doublewords, and the tag is written valid. From the first of these writes
+victim's tag is written invalid, half-line 0 is written (its even and odd
+doublewords into the way's two macros), then half-line 1, and the tag is
+written valid. From the first of these writes
 the victim line no longer hits. Install writes use only cycles in which
 neither port has a request, so they never delay a hit. The fill keeps
 answering lookups of its line until every lookup that read the old tag has
