@@ -37,7 +37,7 @@
   "model": "model/awasa_xip_model.py",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/awasa_xip_func.sdc"]},
+  "flow": {"config": "flow/settings/common.tcl", "sdc": ["constraints/awasa_xip_func.sdc"]},
   "goal": {"figure": "bench_max_hit_latency_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,0 +1,162 @@
+# ============================================================================
+# Makefile
+# Awasa-XIP build from RTL through placement
+# ============================================================================
+
+FLOW_DIR ?= build/flow
+CORES    ?= 0-7
+THREADS  ?= 8
+
+PLATFORM_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2
+SYNTH_FILES    ?= $(shell python3 flow/scripts/design_files.py files)
+SYNTH_INCLUDES ?= $(shell python3 flow/scripts/design_files.py inc)
+export FLOW_DIR THREADS SYNTH_FILES SYNTH_INCLUDES
+
+RUN_STAGE := python3 flow/scripts/run_stage.py
+YOSYS     := taskset -c $(CORES) yosys
+OPENROAD  := env QT_QPA_PLATFORM=offscreen taskset -c $(CORES) openroad -no_init -no_splash -threads $(THREADS) -exit
+TOOLS     := --tools "yosys -V" "openroad -version"
+
+COMMON      := flow/settings/common.tcl flow/scripts/lib.tcl
+CONSTRAINTS := constraints/awasa_xip_func.sdc /opt/signoff/sdc.tcl
+MACRO_VIEWS := $(foreach view, 512x64_c2_bm_bist_slow_1p08V_125C 512x64_c2_bm_bist_fast_1p32V_m55C \
+                                 256x64_c2_bm_bist_slow_1p08V_125C 256x64_c2_bm_bist_fast_1p32V_m55C, \
+                   RM_IHPSG13_1P_$(view).lib)
+KIT_VIEWS   := $(addprefix $(PLATFORM_DIR)/lef/, sg13g2_tech.lef sg13g2_stdcell.lef \
+                   RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef) \
+               $(addprefix $(PLATFORM_DIR)/lib/, \
+                   sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_stdcell_fast_1p32V_m40C.lib) \
+               $(addprefix $(FLOW_DIR)/kit/, $(MACRO_VIEWS)) \
+               $(PLATFORM_DIR)/setRC.tcl
+
+.PHONY: all macro_views synth floorplan scan pdn global_place place ci-flow \
+        check-floorplan check-floorplan-selftest check-flow-selftest clean
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Run-time macro views
+# ----------------------------------------------------------------------------
+macro_views:
+	@mkdir -p $(FLOW_DIR)/kit
+	@for view in $(MACRO_VIEWS); do \
+	    python3 flow/scripts/macro_views.py $(PLATFORM_DIR)/lib/$$view $(FLOW_DIR)/kit/$$view.new || exit 1; \
+	    cmp -s $(FLOW_DIR)/kit/$$view.new $(FLOW_DIR)/kit/$$view && rm $(FLOW_DIR)/kit/$$view.new \
+	        || mv $(FLOW_DIR)/kit/$$view.new $(FLOW_DIR)/kit/$$view; \
+	done
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_NETLIST := $(FLOW_DIR)/synth/awasa_xip.v
+
+synth: macro_views
+	$(RUN_STAGE) synth --dir $(FLOW_DIR)/synth --outputs $(SYNTH_NETLIST) $(TOOLS) \
+	    --variables SYNTH_FILES SYNTH_INCLUDES \
+	    --inputs $(SYNTH_FILES) flow/settings/common.tcl flow/settings/synth.tcl \
+	             flow/scripts/synth.tcl flow/scripts/abc_delay.script flow/scripts/unit_report.py \
+	             flow/scripts/macro_views.py $(KIT_VIEWS) \
+	    -- $(YOSYS) -c flow/scripts/synth.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+FLOORPLAN_DB := $(FLOW_DIR)/floorplan/awasa_xip_floorplan.odb
+
+floorplan: synth
+	$(RUN_STAGE) floorplan --dir $(FLOW_DIR)/floorplan --outputs $(FLOORPLAN_DB) $(TOOLS) \
+	    --inputs $(SYNTH_NETLIST) $(COMMON) $(CONSTRAINTS) $(KIT_VIEWS) \
+	             flow/settings/floorplan.tcl flow/scripts/floorplan.tcl \
+	    -- $(OPENROAD) flow/scripts/floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Scan flop replacement
+# ----------------------------------------------------------------------------
+SCAN_DB := $(FLOW_DIR)/scan/awasa_xip_scan.odb
+
+scan: floorplan
+	$(RUN_STAGE) scan --dir $(FLOW_DIR)/scan --outputs $(SCAN_DB) $(TOOLS) \
+	    --inputs $(FLOORPLAN_DB) $(COMMON) $(KIT_VIEWS) \
+	             flow/settings/scan.tcl flow/scripts/scan_replace.tcl \
+	    -- $(OPENROAD) flow/scripts/scan_replace.tcl
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+PDN_DB := $(FLOW_DIR)/pdn/awasa_xip_pdn.odb
+
+pdn: scan
+	$(RUN_STAGE) pdn --dir $(FLOW_DIR)/pdn --outputs $(PDN_DB) $(TOOLS) \
+	    --inputs $(SCAN_DB) $(COMMON) $(KIT_VIEWS) \
+	             flow/settings/pdn.tcl flow/scripts/pdn.tcl \
+	    -- $(OPENROAD) flow/scripts/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+GLOBAL_PLACE_DB := $(FLOW_DIR)/place/awasa_xip_gpl.odb
+
+global_place: pdn
+	$(RUN_STAGE) global_place --dir $(FLOW_DIR)/place --outputs $(GLOBAL_PLACE_DB) $(TOOLS) \
+	    --inputs $(PDN_DB) $(COMMON) $(CONSTRAINTS) $(KIT_VIEWS) \
+	             flow/settings/place.tcl flow/settings/route.tcl flow/scripts/global_place.tcl \
+	    -- $(OPENROAD) flow/scripts/global_place.tcl
+
+ci-flow: global_place
+
+# ----------------------------------------------------------------------------
+# Detailed placement and timing repair
+# ----------------------------------------------------------------------------
+PLACE_DB := $(FLOW_DIR)/place/awasa_xip_dpl.odb
+
+place: global_place
+	$(RUN_STAGE) detail_place --dir $(FLOW_DIR)/place --outputs $(PLACE_DB) $(TOOLS) \
+	    --inputs $(GLOBAL_PLACE_DB) $(COMMON) $(CONSTRAINTS) $(KIT_VIEWS) \
+	             flow/settings/place.tcl flow/settings/route.tcl flow/scripts/detail_place.tcl \
+	    -- $(OPENROAD) flow/scripts/detail_place.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan check and bad cases
+# ----------------------------------------------------------------------------
+CHECK_DB ?= $(GLOBAL_PLACE_DB)
+
+check-floorplan:
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) tests/check_floorplan.tcl
+
+# Each case spoils the placed database in one way, and the check must fail
+# on it with the faults that the case expects.
+FLOORPLAN_CASES := $(basename $(notdir $(wildcard tests/cases/floorplan_*.tcl)))
+
+check-floorplan-selftest:
+	@mkdir -p $(FLOW_DIR)/cases
+	@for case in $(FLOORPLAN_CASES); do \
+	    CHECK_DB=$(GLOBAL_PLACE_DB) CASE_DB=$(FLOW_DIR)/cases/$$case.odb $(OPENROAD) tests/cases/$$case.tcl \
+	        > $(FLOW_DIR)/cases/$$case.build.log 2>&1 || { echo "$$case: the bad database was not built"; exit 1; }; \
+	    if CHECK_DB=$(FLOW_DIR)/cases/$$case.odb $(OPENROAD) tests/check_floorplan.tcl > $(FLOW_DIR)/cases/$$case.log 2>&1; then \
+	        echo "$$case: the check passed a bad database"; exit 1; \
+	    fi; \
+	    while read -r expected; do \
+	        grep -qF -- "FAIL: $$expected" $(FLOW_DIR)/cases/$$case.log \
+	            || { echo "$$case: the check did not report '$$expected'"; exit 1; }; \
+	    done < tests/cases/$$case.expect; \
+	    echo "$$case: failed as expected"; \
+	done
+
+# Each case reads a spoiled copy of the flow's SDC, and the stage checks must
+# stop on it.
+CONSTRAINT_CASES := $(basename $(notdir $(wildcard tests/cases/constraints_*.tcl)))
+
+check-flow-selftest:
+	@mkdir -p $(FLOW_DIR)/cases
+	@for case in $(CONSTRAINT_CASES); do \
+	    if CHECK_DB=$(GLOBAL_PLACE_DB) CASE_SDC=$(FLOW_DIR)/cases/$$case.sdc $(OPENROAD) tests/cases/$$case.tcl \
+	        > $(FLOW_DIR)/cases/$$case.log 2>&1; then \
+	        echo "$$case: the checks passed a bad SDC"; exit 1; \
+	    fi; \
+	    grep -qF -- "$$(cat tests/cases/$$case.expect)" $(FLOW_DIR)/cases/$$case.log \
+	        || { echo "$$case: stopped without '$$(cat tests/cases/$$case.expect)'"; exit 1; }; \
+	    echo "$$case: stopped as expected"; \
+	done
+
+clean:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,327 @@
+# ============================================================================
+# check_floorplan.tcl
+# Holds a placed awasa_xip to its floorplan and scan targets
+# ============================================================================
+
+source flow/settings/common.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/scan.tcl
+
+if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
+    puts "FAIL: no database to check (CHECK_DB)"
+    exit 1
+}
+read_db $::env(CHECK_DB)
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set faults 0
+
+proc fail {text} {
+    incr ::faults
+    puts "FAIL: $text"
+}
+
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set die_left   [um [$die xMin]]
+set die_bottom [um [$die yMin]]
+set die_right  [um [$die xMax]]
+set die_top    [um [$die yMax]]
+set core_left   [um [$core xMin]]
+set core_bottom [um [$core yMin]]
+set core_right  [um [$core xMax]]
+set core_top    [um [$core yMax]]
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+set utilization [expr {100.0 * $cell_area / $core_area}]
+if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+    fail [format "utilization %.2f%% is off the target %.1f%% by more than %.1f points" \
+        $utilization $utilization_target $utilization_tolerance]
+} else {
+    puts [format "utilization: %.2f%% (target %.1f%%)" $utilization $utilization_target]
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The expected places follow the plan's rule from the core edges: the tag
+# macro centred above its routing floor, pins north, and above it two columns
+# of two back-to-back pairs flush with the west (even) and east (odd) edges.
+# Ways 2 and 3 form the lower pair, and the even way takes the upper, R0, slot.
+proc master_height {name} {
+    return [um [[[ord::get_db] findMaster $name] getHeight]]
+}
+proc master_width {name} {
+    return [um [[[ord::get_db] findMaster $name] getWidth]]
+}
+set data_width  [master_width $data_macro]
+set data_height [master_height $data_macro]
+set tag_width   [master_width $tag_macro]
+set tag_height  [master_height $tag_macro]
+
+set tag_y        [expr {$core_bottom + $tag_floor}]
+set column_y     [expr {$tag_y + $tag_height + $tag_channel}]
+set pair_pitch   [expr {2 * $data_height + $pair_channel + $pair_gap}]
+set expected [dict create]
+dict set expected u_lookup.u_tag.u_macro \
+    [list $tag_macro [expr {($core_left + $core_right - $tag_width) / 2.0}] $tag_y MX]
+foreach way {0 1 2 3} {
+    set pair_y [expr {$column_y + ($way < 2 ? $pair_pitch : 0.0)}]
+    set y [expr {$way % 2 ? $pair_y : $pair_y + $data_height + $pair_channel}]
+    set orientation [expr {$way % 2 ? "MX" : "R0"}]
+    dict set expected u_lookup.u_data_w${way}_even.u_macro [list $data_macro $core_left $y $orientation]
+    dict set expected u_lookup.u_data_w${way}_odd.u_macro \
+        [list $data_macro [expr {$core_right - $data_width}] $y $orientation]
+}
+
+set found {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    lappend found $name
+    if {![dict exists $expected $name]} {
+        fail "macro $name is not in the floorplan"
+        continue
+    }
+    lassign [dict get $expected $name] master x y orientation
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] ne $master} {
+        fail "macro $name is a [[$inst getMaster] getName], expected $master"
+    }
+    if {abs([um [$box xMin]] - $x) > $macro_tolerance || abs([um [$box yMin]] - $y) > $macro_tolerance} {
+        fail [format "macro %s is at (%.2f, %.2f), expected (%.2f, %.2f)" $name [um [$box xMin]] [um [$box yMin]] $x $y]
+    }
+    if {[$inst getOrient] ne $orientation} {
+        fail "macro $name has orientation [$inst getOrient], expected $orientation"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        fail "macro $name is not fixed ([$inst getPlacementStatus])"
+    }
+}
+foreach name [dict keys $expected] {
+    if {$name ni $found} {
+        fail "macro $name is missing"
+    }
+}
+puts "macros: [llength $found] checked"
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+# Each back-to-back gap between the pairs of a column must be covered by a
+# hard placement blockage.
+set gap_bottom [expr {$column_y + 2 * $data_height + $pair_channel}]
+set gap_top    [expr {$gap_bottom + $pair_gap}]
+foreach {side x_from} [list west $core_left east [expr {$core_right - $data_width}]] {
+    set x_to [expr {$x_from + $data_width}]
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        if {[um [$box xMin]] <= $x_from + $macro_tolerance && [um [$box xMax]] >= $x_to - $macro_tolerance
+                && [um [$box yMin]] <= $gap_bottom + $macro_tolerance && [um [$box yMax]] >= $gap_top - $macro_tolerance} {
+            set covered 1
+        }
+    }
+    if {!$covered} {
+        fail [format "the %s back-to-back gap (y %.2f to %.2f) has no hard placement blockage" $side $gap_bottom $gap_top]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Supply pins are the TopMetal1 stripes.
+set ports 0
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {[$term getSigType] in {POWER GROUND}} {
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+                    fail "supply pin $name has a shape on [[$box getTechLayer] getName]"
+                }
+            }
+        }
+        continue
+    }
+    set sides {}
+    foreach {side pattern from to} $pin_groups {
+        if {[regexp $pattern $name]} { lappend sides [list $side $from $to] }
+    }
+    if {[llength $sides] != 1} {
+        fail "port $name falls in [llength $sides] pin groups"
+        continue
+    }
+    lassign [lindex $sides 0] side from to
+    set pins [$term getBPins]
+    if {![llength $pins]} {
+        fail "port $name has no pin"
+        continue
+    }
+    foreach pin $pins {
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$layer ne $pin_layer_vertical} {
+                fail "port $name is on $layer, expected $pin_layer_vertical"
+            }
+            set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set on_side [expr {$side eq "north" ? [um [$box yMax]] == $die_top : [um [$box yMin]] == $die_bottom}]
+            if {!$on_side || $x < $from * $die_right || $x > $to * $die_right} {
+                fail [format "port %s at x %.2f is not on the %s side between %.0f and %.0f um" \
+                    $name $x $side [expr {$from * $die_right}] [expr {$to * $die_right}]]
+            }
+        }
+    }
+    incr ports
+}
+puts "pins: $ports ports checked"
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+# TopMetal2 belongs to the chip grid: no track, wire, supply shape or pin of
+# the block may use it.
+set top_metal2 [[ord::get_db_tech] findLayer TopMetal2]
+if {[$block findTrackGrid $top_metal2] ne "NULL"} {
+    fail "TopMetal2 has routing tracks"
+}
+set supply_shapes 0
+set signal_shapes 0
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getBlockVia] }
+                set layers [list [$via getTopLayer]]
+            } else {
+                set layers [list [$box getTechLayer]]
+            }
+            if {$top_metal2 in $layers} { incr supply_shapes }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                           $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_RECT]} {
+            if {[$decoder getLayer] eq $top_metal2} { incr signal_shapes }
+        } elseif {$opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+            set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+            if {[$via getTopLayer] eq $top_metal2} { incr signal_shapes }
+        }
+    }
+}
+if {$supply_shapes} { fail "$supply_shapes supply shapes use TopMetal2" }
+if {$signal_shapes} { fail "$signal_shapes signal wire shapes use TopMetal2" }
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# A chain runs from scan_in[i] through the SCD pins of its flops to
+# scan_out[i], through buffers, inverters and lockup latches. Chains 0 to 7
+# must differ in length by one flop at most.
+proc scan_flop {inst} {
+    return [regexp $::scan_flop_pattern [[$inst getMaster] getName]]
+}
+proc passes_through {inst} {
+    return [regexp {^sg13g2_(buf|inv|dlygate4sd\d|dllrq)_\d+$} [[$inst getMaster] getName]]
+}
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+set flops {}
+set stitched 0
+foreach inst [$block getInsts] {
+    if {![scan_flop $inst]} continue
+    lappend flops $inst
+    set scd [[$inst findITerm SCD] getNet]
+    if {$scd eq "NULL"} continue
+    set driver [$scd getFirstOutput]
+    if {[$scd getBTerms] ne "" || ($driver ne "NULL" && ![regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]])} {
+        incr stitched
+    }
+}
+
+if {!$stitched} {
+    puts "NOTE: scan chains are not stitched yet, [llength $flops] scan flops with SCD tied"
+} else {
+    set lengths {}
+    set on_chain 0
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        set term [$block findBTerm "scan_in\[$chain\]"]
+        set end  [$block findBTerm "scan_out\[$chain\]"]
+        if {$term eq "NULL" || $end eq "NULL" || [$term getNet] eq "NULL"} {
+            fail "scan chain $chain has no scan_in or scan_out port"
+            continue
+        }
+        set net [$term getNet]
+        set length 0
+        set visited {}
+        set reached 0
+        while {$net ne "NULL" && [llength $visited] < 100000} {
+            if {[$end getNet] eq $net} { set reached 1; break }
+            set next NULL
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[scan_flop $inst] && [[$iterm getMTerm] getName] eq "SCD"} {
+                    set next [[$inst findITerm Q] getNet]
+                    if {$next eq "NULL" && [$inst findITerm Q_N] ne "NULL"} { set next [[$inst findITerm Q_N] getNet] }
+                    incr length
+                    break
+                } elseif {[passes_through $inst]} {
+                    set next [output_net $inst]
+                }
+            }
+            if {$next in $visited} { break }
+            lappend visited $next
+            set net $next
+        }
+        if {!$reached} {
+            fail "scan chain $chain does not reach scan_out\[$chain\] (broken after $length flops)"
+        }
+        lappend lengths $length
+        incr on_chain $length
+    }
+    if {[llength $lengths] == $scan_chain_count} {
+        set core_chains [lrange $lengths 0 7]
+        if {[tcl::mathfunc::max {*}$core_chains] - [tcl::mathfunc::min {*}$core_chains] > 1} {
+            fail "scan chains 0 to 7 are unbalanced: $core_chains flops"
+        }
+        if {$on_chain != [llength $flops]} {
+            fail "$on_chain of [llength $flops] scan flops are on a chain"
+        }
+        puts "scan chains: $lengths flops"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+if {$faults} {
+    puts "check_floorplan: $faults faults in $::env(CHECK_DB)"
+    exit 1
+}
+puts "check_floorplan: clean, $::env(CHECK_DB)"
