@@ -1,6 +1,6 @@
 # ============================================================================
 # Makefile
-# Awasa-XIP build from RTL through placement
+# Awasa-XIP build from RTL to GDS and sign-off
 # ============================================================================
 
 FLOW_DIR ?= build/flow
@@ -29,7 +29,7 @@ KIT_VIEWS   := $(addprefix $(PLATFORM_DIR)/lef/, sg13g2_tech.lef sg13g2_stdcell.
                $(addprefix $(FLOW_DIR)/kit/, $(MACRO_VIEWS)) \
                $(PLATFORM_DIR)/setRC.tcl
 
-.PHONY: all macro_views synth floorplan scan pdn global_place place ci-flow \
+.PHONY: all macro_views synth floorplan scan pdn global_place scan_stitch place ci-flow check-scan \
         check-floorplan check-floorplan-selftest check-flow-selftest clean
 
 all: place
@@ -102,23 +102,117 @@ global_place: pdn
 	             flow/settings/place.tcl flow/settings/route.tcl flow/scripts/global_place.tcl \
 	    -- $(OPENROAD) flow/scripts/global_place.tcl
 
-ci-flow: global_place
+ci-flow: scan_stitch
+
+# ----------------------------------------------------------------------------
+# Scan chain stitching
+# ----------------------------------------------------------------------------
+STITCHED_DB  := $(FLOW_DIR)/place/awasa_xip_stitched.odb
+CHAIN_REPORT := $(FLOW_DIR)/reports/scan_chains.rpt
+
+scan_stitch: global_place
+	$(RUN_STAGE) scan_stitch --dir $(FLOW_DIR)/place \
+	    --outputs $(STITCHED_DB) $(CHAIN_REPORT) $(FLOW_DIR)/reports/scan_chains_order.txt $(TOOLS) \
+	    --inputs $(GLOBAL_PLACE_DB) $(COMMON) \
+	             flow/settings/scan.tcl flow/settings/scan_stitch.tcl flow/scripts/scan_stitch.tcl \
+	    -- $(OPENROAD) flow/scripts/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
 # Detailed placement and timing repair
 # ----------------------------------------------------------------------------
 PLACE_DB := $(FLOW_DIR)/place/awasa_xip_dpl.odb
 
-place: global_place
+place: scan_stitch
 	$(RUN_STAGE) detail_place --dir $(FLOW_DIR)/place --outputs $(PLACE_DB) $(TOOLS) \
-	    --inputs $(GLOBAL_PLACE_DB) $(COMMON) $(CONSTRAINTS) $(KIT_VIEWS) \
+	    --inputs $(STITCHED_DB) $(COMMON) $(CONSTRAINTS) $(KIT_VIEWS) \
 	             flow/settings/place.tcl flow/settings/route.tcl flow/scripts/detail_place.tcl \
 	    -- $(OPENROAD) flow/scripts/detail_place.tcl
 
 # ----------------------------------------------------------------------------
+# Clock trees and repair
+# ----------------------------------------------------------------------------
+CTS_DB := $(FLOW_DIR)/cts/awasa_xip_cts.odb
+
+.PHONY: cts grt drt finish stream signoff
+
+cts: place
+	$(RUN_STAGE) cts --dir $(FLOW_DIR)/cts --outputs $(CTS_DB) $(TOOLS) \
+	    --inputs $(PLACE_DB) $(COMMON) $(CONSTRAINTS) $(KIT_VIEWS) \
+	             flow/settings/place.tcl flow/settings/route.tcl flow/settings/cts.tcl \
+	             flow/scripts/cts.tcl flow/scripts/sram_clock_branch.tcl \
+	    -- $(OPENROAD) flow/scripts/cts.tcl
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+GRT_DB := $(FLOW_DIR)/grt/awasa_xip_grt.odb
+
+grt: cts
+	$(RUN_STAGE) grt --dir $(FLOW_DIR)/grt --outputs $(GRT_DB) $(TOOLS) \
+	    --inputs $(CTS_DB) $(COMMON) $(CONSTRAINTS) $(KIT_VIEWS) \
+	             flow/settings/place.tcl flow/settings/route.tcl flow/scripts/global_route.tcl \
+	    -- $(OPENROAD) flow/scripts/global_route.tcl
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+DRT_DB := $(FLOW_DIR)/drt/awasa_xip_drt.odb
+
+drt: grt
+	$(RUN_STAGE) drt --dir $(FLOW_DIR)/drt --outputs $(DRT_DB) $(TOOLS) \
+	    --inputs $(GRT_DB) $(COMMON) $(CONSTRAINTS) $(KIT_VIEWS) \
+	             flow/settings/route.tcl flow/scripts/detail_route.tcl \
+	    -- $(OPENROAD) flow/scripts/detail_route.tcl
+
+# ----------------------------------------------------------------------------
+# Fill and final views
+# ----------------------------------------------------------------------------
+FINAL_DIR   := $(FLOW_DIR)/final
+FINAL_VIEWS := $(addprefix $(FINAL_DIR)/awasa_xip., odb def v)
+
+finish: drt
+	$(RUN_STAGE) finish --dir $(FINAL_DIR) --outputs $(FINAL_VIEWS) $(TOOLS) \
+	    --inputs $(DRT_DB) $(COMMON) $(CONSTRAINTS) $(KIT_VIEWS) \
+	             flow/settings/route.tcl flow/scripts/finish.tcl \
+	    -- $(OPENROAD) flow/scripts/finish.tcl
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The kit's cell and SRAM layouts are merged into the streamed DEF.
+STREAM_PYTHON := $(or $(PYTHON_EXE),python3)
+KIT_LIBS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_GDS       := $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                 $(addprefix $(KIT_LIBS)/sg13g2_sram/gds/, \
+                     RM_IHPSG13_1P_512x64_c2_bm_bist.gds RM_IHPSG13_1P_256x64_c2_bm_bist.gds)
+KIT_LEFS      := $(filter %.lef, $(KIT_VIEWS))
+STREAM_TECH   := $(addprefix $(PLATFORM_DIR)/sg13g2., lyt map lyp)
+FINAL_GDS     := $(FINAL_DIR)/awasa_xip.gds
+FINAL_PICTURE := $(FLOW_DIR)/reports/awasa_xip_final.png
+
+# The SRAM layouts hold empty placeholder cells of their bit-cell kit.
+stream: finish
+	$(RUN_STAGE) stream --dir $(FINAL_DIR) --outputs $(FINAL_GDS) $(FINAL_PICTURE) \
+	    --tools "$(STREAM_PYTHON) -c 'import klayout.db; print(klayout.db.__version__)'" \
+	    --inputs $(FINAL_DIR)/awasa_xip.def $(KIT_LEFS) $(KIT_GDS) $(STREAM_TECH) flow/scripts/stream_gds.py \
+	    -- taskset -c $(CORES) $(STREAM_PYTHON) flow/scripts/stream_gds.py --top awasa_xip \
+	        --def $(FINAL_DIR)/awasa_xip.def --lef $(KIT_LEFS) --gds $(KIT_GDS) \
+	        --lyt $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map --lyp $(PLATFORM_DIR)/sg13g2.lyp \
+	        --allow-empty 'RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	        --out $(FINAL_GDS) --png $(FINAL_PICTURE)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+SIGNOFF_OUT := build/signoff/awasa_xip
+
+signoff: stream
+	signoff run signoff/awasa_xip.toml --out $(SIGNOFF_OUT)
+
+# ----------------------------------------------------------------------------
 # Floorplan check and bad cases
 # ----------------------------------------------------------------------------
-CHECK_DB ?= $(GLOBAL_PLACE_DB)
+CHECK_DB ?= $(STITCHED_DB)
 
 check-floorplan:
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) tests/check_floorplan.tcl
@@ -160,3 +254,14 @@ check-flow-selftest:
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation and bad case
+# ----------------------------------------------------------------------------
+# Shifts a pattern through every chain of the stitched netlist, then must
+# fail on a copy with two chain neighbours swapped.
+check-scan:
+	CORES=$(CORES) bash tests/scan_shift/run.sh
+
+include mk/verify.mk
+include model/murphi/model.mk

@@ -5,7 +5,7 @@
 
 SIGNOFF_CFG ?= signoff/awasa_xip.toml
 
-.PHONY: ci ci-function test-model test-units model signoff-function
+.PHONY: ci ci-function ci-early test-model test-units
 
 # Function checks of the sign-off command
 ci-function:
@@ -19,3 +19,14 @@ test-model:
 test-units:
 	bash tests/aes/run.sh
 	bash tests/units/run.sh
+
+# Early sign-off of the placed database
+EARLY_DB ?= $(FLOW_DIR)/place/awasa_xip_stitched.odb
+
+ci-early: ci-flow
+	signoff run $(SIGNOFF_CFG) --early $(EARLY_DB) --out build/signoff/early
+
+# Everything that runs on each landing
+ci: ci-function test-model test-units ci-flow ci-early check-floorplan check-floorplan-selftest \
+    check-flow-selftest check-scan
+	@echo "CI: every stage passed"

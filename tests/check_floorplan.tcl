@@ -251,6 +251,39 @@ proc output_net {inst} {
     return NULL
 }
 
+# From a net on a chain, search every buffer and inverter branch for the next
+# SCD pin or the chain's scan_out net. Functional loads on the same nets are
+# passed over, so repair buffers that also feed logic do not break a chain.
+proc next_on_chain {net end} {
+    set front [list $net]
+    set seen  [list $net]
+    while {[llength $front]} {
+        set front_next {}
+        foreach current $front {
+            if {[$end getNet] eq $current} { return [list end $current] }
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[scan_flop $inst] && [[$iterm getMTerm] getName] eq "SCD"} {
+                    set q [$inst findITerm Q]
+                    set q_net [expr {$q eq "NULL" ? "NULL" : [$q getNet]}]
+                    if {$q_net eq "NULL" && [$inst findITerm Q_N] ne "NULL"} { set q_net [[$inst findITerm Q_N] getNet] }
+                    return [list flop $q_net]
+                }
+                if {[passes_through $inst]} {
+                    set out [output_net $inst]
+                    if {$out ne "NULL" && $out ni $seen} {
+                        lappend seen $out
+                        lappend front_next $out
+                    }
+                }
+            }
+        }
+        set front $front_next
+    }
+    return [list none NULL]
+}
+
 set flops {}
 set stitched 0
 foreach inst [$block getInsts] {
@@ -278,26 +311,14 @@ if {!$stitched} {
         }
         set net [$term getNet]
         set length 0
-        set visited {}
         set reached 0
-        while {$net ne "NULL" && [llength $visited] < 100000} {
-            if {[$end getNet] eq $net} { set reached 1; break }
-            set next NULL
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                if {[scan_flop $inst] && [[$iterm getMTerm] getName] eq "SCD"} {
-                    set next [[$inst findITerm Q] getNet]
-                    if {$next eq "NULL" && [$inst findITerm Q_N] ne "NULL"} { set next [[$inst findITerm Q_N] getNet] }
-                    incr length
-                    break
-                } elseif {[passes_through $inst]} {
-                    set next [output_net $inst]
-                }
-            }
-            if {$next in $visited} { break }
-            lappend visited $next
-            set net $next
+        set visited {}
+        while {$net ne "NULL"} {
+            lassign [next_on_chain $net $end] kind net
+            if {$kind eq "end"} { set reached 1; break }
+            if {$kind ne "flop" || $net in $visited} break
+            lappend visited $net
+            incr length
         }
         if {!$reached} {
             fail "scan chain $chain does not reach scan_out\[$chain\] (broken after $length flops)"

@@ -9,7 +9,7 @@ source flow/settings/place.tcl
 set stage_dir $flow_dir/place
 file mkdir $stage_dir $report_dir
 
-read_db $flow_dir/place/${design_top}_gpl.odb
+read_db $flow_dir/place/${design_top}_stitched.odb
 read_timing_views
 read_constraints
 set_parasitic_estimates

@@ -6,10 +6,10 @@
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# Trial outline. The outline at RTL freeze is the one that meets the
-# utilization target below.
-set die_width             2250.0
-set die_height            1500.0
+# Outline for 56% utilization, derived in the plan (section 8). It is
+# derived again at RTL freeze.
+set die_width             2325.0
+set die_height            1550.0
 set core_inset            10.0
 set utilization_target    56.0
 set utilization_tolerance 2.0
