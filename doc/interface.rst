@@ -115,13 +115,13 @@ block.
    ``phy_rx_valid``                ignored                                          ignored
    ==============================  ===============================================  ===============================================
 
-When ``phy_rst_n`` falls, the core domain sees it at most 4 ``clk`` edges
-later. From then on the fill in flight and the queued fills are dropped and are
+When ``phy_rst_n`` falls, the core domain sees it at most 8 ``clk`` edges
+later (two ``phy_clk`` edges to sample it, then two ``clk`` stages). From then on the fill in flight and the queued fills are dropped and are
 never installed, and every read that waits for one of them completes with the
 two-cycle ERROR response. A read that completes before the reset is seen
 completes normally with correct data. A read never completes with OKAY and
-wrong data. After ``phy_rst_n`` rises, misses are served again from at most 4
-``clk`` edges later; a miss whose lookup falls in those 4 cycles may get ERROR.
+wrong data. After ``phy_rst_n`` rises, misses are served again from at most 8
+``clk`` edges later; a miss whose lookup falls in those 8 cycles may get ERROR.
 
 When ``rst_n`` falls, the PHY side sees it at most 3 ``phy_clk`` edges later,
 raises ``phy_cs_n`` at the next edge, discards every halfword that is still
@@ -139,7 +139,7 @@ ERROR unless a window has been written in the meantime. The configuration
 stream takes no word until the sweep ends. A configuration word may be offered
 in the first cycle after release and is taken once ``cfg_ready`` rises.
 
-After ``phy_rst_n`` rises, a miss is served normally from the fifth ``clk``
+After ``phy_rst_n`` rises, a miss is served normally from the ninth ``clk``
 edge on.
 
 3 AHB read ports
@@ -243,8 +243,10 @@ A bus address A matches window w when w is enabled and A and the base agree in
 every bit at or above the window size. Where several windows match, the lowest
 number wins. The flash address is the offset ORed with the bits of A below the
 window size, taken to 25 bits. The set index (address bits 12 to 5) is
-therefore the same in the bus and the flash address. ``NUM_WINDOWS`` is 8 in
-this design and may be set from 4 to 12 at synthesis.
+therefore the same in the bus and the flash address. ``NUM_WINDOWS`` is 4 in
+this design (window numbers 0 to 3). The parameter accepts 4 to 12 at
+synthesis, and the value was chosen from the first full synthesis
+(Awasa-XIP implementation plan, section 13).
 
 5 Cache
 =======

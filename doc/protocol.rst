@@ -56,8 +56,12 @@ fills queued, including the one that the flash serves.
 
 Only a command with the prefetch flag can be aborted. The miss sequencer sends
 an abort by writing the transaction number into its abort register and
-flipping the toggle. It sends at most one abort per transaction and holds the
-register until the aborted transaction's last entry has arrived.
+flipping the toggle. It sends at most one abort per transaction, holds the
+register until the aborted transaction's last entry has arrived, and writes it
+again no earlier than 10 ``clk`` cycles after the last flip, the longest time
+the PHY side takes to see a flip. A demand miss that finds the register busy
+or settling leaves the prefetch to complete; the prefetch is then installed
+normally.
 
 The flash sequencer keeps the newest abort request as pending. It aborts the
 transaction that it serves, or the one it starts next, when the pending number
@@ -81,7 +85,10 @@ whose abort has been sent gets a new fill.
 5 Resets
 ========
 
-When the core domain sees the PHY reset, it clears its side of both FIFOs and
+The PHY reset is first sampled by two ``phy_clk`` flops. The sampled value
+crosses into the core domain, and it also clears the PHY side of both FIFOs at
+a clock edge, so the status always leaves before a pointer changes. When the
+core domain sees the PHY reset, it clears its side of both FIFOs and
 its abort register, drops every queued fill, and answers the reads that wait
 for them with ERROR. When the PHY domain sees the core reset, it ends its
 transaction at the next edge, clears its side of both FIFOs and its pending

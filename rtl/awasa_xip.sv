@@ -4,7 +4,7 @@
 // ============================================================================
 
 module awasa_xip #(
-    parameter int NUM_WINDOWS = 8
+    parameter int NUM_WINDOWS = 4
 ) (
     // Core clock, reset and test
     input  logic        clk,
@@ -60,11 +60,27 @@ module awasa_xip #(
 
     logic phy_in_reset;
     logic core_in_reset;
+    logic phy_alive;
+
+    // The PHY reset is sampled by phy_clk before it crosses, so the crossing
+    // starts at a register and not at the port with its 9 ns budget. The PHY
+    // side's FIFO pointers are cleared by the sampled reset at a clock edge,
+    // after the status has left, so the core sees the status first.
+    xip_sync #(
+        .WIDTH       (1),
+        .STAGES      (2),
+        .RESET_VALUE (1'b0)
+    ) u_phy_rst_sample (
+        .clk      (phy_clk),
+        .rst_n    (1'b1),
+        .async_in (phy_rst_n),
+        .sync_out (phy_alive)
+    );
 
     xip_reset_sync u_phy_rst_status (
         .clk            (clk),
         .rst_n          (rst_n),
-        .other_rst_n    (phy_rst_n),
+        .other_rst_n    (phy_alive),
         .other_in_reset (phy_in_reset)
     );
 
@@ -455,8 +471,8 @@ module awasa_xip #(
         .wr_data  (cmd_push_data),
         .wr_full  (cmd_full),
         .rd_clk   (phy_clk),
-        .rd_rst_n (phy_rst_n),
-        .rd_clear (core_in_reset),
+        .rd_rst_n (1'b1),
+        .rd_clear (core_in_reset || !phy_alive),
         .rd_en    (cmd_pop),
         .rd_data  (cmd_head),
         .rd_empty (cmd_empty)
@@ -469,8 +485,8 @@ module awasa_xip #(
     ) u_data_fifo (
         .scan_en  (scan_en),
         .wr_clk   (phy_clk),
-        .wr_rst_n (phy_rst_n),
-        .wr_clear (core_in_reset),
+        .wr_rst_n (1'b1),
+        .wr_clear (core_in_reset || !phy_alive),
         .wr_en    (data_push),
         .wr_data  (data_push_entry),
         .wr_full  (data_full_unused),

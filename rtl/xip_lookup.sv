@@ -190,10 +190,14 @@ module xip_lookup (
             tag_wdata = 64'd0;
             tag_wmask = {64{1'b1}};
         end else if (install_grant) begin
+            // The mask is written out per way: synthesis read a variable
+            // part-select write here as a different mask.
             tag_addr  = install_set;
             tag_wdata = {4{install_tag_entry}};
-            tag_wmask = 64'd0;
-            tag_wmask[16*install_way +: 16] = 16'hffff;
+            tag_wmask = {{16{install_way == 2'd3}},
+                         {16{install_way == 2'd2}},
+                         {16{install_way == 2'd1}},
+                         {16{install_way == 2'd0}}};
         end else begin
             tag_addr  = read_set;
             tag_wdata = 64'd0;

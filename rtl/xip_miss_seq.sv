@@ -149,6 +149,7 @@ module xip_miss_seq (
     logic [1:0]  drop;
     logic [1:0]  abort_now;
     logic        abort_busy;
+    logic        abort_quiet;
     logic [1:0]  free_slot;
     logic        allocate_demand;
     logic        allocate_probe;
@@ -190,8 +191,8 @@ module xip_miss_seq (
         assign free_slot[i] = !valid[i] || drop[i];
     end
 
-    assign abort_now[0] = need_flash && !phy_in_reset && !abort_busy && abort_candidate[0];
-    assign abort_now[1] = need_flash && !phy_in_reset && !abort_busy && abort_candidate[1] && !abort_candidate[0];
+    assign abort_now[0] = need_flash && !phy_in_reset && !abort_busy && abort_quiet && abort_candidate[0];
+    assign abort_now[1] = need_flash && !phy_in_reset && !abort_busy && abort_quiet && abort_candidate[1] && !abort_candidate[0];
 
     assign allocate_demand = need_flash && !phy_in_reset && (|free_slot);
     assign retry_now = need_flash && !phy_in_reset && !(|free_slot);
@@ -265,6 +266,26 @@ module xip_miss_seq (
     // ------------------------------------------------------------------------
 
     logic abort_entry;
+
+    // Toggle settling time
+    // The register and toggle are not written again for 10 cycles after a
+    // flip, the longest time the PHY side takes to see it (two phy_clk edges
+    // and the 8.333 ns crossing bound), so two aborts never merge.
+    localparam logic [3:0] ABORT_SETTLE = 4'd10;
+
+    logic [3:0] abort_settle;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            abort_settle <= 4'd0;
+        end else if (|abort_now) begin
+            abort_settle <= ABORT_SETTLE;
+        end else if (abort_settle != 4'd0) begin
+            abort_settle <= abort_settle - 4'd1;
+        end
+    end
+
+    assign abort_quiet = (abort_settle == 4'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
