@@ -85,7 +85,7 @@ and the clear that follows it.
    ==============  =====================================  ======================
    ``rst_n``       12 ``clk`` cycles and 5 ``phy_clk``    100 ns
                    cycles, whichever is longer
-   ``phy_rst_n``   3 ``phy_clk`` cycles and 8 ``clk``     67 ns
+   ``phy_rst_n``   10 ``phy_clk`` cycles and 24 ``clk``   200 ns
                    cycles, whichever is longer
    ==============  =====================================  ======================
 

@@ -172,13 +172,17 @@ cut.
    data FIFO entries                   held data, qualified  .       8.333 ns
    abort toggle                        synchronizer          2       8.333 ns
    abort transaction number            held data, qualified  .       8.333 ns
-   ``phy_rst_n`` into ``clk``          reset status          2       8.333 ns
+   ``phy_rst_n`` sampled in           reset status          2 + 2   8.333 ns
+   ``phy_clk``, into ``clk``
    ``rst_n`` into ``phy_clk``          reset status          2       8.333 ns
    ==================================  ====================  ======  ==============
 
 Each reset is asserted asynchronously and released synchronously to its own
 clock by the system, so ``rst_n`` and ``phy_rst_n`` are timed as inputs
-(recovery and removal) at their interface's budget. A domain's flops are reset
+(recovery and removal) at their interface's budget. ``phy_rst_n`` is sampled by
+two ``phy_clk`` flops before it crosses, because its 9 ns input budget alone is
+longer than the 8.333 ns crossing bound, and the PHY side of both FIFOs is
+cleared by that sampled reset at a clock edge. A domain's flops are reset
 asynchronously by that domain's reset only. The other domain's reset reaches a
 domain only as data, through ``xip_reset_sync``, and acts as a synchronous
 clear of that domain's side of both FIFOs and of its fill state. This keeps
@@ -186,14 +190,17 @@ every flop of a running clock domain out of asynchronous clears from the
 other domain.
 
 The minimum reset lengths of the interface document follow from the status
-crossing. A reset clears its own domain's pointers at once, and the other
-domain's three-stage copies of them read zero three or four edges later. The
-other domain sees the reset status two or three edges after the fall and
-keeps its clear until two or three edges after the rise, so a reset held for
-two cycles of the other clock already covers the copies. The specification
-asks for 5 ``phy_clk`` cycles of ``rst_n`` (100 ns) and 8 ``clk`` cycles of
-``phy_rst_n`` (67 ns), which leave a margin of two cycles or more and also
-cover the end of a flash transaction after the status is seen.
+crossing. ``rst_n`` clears the core's pointers at once. The PHY domain sees
+the status two or three ``phy_clk`` edges later, clears its own side, and its
+three-stage copies of the core's pointers read zero within about 80 ns, so
+5 ``phy_clk`` cycles (100 ns) cover it. ``phy_rst_n`` takes longer, because it
+is sampled by two ``phy_clk`` flops before it crosses. In the worst case the
+sampled reset falls 60 ns after the pin, the core sees it about 25 ns later
+and clears its pointers one edge after that, and the PHY domain's three-stage
+copies of those pointers read zero up to 90 ns later, about 180 ns after the
+fall. The PHY side keeps its clear for at least 20 ns after the pin rises, so
+10 ``phy_clk`` cycles (200 ns) are required. A shorter PHY reset was seen in
+simulation to let a command queued before the reset be issued after it.
 
 7 Timing budgets
 ================
@@ -224,14 +231,14 @@ The main budgets at the slow corner with 5% OCV are derived below.
 8 Floorplan
 ===========
 
-The trial outline is 2,250 um by 1,500 um (3:2), with the core inset by
-10 um. It is replaced at RTL freeze by the outline that gives 56%
-utilization, counted as standard-cell area plus macro area over core area. The
+The trial outline was 2,250 um by 1,500 um (3:2), with the core inset by
+10 um. The outline is now 2,325 um by 1,550 um, which gives 56% utilization,
+counted as standard-cell area plus macro area over core area (section 13). The
 scripts find each macro by query and place it relative to the core edges, so
 the same script serves the final outline.
 
 The macro placement for the trial outline is given below, in um from the die
-origin.
+origin. On the current outline the same rules from the core edges apply.
 
 .. table:: Macro placement
 
@@ -327,4 +334,34 @@ the Awasa-XIP protocol models document.
 13 Sizes from synthesis
 =======================
 
-This section is filled from the first full synthesis.
+The first full synthesis of the complete RTL, at 8.333 ns against the
+slow-corner Liberty, gave the counts below (8 windows, before the buffers that
+ABC adds for delay are removed at the floorplan).
+
+.. table:: First synthesis, 8 windows
+
+   ===============================  ==========
+   item                             count
+   ===============================  ==========
+   cells, macros included           40,937
+   buffers added by ABC             about 8,200
+   logic cells                      about 32,700
+   flip-flops                       5,036
+   clock gates                      104
+   ===============================  ==========
+
+A window costs about 170 cells (its share of the window map and its
+configuration registers), so 4 to 12 windows span about 32,000 to 33,400 logic
+cells. All of that range lies above the 31,000 cells of the specification, and
+``NUM_WINDOWS`` is set to 4, the value that comes nearest. Synthesis at 4
+windows gives 39,974 cells, of which 8,079 are ABC buffers, 2 ties and 9
+macros: 31,884 logic cells, with 4,890 flip-flops and 100 clock gates. The AES engine
+alone is about 10,250 cells, the pseudo-LRU 2,500 and the miss sequencer 3,400.
+
+The outline follows from the placed area. At the trial outline of 2,250 by
+1,500 um the stitched, placed design held about 671,000 um2 of standard cells
+and 1,294,000 um2 of macros, 1,965,000 um2 in all. At 56% this needs a core of
+3.51 mm2, and a 3:2 die with a 10 um inset gives 2,325 by 1,550 um (core
+2,305 by 1,530 um, 3.53 mm2, 55.7%). The macro placement script places the
+columns against the core edges, so the spine widens to 736 um and the north
+band to about 306 um. The outline is derived again at RTL freeze.

@@ -84,9 +84,11 @@ module awasa_xip #(
         .other_in_reset (phy_in_reset)
     );
 
+    // Not reset by phy_rst_n: an asynchronous "core in reset" here would
+    // clear the PHY side's pointers before the sampled PHY reset has left.
     xip_reset_sync u_core_rst_status (
         .clk            (phy_clk),
-        .rst_n          (phy_rst_n),
+        .rst_n          (1'b1),
         .other_rst_n    (rst_n),
         .other_in_reset (core_in_reset)
     );
