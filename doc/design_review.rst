@@ -22,10 +22,10 @@ it. The findings and their status are listed below.
    id     failing case                                    severity  fix                                             covered by
    =====  ==============================================  ========  ==============================================  ==============================
    DR1    a fill overwrites a victim's data while the     serious   four-write install: tag invalid, even and odd   pipeline model; bench
-          victim's tag is still valid, so a hit returns             doublewords, tag valid                          ``basic``, ``conflict``
+          victim's tag is still valid, so a hit returns             doublewords, tag valid                          ``basic``, ``cases``
           the new line's data with OKAY
    DR2    two queued fills in one set take the same       serious   allocation counts as an access; a victim equal  pipeline model; bench
-          victim way, and the second overwrites the                 to the other fill's takes its sibling           ``conflict``
+          victim way, and the second overwrites the                 to the other fill's takes its sibling           ``cases``
           first
    DR3    a lookup across the tag write misses both the   minor     the fill keeps matching until every lookup      pipeline model; bench
           array and the retired fill entry, and the line            that read the old tag has passed L3             ``basic``
@@ -44,7 +44,7 @@ it. The findings and their status are listed below.
           with OKAY                                                 reads with ERROR
    DR8    stream buffers survive window, key and flush    serious   a window write, key write or flush empties      pipeline model; bench
           commands and serve old plaintext                          both buffers                                    ``config``
-   DR9    about 375 signals from the north ports must     serious   tag macro moved to the south end of the spine;  placement run, congestion map
+   DR9    about 375 signals from the north ports must     serious   tag macro moved to the south end of the spine;  run P7: global route, no overflow
           pass two 80 um gaps beside the tag macro                  236 um band across the north of the die
    DR10   SRAM input hold of about 1 ns at the slow       serious   the SRAM clock pins hang on a branch about      clock tree run (not yet built)
           corner would take about 1,600 of the ECO's                0.7 ns ahead of the register tree
@@ -71,5 +71,10 @@ it. The findings and their status are listed below.
 2 Status
 ========
 
-The status of each covering test or run is kept in the runs table and the
-sign-off report, not here.
+The bench runs named above pass on the current RTL (run B4 of the runs
+table), and both protocol models pass with their planted variants failing.
+DR9 is covered at placement only: run P7 has no global-route overflow at the
+spine's north mouth, and detailed routing has not been run. DR10 is open
+until the clock tree and its early SRAM branch are built. DR13 needed a
+second fix: the first version cleared the PHY side's pointers from an
+asynchronous status and failed ``reset_phy`` (run B3).

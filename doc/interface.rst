@@ -395,7 +395,7 @@ line, set or resource are listed below with their outcome.
    two queued fills in one set                      never the same victim way (sibling rule, section 5.2)
    a miss with the fill queue full                  waits in its data phase until an entry frees
    a demand miss while a prefetch is queued         the prefetch is dropped
-   a demand miss while the flash serves a prefetch  the prefetch is aborted; its data is discarded and not installed
+   a demand miss while a prefetch is served         the prefetch is aborted; its data is discarded and not installed
    a demand for a line whose prefetch is queued     the prefetch becomes a demand fill and is not aborted
    or in flight and not yet aborted
    a demand for a line whose prefetch abort has     a new fill is queued for it

@@ -69,14 +69,14 @@ Cell and flop counts are those of the first full synthesis (section 13).
    replacement                 ``xip_plru``         tree pseudo-LRU, 3 bits for each of 256 sets
    miss sequencer              ``xip_miss_seq``     fill queue, prefetch, fill buffer, critical-word
                                                     forwarding, line install
-   AES engine                  ``xip_aes_ctr``,     AES-128, one round per cycle, on-the-fly key step,
+   AES engine                  ``xip_aes_ctr``      AES-128, one round per cycle, on-the-fly key step,
                                ``xip_aes_sbox``     two-block keystream buffer
    flash sequencer             ``xip_flash_seq``    29-cycle read transaction, abort, PHY domain
-   crossings                   ``xip_async_fifo``,  command and data FIFOs with Gray pointers,
-                               ``xip_sync``,        synchronizers, reset status of the other domain
+   crossings                   ``xip_async_fifo``   command and data FIFOs with Gray pointers,
+                               ``xip_sync``          synchronizers, reset status of the other domain
                                ``xip_reset_sync``
-   wrappers                    ``xip_sram_512x64``, macros with BIST pins tied off and ``A_DLY`` high,
-                               ``xip_sram_256x64``, clock gate on ``sg13g2_slgcp_1``
+   wrappers                    ``xip_sram_512x64``   macros with BIST pins tied off and ``A_DLY`` high,
+                               ``xip_sram_256x64``   clock gate on ``sg13g2_slgcp_1``
                                ``xip_clock_gate``
    ==========================  ===================  ================================================
 
@@ -96,12 +96,12 @@ are given below.
 
 .. table:: Macros
 
-   ==================================  ==================  =======  ====================
-   macro                               size (um)           count    clock to A_DOUT, slow
-   ==================================  ==================  =======  ====================
+   ===================================  ==================  =======  ====================
+   macro                                size (um)           count    clock to A_DOUT, slow
+   ===================================  ==================  =======  ====================
    ``RM_IHPSG13_1P_512x64_c2_bm_bist``  784.48 x 191.34     8        6.42 to 6.56 ns
    ``RM_IHPSG13_1P_256x64_c2_bm_bist``  784.48 x 118.78     1        6.4 to 6.6 ns
-   ==================================  ==================  =======  ====================
+   ===================================  ==================  =======  ====================
 
 The nine macros cover 8 x 150,100 + 93,180 = 1,293,980 um2.
 
@@ -172,8 +172,7 @@ cut.
    data FIFO entries                   held data, qualified  .       8.333 ns
    abort toggle                        synchronizer          2       8.333 ns
    abort transaction number            held data, qualified  .       8.333 ns
-   ``phy_rst_n`` sampled in           reset status          2 + 2   8.333 ns
-   ``phy_clk``, into ``clk``
+   sampled ``phy_rst_n`` into ``clk``  reset status          2 + 2   8.333 ns
    ``rst_n`` into ``phy_clk``          reset status          2       8.333 ns
    ==================================  ====================  ======  ==============
 
