@@ -177,7 +177,7 @@ module xip_miss_seq (
     assign word_ready = halfword_valid[match_entry][2*result_word] && halfword_valid[match_entry][2*result_word+1];
     assign fill_hit = demand_miss && match && word_ready;
     assign join_fill = demand_miss && match && !word_ready;
-    assign convert = join_fill && prefetch[match_entry];
+    assign convert = demand_miss && match && prefetch[match_entry];
 
     // A demand miss that needs the flash drops a queued prefetch or aborts an
     // issued one. A prefetch pushed in this cycle counts as issued.
