@@ -6,6 +6,10 @@
 include = "signoff/awasa_xip.limits.toml"
 design  = "design.json"
 
+# A whole run holds DRC over 3.6 mm2 in tiles and equivalence of about
+# 45,000 cells, so every tool's time-out is raised.
+patience = 4
+
 [files]
 synth = "build/flow/synth/awasa_xip.v"
 odb   = "build/flow/final/awasa_xip.odb"

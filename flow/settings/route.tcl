@@ -18,3 +18,37 @@ set layer_adjustments {
     Metal5    0.15
     TopMetal1 0.15
 }
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# The routing stage holds back less than the placer's estimate above. With
+# the placer's values, the mouths of the east pin channels kept an overflow
+# of 287 after 10 iterations (about 530 nets cross each mouth, since the
+# placer fills the channels with spine logic), and these values route the
+# same placement without overflow.
+set grt_layer_adjustments {
+    Metal2    0.35
+    Metal3    0.10
+    Metal4    0.10
+    Metal5    0.05
+    TopMetal1 0.10
+}
+set grt_congestion_iterations 20
+set grt_repair_timing         1
+set grt_setup_margin          0.0
+set grt_hold_margin           0.03
+set grt_slew_margin           10
+set slew_fix_buffer           sg13g2_buf_8
+
+# Antenna repair by diodes, with some margin on the kit's ratios
+set antenna_diode             sg13g2_antennanp
+set antenna_iterations        5
+set antenna_ratio_margin      10
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+set drt_end_iteration         64
+set drt_antenna_iterations    3
+set fill_cells                {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

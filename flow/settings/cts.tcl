@@ -1,0 +1,51 @@
+# ============================================================================
+# cts.tcl
+# Clock tree, SRAM clock branch and post-tree repair settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Register trees
+# ----------------------------------------------------------------------------
+# The Liberty fanout limit of 8 binds the clock nets too, so leaf clusters
+# hold 8 sinks at most and the root gets a buffer every 200 um.
+set cts_buffers             {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer         sg13g2_buf_16
+set cts_cluster_size        8
+set cts_cluster_diameter    60
+set cts_buffer_distance     200
+set cts_max_fanout          8
+
+# ----------------------------------------------------------------------------
+# SRAM clock branch
+# ----------------------------------------------------------------------------
+# The nine SRAM clock pins are taken off the tree before it is built and hung
+# on a branch that arrives this much ahead of the mean register arrival at
+# the slow corner, within the tolerance.
+set sram_clock_pattern      {^u_lookup\.u_[a-z0-9_]+\.u_macro$}
+set sram_clock_pin          A_CLK
+set sram_clock_count        9
+set sram_clock_advance      0.70
+set sram_clock_tolerance    0.10
+set sram_branch_buffer      sg13g2_buf_16
+set sram_leaf_buffer        sg13g2_buf_8
+set sram_delay_buffer       sg13g2_buf_4
+set sram_pair_distance      150.0
+set sram_tap_radius         300.0
+
+# ----------------------------------------------------------------------------
+# Useful skew
+# ----------------------------------------------------------------------------
+# At most three buffer levels (about 0.35 ns at the slow corner) in front
+# of a register that misses setup, kept only where its launch paths keep
+# the margin.
+set useful_skew_buffer      sg13g2_buf_4
+set useful_skew_rounds      3
+set useful_skew_margin      0.10
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+set cts_setup_margin        0.0
+set cts_hold_margin         0.03
+set cts_repair_tns_percent  100
+set hold_area_limit_pct     8.0
