@@ -32,6 +32,10 @@ Areas are standard-cell areas without macros (1,294,000 um2).
                    scan stitched                                                                             chains 8 x 581 and 242
    P7    f7a0ad9   detailed place     -0.017     -0.024     -0.062     0         .      636,020     54.8%   P6 continued; global-route WNS -0.357;
                                                                                                              worst path AHB input to lookahead address
+   P8    85fa71a   global route       -0.066     -0.097     +0.022     0         .      706,261     56.8%   after the clock tree and repair; SRAM
+                   after clock tree                                                                          branch 0.663 ns early (slow); 49 hold
+                                                                                                             buffers, 356 um2 (0.05% of cell area);
+                                                                                                             clk skew 0.308 ns slow; 30 diodes
    ====  ========  =================  =========  =========  =========  ========  =====  ==========  ======  =========================================
 
 2 Function runs
@@ -51,6 +55,8 @@ The runs of the sign-off command's function checks are listed below.
                    mutants                          reset change (first record below)
    B4    85fa71a   lock, design, bench, coverage,   all pass; hit 5, miss 5, 0.9966; 7 mutants survive within the
                    mutants                          bars
+   B5    739994a   lock, design, bench, coverage,   all pass after the prefetch conversion fix that the new
+                   mutants                          prefetch checks called for; 3 mutants survive
    ====  ========  ===============================  ===========================================================
 
 3 Records
