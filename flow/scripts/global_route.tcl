@@ -23,6 +23,30 @@ set_dont_use $dont_use_cells
 set_placement_padding -global -left $cell_padding -right $cell_padding
 
 # ----------------------------------------------------------------------------
+# Metal4 over the SRAMs
+# ----------------------------------------------------------------------------
+# The SRAMs obstruct Metal1 to Metal3 whole, but Metal4 only in upright
+# strips with gaps between them, and their VDD! and VSS! pins stand on Metal4
+# in the periphery. The global router counts the gaps as capacity and sends
+# nets between the two pin channels of a macro column through them, and the
+# detailed router then left about 1,500 shorts and spacing faults with the
+# supplies and each other over the macros (run R1). A Metal4 obstruction over
+# each macro leaves Metal5 across and TopMetal1 upright for those nets.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+set macro_obstructions 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    odb::dbObstruction_create [ord::get_db_block] $metal4 \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    incr macro_obstructions
+}
+if {$macro_obstructions != 9} {
+    error "expected 9 macros to obstruct on Metal4, found $macro_obstructions"
+}
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 # Without -allow_congestion the router stops the stage on overflow. The
@@ -30,7 +54,7 @@ set_placement_padding -global -left $cell_padding -right $cell_padding
 # layer assignment may still clear, so the overflow is read from the final
 # three-dimensional report of every route, incremental ones too.
 proc route_and_check {args} {
-    tee -variable log [concat global_route $args]
+    tee -variable log [concat global_route -verbose $args]
     if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $log -> overflow]} {
         error "global route printed no final congestion report"
     }
@@ -41,7 +65,7 @@ proc route_and_check {args} {
 }
 
 pin_access
-route_and_check -verbose -congestion_iterations $grt_congestion_iterations \
+route_and_check -congestion_iterations $grt_congestion_iterations \
     -congestion_report_file $report_dir/grt_congestion.rpt
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $report_dir/grt_setup_initial.rpt
@@ -58,14 +82,14 @@ if {$grt_repair_timing} {
     repair_design
     global_route -start_incremental
     detailed_placement
-    route_and_check -end_incremental -verbose -congestion_report_file $report_dir/grt_congestion_design.rpt
+    route_and_check -end_incremental -congestion_report_file $report_dir/grt_congestion_design.rpt
 
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $grt_setup_margin
     repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $grt_setup_margin
     global_route -start_incremental
     detailed_placement
-    route_and_check -end_incremental -verbose -congestion_report_file $report_dir/grt_congestion_timing.rpt
+    route_and_check -end_incremental -congestion_report_file $report_dir/grt_congestion_timing.rpt
 }
 
 # ----------------------------------------------------------------------------
@@ -83,7 +107,7 @@ foreach round {1 2} {
     repair_design -slew_margin $grt_slew_margin
     global_route -start_incremental
     detailed_placement
-    route_and_check -end_incremental -verbose -congestion_report_file $report_dir/grt_congestion_antennas.rpt
+    route_and_check -end_incremental -congestion_report_file $report_dir/grt_congestion_antennas.rpt
 }
 
 # repair_design leaves a slew miss where a weak fanout buffer, which it adds
@@ -108,7 +132,7 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 detailed_placement
-route_and_check -end_incremental -verbose -congestion_report_file $report_dir/grt_congestion_antennas.rpt
+route_and_check -end_incremental -congestion_report_file $report_dir/grt_congestion_antennas.rpt
 puts "buffers sized up for slew: $upsized"
 global_connect
 check_placement -verbose
