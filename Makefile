@@ -133,7 +133,7 @@ place: scan_stitch
 # ----------------------------------------------------------------------------
 CTS_DB := $(FLOW_DIR)/cts/awasa_xip_cts.odb
 
-.PHONY: cts grt drt finish stream signoff
+.PHONY: cts grt drt finish stream signoff power-sources
 
 cts: place
 	$(RUN_STAGE) cts --dir $(FLOW_DIR)/cts --outputs $(CTS_DB) $(TOOLS) \
@@ -204,10 +204,34 @@ stream: finish
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-SIGNOFF_OUT := build/signoff/awasa_xip
+SIGNOFF_OUT   := build/signoff/awasa_xip
+POWER_SOURCES := $(FLOW_DIR)/pdn/awasa_xip.power.toml
 
-signoff: stream
-	signoff run signoff/awasa_xip.toml --out $(SIGNOFF_OUT)
+# Feed points of the IR-drop analysis, where the chip grid's straps cross the
+# block's TopMetal1 stripes. The committed copy must equal this one.
+power-sources: pdn
+	SOURCES_DB=$(PDN_DB) SOURCES_TOML=$(POWER_SOURCES) $(OPENROAD) flow/scripts/power_sources.tcl
+	cmp $(POWER_SOURCES) signoff/awasa_xip.power.toml
+
+# The project's own checks of the final database run whatever the sign-off
+# verdict, and either failing fails the target.
+FINAL_DB := $(FINAL_DIR)/awasa_xip.odb
+
+signoff: stream power-sources
+	@status=0; \
+	signoff run signoff/awasa_xip.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+.PHONY: own-checks check-scan-final
+own-checks:
+	@status=0; \
+	for target in check-floorplan check-scan-final check-hold-buffers check-hold-buffers-selftest \
+	              check-reset-x check-reset-x-selftest; do \
+	    $(MAKE) --no-print-directory $$target CHECK_DB=$(FINAL_DB) \
+	        || { echo "own check $$target: FAIL"; status=1; }; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Floorplan check and bad cases
@@ -263,5 +287,9 @@ clean:
 check-scan:
 	CORES=$(CORES) bash tests/scan_shift/run.sh
 
+check-scan-final:
+	CORES=$(CORES) STITCHED_DB=$(FINAL_DB) SHIFT_DIR=$(FLOW_DIR)/checks/scan_shift bash tests/scan_shift/run.sh
+
 include mk/verify.mk
+include mk/checks.mk
 include model/murphi/model.mk

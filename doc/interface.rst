@@ -463,4 +463,6 @@ data, and the reads that wait for it complete with ERROR.
 ``test_mode`` and ``scan_en`` are low in operation. With ``scan_en`` high, the
 flip-flops form nine scan chains from ``scan_in`` to ``scan_out``, chains 0 to
 7 on ``clk`` and chain 8 on ``phy_clk``. Every clock gate is open while
-``scan_en`` is high.
+``scan_en`` is high. ``scan_out`` is defined only in shift. In operation
+each ``scan_out`` shows the last flip-flop of its chain, which can be a data
+register without reset, so its value after reset can be unknown.

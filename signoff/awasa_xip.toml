@@ -3,7 +3,7 @@
 # Sign-off configuration of the main level
 # ============================================================================
 
-include = "signoff/awasa_xip.limits.toml"
+include = ["signoff/awasa_xip.limits.toml", "signoff/awasa_xip.power.toml"]
 design  = "design.json"
 
 # A whole run holds DRC over 3.6 mm2 in tiles and equivalence of about
@@ -34,3 +34,8 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
+
+# The IR-drop feed points are generated from the power grid database
+[[rebuilt]]
+committed = "signoff/awasa_xip.power.toml"
+built     = "build/flow/pdn/awasa_xip.power.toml"

@@ -1,0 +1,95 @@
+.. ============================================================================
+.. integration.rst
+.. Notes for placing the block in a chip
+.. ============================================================================
+
+=============================
+Awasa-XIP integration notes
+=============================
+
+Awasa-XIP is delivered as a hard block for IHP SG13G2. It is routed on Metal1
+to TopMetal1 and leaves TopMetal2 to the chip's power grid. This document gives
+what the chip needs to place it, feed it and time it. The ports and their
+behaviour are specified in the Awasa-XIP interface document.
+
+1 Outline and pins
+==================
+
+The block is a 3:2 rectangle whose size is derived in the Awasa-XIP
+implementation plan (section 13). The core is inset by 10 um on every side.
+Signal pins are on Metal4 (north and south edges), 1 um deep, and are placed
+by the floorplan script from the groups below.
+
+.. table:: Pin groups
+
+   ==========  ================================================  ===================
+   edge        ports                                             span of the edge
+   ==========  ================================================  ===================
+   north       ``ahbc_*``                                        4% to 30%
+   north       ``cfg_*``, ``clk``, ``rst_n``, ``test_mode``,     38% to 62%
+               ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   north       ``ahbs_*``                                        70% to 96%
+   south       ``phy_*``, ``scan_in[8]``, ``scan_out[8]``        6% to 30%
+   ==========  ================================================  ===================
+
+No signal or clock of the block uses TopMetal2, so the chip may route over the
+block on TopMetal2 only.
+
+2 Power
+=======
+
+2.1 Supply pins
+---------------
+
+The block has one supply, VDD at 1.2 V, and ground VSS. The SRAMs' periphery
+and array supplies are both tied to VDD inside the block. The supply pins are
+the block's TopMetal1 stripes, which run north to south over the whole core,
+5 um wide, VSS and VDD alternating every 30 um.
+
+.. table:: TopMetal1 supply stripes
+
+   =====  ==========  ===============  ========================================
+   net    width (um)  pitch (um)       first stripe centre from the west edge
+   =====  ==========  ===============  ========================================
+   VSS    5.0         60.0             30.08 um
+   VDD    5.0         60.0             60.08 um
+   =====  ==========  ===============  ========================================
+
+Inside the block, Metal1 rails follow the rows and join the TopMetal1 stripes
+through Metal5 stripes that run east to west every 22.68 um for each net, 2 um
+wide. The Metal5 stripes also cross the SRAMs' upright Metal4 supply pins.
+
+2.2 Chip grid
+-------------
+
+The block assumes TopMetal2 straps of the chip grid running east to west
+across it, with VDD and VSS alternating. Each strap is 10 um wide, the straps
+of one net repeat every 150 um, and the centres lie 75 um (VDD) and 150 um
+(VSS) above the block's south edge, then every 150 um. The chip joins each
+strap to every TopMetal1 stripe of the same net that it crosses, by a TopVia2
+array that fills the crossing.
+
+Sign-off takes those crossings as the only feed points of the static IR-drop
+analysis. They are generated from the database's stripes and the strap
+settings by ``flow/scripts/power_sources.tcl`` into
+``signoff/awasa_xip.power.toml``. A chip grid with a wider strap pitch or an
+offset that misses stripes must be checked again with its own crossings.
+
+2.3 IR-drop budget
+------------------
+
+The specification allows a static drop of 2% of the supply on each rail, which
+is 24 mV at 1.2 V, measured from the strap crossings to the cell and macro
+supply pins. The drop of the chip's own grid up to the straps comes on top and
+belongs to the chip's budget.
+
+3 Clocks and timing
+===================
+
+The block's two clocks, ``clk`` (8.333 ns) and ``phy_clk`` (20 ns), are
+asynchronous to each other, and the block synchronizes every crossing itself.
+The chip must time the port budgets of the specification at the block's
+ports: 3.3 ns for the AHB ports and ``rst_n``, 4.2 ns for the configuration
+stream, and 9.0 ns for the flash PHY ports, each as input and output delay
+against the port's clock. Scan shift runs at 25 MHz on both clocks with
+``test_mode`` and ``scan_en`` high.
