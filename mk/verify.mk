@@ -7,9 +7,9 @@ SIGNOFF_CFG ?= signoff/awasa_xip.toml
 
 .PHONY: ci ci-function ci-early test-model test-units
 
-# Function checks of the sign-off command, mutants included
+# Function checks of the sign-off command, coverage and mutants included
 ci-function:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # Reference model
 test-model:
