@@ -24,8 +24,17 @@ def input_digest(paths, command, variables, tools):
     for tool in tools:
         version = subprocess.run(tool, shell=True, capture_output=True, text=True)
         digest.update(version.stdout.encode() + b"\0")
-    digest.update("\0".join(command).encode())
+    digest.update("\0".join(pinned_command(command)).encode())
     return digest.hexdigest()
+
+
+# The cores that a run is pinned to do not change its result, so 'taskset
+# -c LIST' is left out of the digest. The thread count stays in.
+def pinned_command(command):
+    for index in range(len(command) - 2):
+        if command[index:index + 2] == ["taskset", "-c"]:
+            return command[:index] + command[index + 3:]
+    return command
 
 
 def main():
