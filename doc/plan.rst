@@ -231,8 +231,9 @@ The main budgets at the slow corner with 5% OCV are derived below.
 ===========
 
 The trial outline was 2,250 um by 1,500 um (3:2), with the core inset by
-10 um. The outline is now 2,325 um by 1,550 um, which gives 56% utilization,
-counted as standard-cell area plus macro area over core area (section 13). The
+10 um. The outline at RTL freeze is 2,317.5 um by 1,545 um, which gives 56%
+utilization, counted as standard-cell area plus macro area over core area
+(section 13). The
 scripts find each macro by query and place it relative to the core edges, so
 the same script serves the final outline.
 
@@ -359,8 +360,32 @@ alone is about 10,250 cells, the pseudo-LRU 2,500 and the miss sequencer 3,400.
 
 The outline follows from the placed area. At the trial outline of 2,250 by
 1,500 um the stitched, placed design held about 671,000 um2 of standard cells
-and 1,294,000 um2 of macros, 1,965,000 um2 in all. At 56% this needs a core of
-3.51 mm2, and a 3:2 die with a 10 um inset gives 2,325 by 1,550 um (core
-2,305 by 1,530 um, 3.53 mm2, 55.7%). The macro placement script places the
-columns against the core edges, so the spine widens to 736 um and the north
-band to about 306 um. The outline is derived again at RTL freeze.
+and 1,294,000 um2 of macros, 1,965,000 um2 in all. At 56% this needed a core of
+3.51 mm2, and a 3:2 die with a 10 um inset gave 2,325 by 1,550 um. The macro
+placement script places the columns against the core edges, so the spine
+widened to 736 um and the north band to about 306 um.
+
+The RTL is frozen at commit 739994a. From there on an RTL change needs a
+reason from a report, a review or a failing test. The outline was derived
+again from the frozen design, measured in the same way: the stitched design
+after global placement (run P9), before the clock tree and the repairs that
+follow it.
+
+.. table:: Outline at RTL freeze
+
+   ==============================================  ======================
+   item                                            value
+   ==============================================  ======================
+   standard-cell area, stitched and placed         667,735 um2
+   macro area (eight 512x64, one 256x64)           1,294,000 um2
+   core area for 56%                               3,503,098 um2
+   die, 3:2, core inset 10 um                      2,317.5 by 1,545.0 um
+   core after rounding to the site and row grid    2,297.4 by 1,523.7 um
+   utilization at that core                        56.0%
+   ==============================================  ======================
+
+The die height h solves (1.5 h - 20)(h - 20) = 3,503,098 um2, which gives
+1,544.9 um, rounded up to 1,545 um. The clock trees, hold buffers and timing
+repair add about 5% of cell area after this point, so the routed design
+stands near 57%. The spine narrows to about 729 um and the north band to about
+301 um.

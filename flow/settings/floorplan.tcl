@@ -6,10 +6,9 @@
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# Outline for 56% utilization, derived in the plan (section 8). It is
-# derived again at RTL freeze.
-set die_width             2325.0
-set die_height            1550.0
+# Outline for 56% utilization at RTL freeze, derived in the plan (section 13)
+set die_width             2317.5
+set die_height            1545.0
 set core_inset            10.0
 set utilization_target    56.0
 set utilization_tolerance 2.0
