@@ -26,7 +26,7 @@ if {![grt::have_routes]} {
 # The router takes the layers from the global routes' settings, the kit's
 # rules from the technology LEF, and the thread count from the session.
 set route_args [list -output_drc $report_dir/drt_drc.rpt -output_maze $stage_dir/maze.log \
-    -droute_end_iter $drt_end_iteration -drc_report_iter_step 10 -verbose 1]
+    -droute_end_iter $drt_end_iteration -drc_report_iter_step 1 -verbose 1]
 detailed_route {*}$route_args
 
 # Each antenna repair places diodes, and the router then mends the nets
