@@ -219,7 +219,7 @@ FINAL_DB := $(FINAL_DIR)/awasa_xip.odb
 
 signoff: stream power-sources
 	@status=0; \
-	signoff run signoff/awasa_xip.toml --out $(SIGNOFF_OUT) || status=1; \
+	taskset -c $(CORES) signoff run signoff/awasa_xip.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
