@@ -201,6 +201,13 @@ stream: finish
 	        --allow-empty 'RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	        --out $(FINAL_GDS) --png $(FINAL_PICTURE)
 
+# The README's picture is the streamed GDS's, scaled down
+README_PICTURE := doc/images/awasa_xip_final.png
+
+.PHONY: picture
+picture: stream
+	convert $(FINAL_PICTURE) -filter Box -resize 900x600 -colors 64 PNG8:$(README_PICTURE)
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------

@@ -30,9 +30,9 @@ it. The findings and their status are listed below.
    DR3    a lookup across the tag write misses both the   minor     the fill keeps matching until every lookup      pipeline model; bench
           array and the retired fill entry, and the line            that read the old tag has passed L3             ``basic``
           is fetched twice
-   DR4    the miss latency of 5 edges is not guaranteed   serious   data FIFO write pointer bounded to 3 ns; one    bench ``latency``; SDC
-          with the pointer bounded to one core period               register stage into ``hrdata``; 6 edges with    bound checked at sign-off
-                                                                    the three-stage synchronizer (DR13)
+   DR4    the miss latency of 5 edges is not guaranteed   serious   data FIFO write pointer bounded to 3 ns; one    bench ``latency`` (run B6);
+          with the pointer bounded to one core period               register stage into ``hrdata``; 6 edges with    SDC bound checked at
+                                                                    the three-stage synchronizer (DR13)             sign-off (run S1)
    DR5    the first fetch after ``rst_n`` is lost, or     serious   resets timed as inputs; first address phase     bench ``reset_core``
           the port and the post-reset sweep deadlock                taken; ``hreadyout`` low until the sweep ends;
                                                                     sweeps before ports
@@ -44,10 +44,10 @@ it. The findings and their status are listed below.
           with OKAY                                                 reads with ERROR
    DR8    stream buffers survive window, key and flush    serious   a window write, key write or flush empties      pipeline model; bench
           commands and serve old plaintext                          both buffers                                    ``config``
-   DR9    about 375 signals from the north ports must     serious   tag macro moved to the south end of the spine;  run P7: global route, no overflow
-          pass two 80 um gaps beside the tag macro                  236 um band across the north of the die
-   DR10   SRAM input hold of about 1 ns at the slow       serious   the SRAM clock pins hang on a branch about      clock tree run (not yet built)
-          corner would take about 1,600 of the ECO's                0.7 ns ahead of the register tree
+   DR9    about 375 signals from the north ports must     serious   tag macro moved to the south end of the spine;  run P12: global and detailed
+          pass two 80 um gaps beside the tag macro                  236 um band across the north of the die         route clean
+   DR10   SRAM input hold of about 1 ns at the slow       serious   the SRAM clock pins hang on a branch about      run P12: no hold cell at an
+          corner would take about 1,600 of the ECO's                0.7 ns ahead of the register tree               SRAM input
           1,860 allowed changes
    DR11   the AES round was given 8.083 ns, and the       minor     budgets corrected in the plan (7.0 ns round,    trial synthesis of the AES
           window-count swing was misstated                          1,440 cells across the window range)            engine
@@ -71,10 +71,21 @@ it. The findings and their status are listed below.
 2 Status
 ========
 
-The bench runs named above pass on the current RTL (run B4 of the runs
+The bench runs named above pass on the frozen RTL (run B6 of the runs
 table), and both protocol models pass with their planted variants failing.
-DR9 is covered at placement only: run P7 has no global-route overflow at the
-spine's north mouth, and detailed routing has not been run. DR10 is open
-until the clock tree and its early SRAM branch are built. DR13 needed a
-second fix: the first version cleared the PHY side's pointers from an
-asynchronous status and failed ``reset_phy`` (run B3).
+
+DR4 is covered by bench run ``latency``, which sweeps the phase of
+``phy_clk`` against ``clk`` in eighths of the core period, two seeded ratios
+within 0.25% of 20 ns, and a locked 5:12 ratio in which PHY edges meet core
+edges in one time step. The worst critical word arrives 5 edges after its
+PHY edge in every phase and 6 edges only in the locked case, which stands in
+for a pointer that just misses a core edge. The 3 ns bound on the pointer is
+timed by sign-off (run S1).
+
+DR9 is covered by run P12: global routing has no overflow at the spine's
+north mouth, and detailed routing ends with no violation. DR10 is covered by
+run P12: the SRAM clock branch arrives 0.740 ns ahead of the register tree
+at the slow corner, and none of the 266 hold cells of the final database
+drives an SRAM input. DR13 needed a second fix: the first version cleared
+the PHY side's pointers from an asynchronous status and failed
+``reset_phy`` (run B3).

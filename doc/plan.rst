@@ -275,8 +275,28 @@ core, macros included, and cross the SRAMs' vertical Metal4 supply pins
 (``VDD!``, ``VDDARRAY!``, ``VSS!``). TopMetal1 stripes run north to south and
 are the block's supply pins. TopMetal2 is not used. The chip grid's TopMetal2
 straps cross the TopMetal1 stripes, and those crossings are the feed points
-given to sign-off. Stripe widths and pitches follow from the 2% static drop
-limit and the measured power (section 13).
+given to sign-off. The chip grid assumed for them is given in the Awasa-XIP
+integration notes.
+
+The stripes are sized below. The Metal5 pitch of six rows keeps at least one
+VDD and one VSS stripe across the 38.8 um periphery supply pins of every
+SRAM, and the TopMetal1 pitch of 60 um leaves about two thirds of that layer
+to signals. The drop limit then sets no tighter bound: at the measured power
+of 21.3 mW (17.8 mA at 1.2 V, bench workload, run S1) the worst static drop
+from the strap crossings is 0.62 mV on VDD and 0.52 mV on VSS, 0.05% of the
+supply against the limit of 2% (24 mV). A drop that grows linearly with
+current would stay within the limit up to about 40 times that power.
+
+.. table:: Supply stripes
+
+   ===========  =========  ==========  =====================================
+   layer        width      pitch       direction and role
+   ===========  =========  ==========  =====================================
+   Metal1       0.44 um    3.78 um     rails along the rows
+   Metal5       2.0 um     22.68 um    east to west, VDD and VSS 11.34 um
+                                       apart, across macros and cells
+   TopMetal1    5.0 um     60.0 um     north to south, block supply pins
+   ===========  =========  ==========  =====================================
 
 10 Clock trees and scan
 =======================

@@ -36,6 +36,25 @@ Areas are standard-cell areas without macros (1,294,000 um2).
                    after clock tree                                                                          branch 0.663 ns early (slow); 49 hold
                                                                                                              buffers, 356 um2 (0.05% of cell area);
                                                                                                              clk skew 0.308 ns slow; 30 diodes
+   P9    76cd694   global route       -0.573     -9.325     +0.030     0         .      707,674     56.9%   RTL frozen (739994a); stitched placement
+                   after clock tree                                                                          667,735 um2 (55.7%); 67 diodes, 4 antenna
+                                                                                                             faults left
+   R1    76cd694   detailed route,    .          .          .          .         1,873  .           .       P9; stalled over the macros after 14
+                   stopped                                                                                   iterations (record below)
+   R2    53bd031   detailed route,    -0.573     .          .          0         1,274  .           .       P9 with Metal4 obstructed over the
+                   stopped            (grt)                                                                     macros; stopped at iteration 5
+   P10   34704cd   global route       -0.058     -0.122     +0.017     0         .      705,442     57.1%   2,317.5 x 1,545 um outline of RTL freeze;
+                   after clock tree                                                                          placed 56.07%; clock tree WNS +0.008,
+                                                                                                             SRAM branch 0.740 ns early (slow)
+   P11   34704cd   global route,      .          .          .          not       .      .           .       P10 with Metal4 to TopMetal1 obstructed
+                   stopped                                             cleared                                  over the macros
+   P12   ee5b2d4   detailed route     -0.167     -1.958     +0.030     0         0      707,520     57.2%   P10 with Metal5 and TopMetal1 at half
+                                      (grt)      (grt)      (grt)                                            capacity over the macros; 0 violations
+                                                                                                             after 20 iterations, 153 diodes, 1
+                                                                                                             antenna fault left
+   P13   ee5b2d4   detailed route,    -0.183     -2.605     +0.022     0         10005  736,322     58.0%   P12 with soft blockages over the pin
+                   stopped            (grt)      (grt)      (grt)                                            channels (not committed); stopped at
+                                                                                                             iteration 2 once P12 had converged
    ====  ========  =================  =========  =========  =========  ========  =====  ==========  ======  =========================================
 
 2 Function runs
@@ -57,11 +76,34 @@ The runs of the sign-off command's function checks are listed below.
                    mutants                          bars
    B5    739994a   lock, design, bench, coverage,   all pass after the prefetch conversion fix that the new
                    mutants                          prefetch checks called for; 3 mutants survive
+   B6    2fb9251   lock, design, bench, coverage,   all pass in 5 min 43 s on 4 cores; coverage 99.6% of lines,
+                   mutants                          99.4% of branches; 29 of 30 and 19 of 20 mutants caught, 2
+                                                    survivors argued equivalent; miss latency 6 only where a PHY
+                                                    edge meets a clk edge
    ====  ========  ===============================  ===========================================================
 
-3 Records
+3 Sign-off runs
+===============
+
+Whole runs of the sign-off command are listed below. Each has a record in
+this folder.
+
+.. table:: Sign-off runs
+
+   ====  ========  ====================  ========  ==========================================================
+   run   commit    database              verdict   open items
+   ====  ========  ====================  ========  ==========================================================
+   S1    21eff11   P12, routed and       FAIL      slack (setup -2.112 ns slow, hold -0.039 ns fast, shift
+                   streamed                        setup -6.253 ns), electrical (48 slew, 60 capacitance),
+                                                   antenna (1 net), record; every other failure was a pending
+                                                   row with nothing under it
+   ====  ========  ====================  ========  ==========================================================
+
+4 Records
 =========
 
 Runs that decided something have a record in this folder: "Run record: PHY
-reset crossing against its bound" (P1 to P3, B3, B4) and "Run record: tag
-write mask read differently" (B2, B4).
+reset crossing against its bound" (P1 to P3, B3, B4), "Run record: tag
+write mask read differently" (B2, B4), "Run record: detailed routing over
+the SRAM columns" (R1, R2, P11 to P13) and "Run record: first whole sign-off"
+(S1).

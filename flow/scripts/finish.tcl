@@ -40,14 +40,19 @@ set antenna_violations [check_antennas -report_file $report_dir/final_antennas.r
 # Signal wires stay at TopMetal1 and below
 set top_level [[[ord::get_db_tech] findLayer TopMetal1] getRoutingLevel]
 set high 0
+set decoder [odb::dbWireDecoder]
+set wire_opcodes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+    $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_RECT]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        set layer [$shape getTechLayer]
-        if {[$layer getRoutingLevel] > $top_level} { incr high; break }
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in $wire_opcodes && [[$decoder getLayer] getRoutingLevel] > $top_level} {
+            incr high
+            break
+        }
     }
 }
 if {$high} {
