@@ -12,7 +12,7 @@ Run record: detailed routing over the SRAM columns
 
 The first detailed route (run R1, on the global routes of run P9) fell from
 26,445 violations to 3,697 in three iterations and then stalled. After 14
-iterations, about 40 minutes each towards the end, it still had 1,873, and it
+iterations, over 20 minutes each towards the end, it still had 1,873, and it
 was stopped. The router's report after iteration 10 placed them as follows.
 
 .. table:: Violations of run R1 after iteration 10
@@ -70,7 +70,7 @@ count shows. Fewer nets cross the columns, and those that do find room.
    =====  =================================  =========  ===========  ============  =========
    R1     none                               -0.573     3,697        1,873 (14)    about 120
    R2     Metal4 obstructed                  -0.573     1,320        1,274 (4)     stopped
-   P12    and Metal5, TopMetal1 at 0.5       -0.167     452          0 (20)        41
+   P12    and Metal5, TopMetal1 at 0.5       -0.167     452          0 (20)        about 40
    =====  =================================  =========  ===========  ============  =========
 
 The adjustment costs timing on global routes, since repair has to buffer the
