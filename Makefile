@@ -17,7 +17,7 @@ YOSYS     := taskset -c $(CORES) yosys
 OPENROAD  := env QT_QPA_PLATFORM=offscreen taskset -c $(CORES) openroad -no_init -no_splash -threads $(THREADS) -exit
 TOOLS     := --tools "yosys -V" "openroad -version"
 
-COMMON      := flow/settings/common.tcl flow/scripts/lib.tcl
+COMMON      := flow/settings/common.tcl flow/settings/layer_rc.tcl flow/scripts/lib.tcl
 CONSTRAINTS := constraints/awasa_xip_func.sdc /opt/signoff/sdc.tcl
 MACRO_VIEWS := $(foreach view, 512x64_c2_bm_bist_slow_1p08V_125C 512x64_c2_bm_bist_fast_1p32V_m55C \
                                  256x64_c2_bm_bist_slow_1p08V_125C 256x64_c2_bm_bist_fast_1p32V_m55C, \
@@ -165,14 +165,33 @@ drt: grt
 	    -- $(OPENROAD) flow/scripts/detail_route.tcl
 
 # ----------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ----------------------------------------------------------------------------
+REPAIRED_DB := $(FLOW_DIR)/repair/awasa_xip_repaired.odb
+REPAIR_DB   := $(FLOW_DIR)/repair/awasa_xip_repair.odb
+REPAIR_INPUTS := $(COMMON) $(CONSTRAINTS) $(KIT_VIEWS) flow/settings/place.tcl flow/settings/route.tcl \
+                 flow/scripts/reroute.tcl flow/scripts/extract.tcl
+
+.PHONY: repair repair_antennas
+repair: drt
+	$(RUN_STAGE) repair --dir $(FLOW_DIR)/repair --outputs $(REPAIRED_DB) $(TOOLS) \
+	    --inputs $(DRT_DB) $(REPAIR_INPUTS) flow/scripts/post_route.tcl \
+	    -- $(OPENROAD) flow/scripts/post_route.tcl
+
+repair_antennas: repair
+	$(RUN_STAGE) repair_antennas --dir $(FLOW_DIR)/repair --outputs $(REPAIR_DB) $(TOOLS) \
+	    --inputs $(REPAIRED_DB) $(REPAIR_INPUTS) flow/scripts/post_route_antennas.tcl \
+	    -- $(OPENROAD) flow/scripts/post_route_antennas.tcl
+
+# ----------------------------------------------------------------------------
 # Fill and final views
 # ----------------------------------------------------------------------------
 FINAL_DIR   := $(FLOW_DIR)/final
 FINAL_VIEWS := $(addprefix $(FINAL_DIR)/awasa_xip., odb def v)
 
-finish: drt
+finish: repair_antennas
 	$(RUN_STAGE) finish --dir $(FINAL_DIR) --outputs $(FINAL_VIEWS) $(TOOLS) \
-	    --inputs $(DRT_DB) $(COMMON) $(CONSTRAINTS) $(KIT_VIEWS) \
+	    --inputs $(REPAIR_DB) $(COMMON) $(CONSTRAINTS) $(KIT_VIEWS) \
 	             flow/settings/route.tcl flow/scripts/finish.tcl \
 	    -- $(OPENROAD) flow/scripts/finish.tcl
 
@@ -224,9 +243,14 @@ power-sources: pdn
 # verdict, and either failing fails the target.
 FINAL_DB := $(FINAL_DIR)/awasa_xip.odb
 
+# RECORD=1 writes the run's figures to runs/signoff.csv, after a change that
+# moves them.
+RECORD ?= 0
+SIGNOFF_ARGS := $(if $(filter 1,$(RECORD)),--record)
+
 signoff: stream power-sources
 	@status=0; \
-	taskset -c $(CORES) signoff run signoff/awasa_xip.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	taskset -c $(CORES) signoff run signoff/awasa_xip.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

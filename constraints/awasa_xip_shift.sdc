@@ -20,10 +20,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ----------------------------------------------------------------------------
 # Test controls
 # ----------------------------------------------------------------------------
-# Test mode is on during shift, which bypasses the reset synchronizers.
+# The chip's test controller holds test_mode high during test. The block
+# does not read it, and its reset synchronizers stay in the chains.
 set_case_analysis 1 [get_ports test_mode]
 # Scan shift is on, so every flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
+# The core reset is held released during shift, since every flop's
+# asynchronous clear would empty the chains. Its paths, the functional
+# crossing into the PHY-side reset status among them, have no meaning here.
+set_case_analysis 1 [get_ports rst_n]
 
 # ----------------------------------------------------------------------------
 # Variation, drivers and loads

@@ -466,3 +466,21 @@ flip-flops form nine scan chains from ``scan_in`` to ``scan_out``, chains 0 to
 ``scan_en`` is high. ``scan_out`` is defined only in shift. In operation
 each ``scan_out`` shows the last flip-flop of its chain, which can be a data
 register without reset, so its value after reset can be unknown.
+
+Resets in test are given in the table below. The block has no reset bypass,
+and ``test_mode`` is not read inside it, so the reset synchronizers are
+ordinary scan flip-flops in the chains.
+
+.. table:: Resets in scan shift and capture
+
+   =============  =====================================================  =====================================================
+   reset          scan shift (``scan_en`` high)                          capture (``scan_en`` low)
+   =============  =====================================================  =====================================================
+   ``rst_n``      held high, since it clears chains 0 to 7               held high, or pulsed to test the reset itself
+                  asynchronously
+   ``phy_rst_n``  held high, since it clears most of chain 8              held high, or pulsed to test the reset itself
+                  asynchronously
+   =============  =====================================================  =====================================================
+
+The shift mode's timing holds ``rst_n`` high by case analysis, which removes
+the functional crossing from ``rst_n`` into the PHY-side reset status.

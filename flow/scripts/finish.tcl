@@ -9,7 +9,7 @@ source flow/settings/route.tcl
 set stage_dir $flow_dir/final
 file mkdir $stage_dir $report_dir
 
-read_db $flow_dir/drt/${design_top}_drt.odb
+read_db $flow_dir/repair/${design_top}_repair.odb
 read_timing_views
 set ::clock_tree_built 1
 read_constraints

@@ -16,9 +16,6 @@ set ::clock_tree_built 1
 read_constraints
 set_parasitic_estimates
 set_routing_settings
-foreach {layer adjustment} $grt_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
 set_dont_use $dont_use_cells
 set_placement_padding -global -left $cell_padding -right $cell_padding
 
@@ -46,20 +43,7 @@ if {$macro_obstructions != 9} {
     error "expected 9 macros to obstruct on Metal4, found $macro_obstructions"
 }
 
-# Over the macros the supply stripes and their vias to the SRAM pins take
-# more of Metal5 and TopMetal1 than the global router's blockage count shows,
-# and detailed routing left most of its shorts there (run R2). Those layers
-# keep half their capacity over each macro.
-set macro_layer_adjustment 0.5
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set region [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-    foreach layer {Metal5 TopMetal1} {
-        set_global_routing_region_adjustment $region -layer $layer -adjustment $macro_layer_adjustment
-    }
-}
+set_global_route_adjustments
 
 # ----------------------------------------------------------------------------
 # Global route

@@ -27,8 +27,11 @@ proc read_timing_views {} {
     }
 }
 
+# The platform's table, then layer RC fitted to the routed design's
+# extraction, which the timing views' corners must exist for.
 proc set_parasitic_estimates {} {
     source $::platform_dir/setRC.tcl
+    source flow/settings/layer_rc.tcl
 }
 
 # The flow reads the functional SDC with test_mode and scan_en left free, so
@@ -183,5 +186,51 @@ proc set_routing_settings {} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     foreach {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
+# Global-route capacity held back by layer, and over each macro. Over the
+# macros the supply stripes and their vias to the SRAM pins take more of
+# Metal5 and TopMetal1 than the global router's blockage count shows, and
+# detailed routing left most of its shorts there (run R2), so those layers
+# keep half their capacity over each macro.
+proc set_global_route_adjustments {} {
+    foreach {layer adjustment} $::grt_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach inst [macro_instances] {
+        set box [$inst getBBox]
+        set region [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        foreach layer {Metal5 TopMetal1} {
+            set_global_routing_region_adjustment $region -layer $layer -adjustment $::macro_layer_adjustment
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+# Extraction rewrites the routed wires in a way that the detailed router no
+# longer reads (DRT-1010), so it runs on a written copy in a session of its
+# own, and the session that asked reads the SPEF.
+proc extract_routed_parasitics {db spef {write 1}} {
+    if {$write} { write_db $db }
+    exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef openroad -no_init -no_splash -exit flow/scripts/extract.tcl \
+        >@ stdout 2>@ stderr
+    read_corner_parasitics $spef
+}
+
+# Sign-off scales the extracted capacitance at each corner by its SPEF's
+# capacitance unit, and so does the flow.
+proc read_corner_parasitics {spef} {
+    foreach {corner scale} $::extraction_corner_scale {
+        set corner_spef [file rootname $spef]_$corner.spef
+        exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $corner_spef
+        if {[catch {exec grep -q -x "\\*C_UNIT $scale PF" $corner_spef}]} {
+            error "$corner_spef: the capacitance unit was not set"
+        }
+        read_spef -corner $corner $corner_spef
     }
 }

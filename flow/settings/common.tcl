@@ -45,3 +45,10 @@ set clock_gate_cell  sg13g2_slgcp_1
 # ----------------------------------------------------------------------------
 set flow_sdc         constraints/awasa_xip_func.sdc
 set clock_ports      {clk phy_clk}
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+set extraction_rules     $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set extraction_cut_ohms  {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set extraction_corner_scale {slow 1.12 fast 0.88}

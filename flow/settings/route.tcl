@@ -34,6 +34,7 @@ set grt_layer_adjustments {
     Metal5    0.05
     TopMetal1 0.10
 }
+set macro_layer_adjustment    0.5
 set grt_congestion_iterations 20
 set grt_repair_timing         1
 set grt_setup_margin          0.0
@@ -52,3 +53,16 @@ set antenna_ratio_margin      10
 set drt_end_iteration         64
 set drt_antenna_iterations    3
 set fill_cells                {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ----------------------------------------------------------------------------
+# Hold margin from run S1, where 0.03 ns at global route left -0.039 ns at
+# sign-off.
+set post_repair_rounds        3
+set post_setup_margin         0.05
+set post_hold_margin          0.08
+set post_slew_margin          10
+set post_cap_margin           10
+set post_antenna_rounds       3
+set pin_buffer_cell           sg13g2_buf_4

@@ -1,0 +1,78 @@
+# ============================================================================
+# post_route_antennas.tcl
+# Antenna rounds and final checks after repair of awasa_xip
+# ============================================================================
+
+source flow/scripts/lib.tcl
+source flow/settings/place.tcl
+source flow/settings/route.tcl
+source flow/scripts/reroute.tcl
+
+set stage_dir $flow_dir/repair
+file mkdir $stage_dir $report_dir
+
+read_db $stage_dir/${design_top}_repaired.odb
+read_timing_views
+set ::clock_tree_built 1
+read_constraints
+set_parasitic_estimates
+set_routing_settings
+set_global_route_adjustments
+set_dont_use $dont_use_cells
+set_placement_padding -global -left $cell_padding -right $cell_padding
+
+set block [ord::get_db_block]
+set summary {}
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+set rounds 0
+set pin_buffers 0
+while {[check_antennas -report_file $report_dir/repair_antennas.rpt] && $rounds < $post_antenna_rounds} {
+    set before [snapshot]
+    incr pin_buffers [buffer_macro_antenna_pins $report_dir/repair_antennas.rpt]
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+    global_connect
+    legalize_changed
+    route_changed $before
+    incr rounds
+}
+set antenna_violations [check_antennas -report_file $report_dir/repair_antennas.rpt]
+lappend summary antenna_rounds $rounds antenna_pin_buffers $pin_buffers antenna_violations $antenna_violations
+
+# ----------------------------------------------------------------------------
+# Checks and checkpoint
+# ----------------------------------------------------------------------------
+global_connect
+check_macros
+check_supplies 1
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+if {$unrouted} {
+    error "$unrouted nets have no wires"
+}
+
+# ----------------------------------------------------------------------------
+# Checkpoint and extracted timing after repair
+# ----------------------------------------------------------------------------
+extract_routed_parasitics $stage_dir/${design_top}_repair.odb $stage_dir/${design_top}_repair.spef
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $report_dir/repair_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $report_dir/repair_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/repair_electrical.rpt
+set handle [open $report_dir/repair_electrical.rpt]
+set electrical_violations [regexp -all -line {\(VIOLATED\)$} [read $handle]]
+close $handle
+
+set handle [open $report_dir/repair_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+write_summary $report_dir/repair.rpt [concat [design_summary] [timing_summary] $summary \
+    [list electrical_violations $electrical_violations router_violations $violations]]
+if {$violations} {
+    error "the router left $violations DRC violations, see $report_dir/repair_drc.rpt"
+}
