@@ -42,10 +42,11 @@ estimate_parasitics -placement
 set summary {}
 set round 0
 while {1} {
+    set spef $stage_dir/${design_top}_round$round.spef
     if {$round == 0} {
-        extract_routed_parasitics $flow_dir/drt/${design_top}_drt.odb $stage_dir/${design_top}_round0.spef 0
+        extract_routed_parasitics $flow_dir/drt/${design_top}_drt.odb $spef 0
     } else {
-        extract_routed_parasitics $stage_dir/${design_top}_round$round.odb $stage_dir/${design_top}_round$round.spef
+        extract_routed_parasitics $stage_dir/${design_top}_round$round.odb $spef
     }
     report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $report_dir/repair_setup_round$round.rpt
     report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $report_dir/repair_hold_round$round.rpt
@@ -58,14 +59,21 @@ while {1} {
     if {$round > 0 && [dict get $figures setup_wns_ns] >= 0 && [dict get $figures hold_wns_ns] >= 0 && !$electrical} break
     if {$round == $post_repair_rounds} break
 
-    incr round
     set before [snapshot]
+    set sized [size_up_overloaded_buffers $report_dir/repair_electrical_round$round.rpt]
+    if {$sized} {
+        estimate_parasitics -placement
+        read_corner_parasitics $spef
+    }
+    incr round
     repair_design -slew_margin $post_slew_margin -cap_margin $post_cap_margin
+    set pin_buffers [buffer_macro_electrical_pins $report_dir/repair_electrical_left.rpt]
     repair_timing -setup -setup_margin $post_setup_margin
     repair_timing -hold -hold_margin $post_hold_margin -setup_margin $post_setup_margin
     legalize_changed
     lassign [route_changed $before] cells_changed nets_rerouted
-    lappend summary round${round}_cells_changed $cells_changed round${round}_nets_rerouted $nets_rerouted
+    lappend summary round${round}_cells_changed $cells_changed round${round}_nets_rerouted $nets_rerouted \
+        round${round}_pin_buffers $pin_buffers round${round}_buffers_sized $sized
 
     set handle [open $report_dir/repair_drc.rpt]
     set violations [regexp -all -line {^\s*violation type:} [read $handle]]

@@ -78,6 +78,68 @@ proc route_changed {before} {
     return $counts
 }
 
+# A buffer next to a macro pin, on the channel side of the macro: before an
+# input pin, or after an output pin with every load moved behind it.
+proc buffer_macro_pin {pin prefix} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [[$iterm getInst] getBBox]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] found x y
+    set offset [expr {$y - [$box yMin] < [$box yMax] - $y ? -5.0 : 5.0}]
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + $offset}]]
+    incr ::pin_buffer_count
+    set names [list -buffer_name ${prefix}_buffer_$::pin_buffer_count -net_name ${prefix}_net_$::pin_buffer_count]
+    if {[$iterm getIoType] eq "OUTPUT"} {
+        insert_buffer -buffer_cell $::pin_buffer_cell -net [get_nets -of_objects $pin] -location $location {*}$names
+    } else {
+        insert_buffer -buffer_cell $::pin_buffer_cell -load_pins $pin -location $location {*}$names
+    }
+}
+
+# Slew and capacitance misses that repair leaves at macro pins are on nets
+# that a macro pair shares along its pin channel, or on a long output net.
+# Each such pin gets its own buffer. Returns the number of buffers added.
+proc buffer_macro_electrical_pins {report} {
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set handle [open $report]
+    set pins {}
+    foreach line [split [read $handle] \n] {
+        if {![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)$} $line -> inst_name pin_name]} continue
+        set inst [[ord::get_db_block] findInst $inst_name]
+        if {$inst eq "NULL"} { error "electrical report names $inst_name, which is not in the design" }
+        if {[[$inst getMaster] isBlock]} { dict set pins $inst_name/$pin_name 1 }
+    }
+    close $handle
+    foreach name [dict keys $pins] {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} { error "electrical report names $name, which is not in the design" }
+        buffer_macro_pin $pin electrical_pin
+    }
+    return [dict size $pins]
+}
+
+# repair_design leaves a few buffers on loads beyond their limit. Each one
+# that a violator report names is replaced by a strong one, in the database
+# alone, so the caller reads the parasitics again. Returns the number.
+proc size_up_overloaded_buffers {report} {
+    set handle [open $report]
+    set names {}
+    foreach line [split [read $handle] \n] {
+        if {![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)$} $line -> inst_name pin_name]} continue
+        set inst [[ord::get_db_block] findInst $inst_name]
+        if {$inst eq "NULL"} { error "electrical report names $inst_name, which is not in the design" }
+        if {[regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]] && [[$inst findITerm $pin_name] isOutputSignal]} {
+            dict set names $inst_name 1
+        }
+    }
+    close $handle
+    set strong [[ord::get_db] findMaster $::slew_fix_buffer]
+    foreach name [dict keys $names] {
+        [[ord::get_db_block] findInst $name] swapMaster $strong
+    }
+    return [dict size $names]
+}
+
 # Antenna faults at macro pins are mended by a buffer next to the pin, since
 # a diode of the repair leaves the cumulative ratio of the wire into the
 # macro unchanged. Returns the number of buffers added.
@@ -92,17 +154,10 @@ proc buffer_macro_antenna_pins {report} {
         if {$pin ne "" && [string match *VIOLATED* $line]} { dict set pins $pin 1 }
     }
     close $handle
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set added 0
     foreach name [dict keys $pins] {
         set pin [get_pins -quiet $name]
         if {![llength $pin]} { error "antenna report names $name, which is not in the design" }
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        incr ::pin_buffer_count
-        insert_buffer -buffer_cell $::pin_buffer_cell -load_pins $pin \
-            -buffer_name antenna_pin_buffer_$::pin_buffer_count -net_name antenna_pin_net_$::pin_buffer_count \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 5.0}]]
-        incr added
+        buffer_macro_pin $pin antenna_pin
     }
-    return $added
+    return [dict size $pins]
 }
