@@ -167,20 +167,29 @@ drt: grt
 # ----------------------------------------------------------------------------
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
-REPAIRED_DB := $(FLOW_DIR)/repair/awasa_xip_repaired.odb
-REPAIR_DB   := $(FLOW_DIR)/repair/awasa_xip_repair.odb
+REPAIR_ROUNDS := 1 2 3
+REPAIR_DB     := $(FLOW_DIR)/repair/awasa_xip_repair.odb
 REPAIR_INPUTS := $(COMMON) $(CONSTRAINTS) $(KIT_VIEWS) flow/settings/place.tcl flow/settings/route.tcl \
                  flow/scripts/reroute.tcl flow/scripts/extract.tcl
 
-.PHONY: repair repair_antennas
-repair: drt
-	$(RUN_STAGE) repair --dir $(FLOW_DIR)/repair --outputs $(REPAIRED_DB) $(TOOLS) \
-	    --inputs $(DRT_DB) $(REPAIR_INPUTS) flow/scripts/post_route.tcl \
+# Each round reads the previous round's database, the first the routed one.
+round_db = $(if $(filter 0,$(1)),$(DRT_DB),$(FLOW_DIR)/repair/awasa_xip_round$(1).odb)
+
+.PHONY: repair repair_antennas $(addprefix repair_, $(REPAIR_ROUNDS))
+repair_1: drt
+repair_2: repair_1
+repair_3: repair_2
+$(addprefix repair_, $(REPAIR_ROUNDS)): repair_%:
+	REPAIR_ROUND=$* $(RUN_STAGE) repair_$* --dir $(FLOW_DIR)/repair --outputs $(call round_db,$*) $(TOOLS) \
+	    --variables REPAIR_ROUND \
+	    --inputs $(call round_db,$(shell expr $* - 1)) $(REPAIR_INPUTS) flow/scripts/post_route.tcl \
 	    -- $(OPENROAD) flow/scripts/post_route.tcl
+
+repair: repair_3
 
 repair_antennas: repair
 	$(RUN_STAGE) repair_antennas --dir $(FLOW_DIR)/repair --outputs $(REPAIR_DB) $(TOOLS) \
-	    --inputs $(REPAIRED_DB) $(REPAIR_INPUTS) flow/scripts/post_route_antennas.tcl \
+	    --inputs $(call round_db,3) $(REPAIR_INPUTS) flow/scripts/post_route_antennas.tcl \
 	    -- $(OPENROAD) flow/scripts/post_route_antennas.tcl
 
 # ----------------------------------------------------------------------------

@@ -11,7 +11,16 @@ source flow/scripts/reroute.tcl
 set stage_dir $flow_dir/repair
 file mkdir $stage_dir $report_dir
 
-read_db $flow_dir/drt/${design_top}_drt.odb
+# Each round is a session of its own, since repair_timing rebuffers from the
+# global routes that an earlier round left in the session and stopped on
+# them with RSZ-0074.
+set round $::env(REPAIR_ROUND)
+if {$round == 1} {
+    set input_db $flow_dir/drt/${design_top}_drt.odb
+} else {
+    set input_db $stage_dir/${design_top}_round[expr {$round - 1}].odb
+}
+read_db $input_db
 read_timing_views
 set ::clock_tree_built 1
 read_constraints
@@ -24,69 +33,63 @@ set_placement_padding -global -left $cell_padding -right $cell_padding
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Repair rounds
+# Extracted timing before the round
 # ----------------------------------------------------------------------------
 # Nets that a repair makes or changes get placement estimates, every other
 # net keeps its extracted parasitics. Rerouted nets that go round a macro
-# column come out longer than that estimate, so each round is extracted
-# again and repaired until nothing misses or the rounds run out.
-proc electrical_violations {report} {
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
-    set handle [open $report]
-    set count [regexp -all -line {\(VIOLATED\)$} [read $handle]]
-    close $handle
-    return $count
-}
-
+# column come out longer than that estimate, so each round starts from a new
+# extraction, and a round with nothing to mend passes its database on.
 estimate_parasitics -placement
+set spef $stage_dir/${design_top}_round[expr {$round - 1}].spef
+extract_routed_parasitics $input_db $spef 0
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $report_dir/repair_setup_round$round.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $report_dir/repair_hold_round$round.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/repair_electrical_round$round.rpt
+set handle [open $report_dir/repair_electrical_round$round.rpt]
+set electrical [regexp -all -line {\(VIOLATED\)$} [read $handle]]
+close $handle
+set figures [timing_summary]
 set summary {}
-set round 0
-while {1} {
-    set spef $stage_dir/${design_top}_round$round.spef
-    if {$round == 0} {
-        extract_routed_parasitics $flow_dir/drt/${design_top}_drt.odb $spef 0
-    } else {
-        extract_routed_parasitics $stage_dir/${design_top}_round$round.odb $spef
-    }
-    report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $report_dir/repair_setup_round$round.rpt
-    report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $report_dir/repair_hold_round$round.rpt
-    set electrical [electrical_violations $report_dir/repair_electrical_round$round.rpt]
-    set figures [timing_summary]
-    foreach {key value} $figures {
-        lappend summary round${round}_$key $value
-    }
-    lappend summary round${round}_electrical $electrical
-    if {$round > 0 && [dict get $figures setup_wns_ns] >= 0 && [dict get $figures hold_wns_ns] >= 0 && !$electrical} break
-    if {$round == $post_repair_rounds} break
-
-    set before [snapshot]
-    set sized [size_up_overloaded_buffers $report_dir/repair_electrical_round$round.rpt]
-    if {$sized} {
-        estimate_parasitics -placement
-        read_corner_parasitics $spef
-    }
-    incr round
-    repair_design -slew_margin $post_slew_margin -cap_margin $post_cap_margin
-    set pin_buffers [buffer_macro_electrical_pins $report_dir/repair_electrical_left.rpt]
-    repair_timing -setup -setup_margin $post_setup_margin
-    repair_timing -hold -hold_margin $post_hold_margin -setup_margin $post_setup_margin
-    legalize_changed
-    lassign [route_changed $before] cells_changed nets_rerouted
-    lappend summary round${round}_cells_changed $cells_changed round${round}_nets_rerouted $nets_rerouted \
-        round${round}_pin_buffers $pin_buffers round${round}_buffers_sized $sized
-
-    set handle [open $report_dir/repair_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-    if {$violations} {
-        write_summary $report_dir/repair_timing.rpt $summary
-        error "the router left $violations DRC violations in round $round, see $report_dir/repair_drc.rpt"
-    }
+foreach {key value} $figures {
+    lappend summary before_$key $value
 }
-lappend summary repair_rounds $round
+lappend summary before_electrical $electrical
+
+set output_db $stage_dir/${design_top}_round$round.odb
+if {[dict get $figures setup_wns_ns] >= 0 && [dict get $figures hold_wns_ns] >= 0 && !$electrical} {
+    lappend summary repaired 0
+    write_summary $report_dir/repair_round$round.rpt $summary
+    write_db $output_db
+    return
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set before [snapshot]
+set sized [size_up_overloaded_buffers $report_dir/repair_electrical_round$round.rpt]
+if {$sized} {
+    estimate_parasitics -placement
+    read_corner_parasitics $spef
+}
+repair_design -slew_margin $post_slew_margin -cap_margin $post_cap_margin
+set pin_buffers [buffer_macro_electrical_pins $report_dir/repair_electrical_left_round$round.rpt]
+repair_timing -setup -setup_margin $post_setup_margin
+repair_timing -hold -hold_margin $post_hold_margin -setup_margin $post_setup_margin
+legalize_changed
+lassign [route_changed $before] cells_changed nets_rerouted
+lappend summary repaired 1 buffers_sized $sized pin_buffers $pin_buffers \
+    cells_changed $cells_changed nets_rerouted $nets_rerouted
 
 # ----------------------------------------------------------------------------
 # Checkpoint
 # ----------------------------------------------------------------------------
-write_summary $report_dir/repair_timing.rpt $summary
-write_db $stage_dir/${design_top}_repaired.odb
+set handle [open $report_dir/repair_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+lappend summary router_violations $violations
+write_summary $report_dir/repair_round$round.rpt $summary
+if {$violations} {
+    error "the router left $violations DRC violations in round $round, see $report_dir/repair_drc.rpt"
+}
+write_db $output_db

@@ -11,7 +11,7 @@ source flow/scripts/reroute.tcl
 set stage_dir $flow_dir/repair
 file mkdir $stage_dir $report_dir
 
-read_db $stage_dir/${design_top}_repaired.odb
+read_db $stage_dir/${design_top}_round$post_repair_rounds.odb
 read_timing_views
 set ::clock_tree_built 1
 read_constraints
