@@ -78,6 +78,20 @@ proc route_changed {before} {
     return $counts
 }
 
+# Reports print instance names without the escapes that the database keeps
+# before bus brackets.
+proc find_reported_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [regsub -all {([][])} $name {\\\1}]]
+    }
+    if {$inst eq "NULL"} {
+        error "a report names $name, which is not in the design"
+    }
+    return $inst
+}
+
 # A buffer next to a macro pin, on the channel side of the macro: before an
 # input pin, or after an output pin with every load moved behind it.
 proc buffer_macro_pin {pin prefix} {
@@ -105,8 +119,7 @@ proc buffer_macro_electrical_pins {report} {
     set pins {}
     foreach line [split [read $handle] \n] {
         if {![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)$} $line -> inst_name pin_name]} continue
-        set inst [[ord::get_db_block] findInst $inst_name]
-        if {$inst eq "NULL"} { error "electrical report names $inst_name, which is not in the design" }
+        set inst [find_reported_inst $inst_name]
         if {[[$inst getMaster] isBlock]} { dict set pins $inst_name/$pin_name 1 }
     }
     close $handle
@@ -126,10 +139,9 @@ proc size_up_overloaded_buffers {report} {
     set names {}
     foreach line [split [read $handle] \n] {
         if {![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)$} $line -> inst_name pin_name]} continue
-        set inst [[ord::get_db_block] findInst $inst_name]
-        if {$inst eq "NULL"} { error "electrical report names $inst_name, which is not in the design" }
+        set inst [find_reported_inst $inst_name]
         if {[regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]] && [[$inst findITerm $pin_name] isOutputSignal]} {
-            dict set names $inst_name 1
+            dict set names [$inst getName] 1
         }
     }
     close $handle
