@@ -320,9 +320,10 @@ if {[llength $faults]} {
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
-# Each scan_in gets a buffer at its pin, as buffer_ports gives the other
-# inputs. Each scan_out loses the RTL's tie and moves onto the last flop's
-# Q net, where repair_design buffers it like any other long net.
+# Each scan_in and scan_out gets a buffer at its pin, as buffer_ports gives
+# the other ports. Most chains end on a functional flop, whose other loads
+# would otherwise share the port's load, which a timing model of the block
+# cannot show (run V1). Each scan_out loses the RTL's tie.
 lassign $port_buffer_cell buffer_master buffer_input buffer_output
 set buffer_master [[ord::get_db] findMaster $buffer_master]
 set core [$block getCoreArea]
@@ -390,8 +391,10 @@ dict for {index names} $chains {
     if {[llength [$scan_net getBTerms]]} {
         error "the last flop of chain $index already drives a port"
     }
-    $out_port connect $scan_net
-    odb::dbNet_destroy $out_net
+    set out_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
+    [$out_buffer findITerm $buffer_input] connect $scan_net
+    [$out_buffer findITerm $buffer_output] connect $out_net
+    place_at_port $out_buffer [$out_port getName]
 }
 global_connect
 
