@@ -333,3 +333,4 @@ check-scan-final:
 include mk/verify.mk
 include mk/checks.mk
 include model/murphi/model.mk
+include mk/views.mk

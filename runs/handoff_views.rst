@@ -1,0 +1,155 @@
+.. ============================================================================
+.. handoff_views.rst
+.. Run record: hand-off views and their timing check
+.. ============================================================================
+
+=====================================================
+Run record: hand-off views and their timing check
+=====================================================
+
+1 Views built
+=============
+
+Run V1 built the hand-off views of the frozen level with ``make views`` on
+the final database of sign-off run S1 (the routed database of run P12), and
+checked them with ``make views-check`` and ``make views-check-selftest``.
+The views listed below land in ``build/views/awasa_xip``. None of them is
+committed.
+
+.. table:: Views of run V1
+
+   ==================================  ===========================================  ========================
+   file                                content                                      written by
+   ==================================  ===========================================  ========================
+   ``awasa_xip.gds``                   streamed layout, copied                      ``make views``
+   ``awasa_xip.lef``                   abstract, 244 pins, VDD and VSS on 38        ``write_views.tcl``
+                                       TopMetal1 stripes each, Metal1 to
+                                       TopMetal1 obstructed whole
+   ``awasa_xip.v``                     netlist, 44,568 instances, no fill or        ``write_views.tcl``
+                                       antenna cell, no supplies
+   ``awasa_xip_physical.v``            netlist with 136,506 fill cells, 153         ``write_views.tcl``
+                                       antenna diodes and the supplies
+   ``awasa_xip_CORNER.spef``           parasitics at each of the three corners      ``write_views.tcl``
+   ``awasa_xip_CORNER.lib``            timing model at each corner, mode ``func``   ``write_timing_view.tcl``
+   ``awasa_xip_func.sdc``, ``_shift``  the modes' SDCs, copied                      ``make views``
+   ``awasa_xip_pins.csv``              pin order: pin, direction, side, layer,      ``pin_order.tcl``
+                                       centre in um
+   ==================================  ===========================================  ========================
+
+The parasitics are extracted once with the kit's pattern rules and sign-off's
+cut resistances, and scaled to the slow and fast corners through the SPEF's
+capacitance unit (1.12 and 0.88). Each of the three SPEFs equals sign-off's
+own of run S1 except for its date line. Each timing model is written in an
+openroad session of its own, with that corner's Liberty views and SPEF only,
+from a copy of the functional SDC without ``set_driving_cell``. The pin order
+lists the north edge, then the south edge, each from the west, and then the
+supply stripes (side ``core``).
+
+2 Model check
+=============
+
+The check times the block and each model at their ports under the same
+conditions, in separate sessions, and compares the figures. The block is
+read flat with the corner's Liberty views and SPEF, the model through a
+wrapper netlist. Every input arrives at 0 against one clock at a time with an
+ideal transition, every output drives the specification's 20 fF, and neither
+side has uncertainty or derate, since the model is written without them.
+Inputs give their setup and hold requirement for each transition, outputs
+their latest and earliest clock-to-output. A difference over 10 ps, an arc on
+one side only, or a side that does not run fails the check.
+
+The comparison at 20 fF is given below, as model minus block for the worst
+figure of each kind. Every corner has 271 setup and 271 hold figures, and
+194 latest and 194 earliest clock-to-output figures.
+
+.. table:: Model against block at 20 fF
+
+   ================  ============  ===========  =====================  ========  ==============================
+   corner            setup (ps)    hold (ps)    clock-to-output (ps)   faults    ports over 10 ps
+   ================  ============  ===========  =====================  ========  ==============================
+   slow_1p08V_125C   -7.53         +0.01        -105.16                4         ``ahbs_hrdata[1]`` rise
+   typ_1p20V_25C     -4.68         -0.01        -66.42                 4         ``ahbs_hrdata[1]`` rise
+   fast_1p32V_m40C   -2.54         -0.01        -40.88                 6         ``ahbs_hrdata[1]`` rise,
+                                                                                 ``scan_out[0]`` -10.0 ps
+   ================  ============  ===========  =====================  ========  ==============================
+
+The check therefore fails at every corner. Its report at the slow corner
+reads::
+
+    latest       194   -105.16  ahbs_hrdata[1] clk rise
+    FAIL: ahbs_hrdata[1] clk latest rise: model 3.92208 ns, block 4.02724 ns, -105.2 ps over 10 ps
+
+3 Cause
+=======
+
+The register ``ahbs_hrdata[1]_reg`` is the last flop of scan chain 4, and
+``scan_out[4]`` hangs on its Q net without a buffer. The load on
+``scan_out[4]`` thus slows ``ahbs_hrdata[1]``: its Q net carries 0.1042 pF
+with no port load and 0.1242 pF with 20 fF, and the clock-to-output rises
+from 3.818 ns to 4.027 ns. A model arc depends only on the load of its own
+pin, so it cannot show this. Seven of the nine ``scan_out`` ports hang on a
+functional flop's net in the same way. Through the timer's worst-slew merge
+at gate outputs, the same loads also move the setup of some ``ahbs_haddr``
+inputs by up to 7.5 ps.
+
+The model itself is written correctly. The table below gives the worst
+differences with no port load, and at the slow corner with 20 fF on every
+output except ``scan_out``.
+
+.. table:: Model against block with the scan-out loads removed
+
+   ================  ==================  ============  ===========  =====================
+   corner            port load           setup (ps)    hold (ps)    clock-to-output (ps)
+   ================  ==================  ============  ===========  =====================
+   slow_1p08V_125C   none                +0.01         +0.01        -0.30
+   typ_1p20V_25C     none                +0.01         -0.01        +0.17
+   fast_1p32V_m40C   none                +0.01         -0.01        -0.11
+   slow_1p08V_125C   20 fF, not scan     +0.01         +0.01        -7.05
+   ================  ==================  ============  ===========  =====================
+
+The last 7 ps is wire resistance between the output buffer and the pin, which
+a model's load table leaves out (``ahbc_hrdata[18]``). The fix belongs in the
+flow: a buffer on every ``scan_out`` port after scan stitching, so that no
+functional net carries a port load. The ``scan_out[0]`` fault at the fast
+corner comes from its long wire beyond the last repair buffer, and the same
+port buffer would shorten it.
+
+4 Bad cases
+===========
+
+The check was seen to fail on each bad case in ``tests/cases`` with the
+faults that the case expects.
+
+.. table:: Bad cases
+
+   ============================  =========================================  ===================================
+   case                          spoiled view                               check result
+   ============================  =========================================  ===================================
+   ``views_model_spoiled_arc``   rising setup of ``cfg_valid`` 50 ps short  -50.0 ps at ``cfg_valid``
+   ``views_model_driven_clock``  slow model from the SDC with its driving   924 faults, setup -427 ps, hold
+                                 cells                                      +420 ps, clock-to-output +444 ps
+   ``views_lef_no_supply``       abstract without its VDD pin               3 faults, VDD missing
+   ============================  =========================================  ===================================
+
+The driven clock case shows why the models are written from an SDC without
+``set_driving_cell``: the ``sg13g2_buf_2`` that the SDC puts on ``clk``
+drives the root of the tree, and its delay of about 0.4 ns enters every arc.
+
+5 Not checked
+=============
+
+- No timing model is written for the shift mode.
+- The models carry no OCV derate and no clock uncertainty, and their setup
+  and hold arcs are scalars, so the chip's input transition does not reach
+  them.
+- VDD and VSS stand in the models as plain input pins without arcs.
+- The abstract carries no antenna values, so nets that cross the block's
+  edge must be protected at the chip.
+- The abstract's obstructions cover the pins and span x = 0.64 um to
+  2,309.64 um of the 2,317.5 um outline, as ``write_abstract_lef
+  -bloat_occupied_layers`` writes them. Pin access by a chip router was not
+  tried.
+- The netlists were not simulated, read back or compared with the sign-off
+  netlist, and the copied GDS and SDCs were not checked again. The SDCs
+  source the sign-off command's helper ``/opt/signoff/sdc.tcl``.
+- The ECO level's views were not built, since no ECO database exists yet.
