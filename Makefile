@@ -334,3 +334,4 @@ include mk/verify.mk
 include mk/checks.mk
 include model/murphi/model.mk
 include mk/views.mk
+include mk/eco.mk

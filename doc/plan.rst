@@ -409,3 +409,216 @@ The die height h solves (1.5 h - 20)(h - 20) = 3,503,098 um2, which gives
 repair add about 5% of cell area after this point, so the routed design
 stands near 57%. The spine narrows to about 729 um and the north band to about
 301 um.
+14 Kit-update ECO
+=================
+
+The late kit update is taken as an ECO on the frozen database, and the
+result is the second sign-off level, ``awasa_xip_eco``. The frozen level's
+RTL, constraints and scripts stay as they are, so that the frozen database
+still rebuilds from a clean checkout. The update changes no function, so the
+ECO needs no RTL or test patch, and ``eco/`` holds none.
+
+14.1 Updated kit
+----------------
+
+``make eco-kit`` writes the updated kit under the build folder from the
+installed one (``flow/scripts/kit_update.py``). No kit file is committed. The
+changes are the ones below, and every other line of each view is the
+installed one.
+
+.. table:: Kit update
+
+   ===========================================  ==========================================================
+   view                                         change
+   ===========================================  ==========================================================
+   standard-cell Liberty, slow, typical, fast   ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1`` and
+                                                ``sg13g2_dlygate4sd3_1`` left out
+   flow extraction rules (every IHP corner)     coupling and fringe capacitance of every Metal2 to
+                                                Metal5 table raised by 10%, resistance unchanged
+   platform layer RC (``setRC.tcl``)            Metal2 to Metal5 capacitance and the signal and clock
+                                                wire capacitance raised by 10%
+   layer RC files of the flow settings          the same rise on the same layers and on the wire RC
+   ===========================================  ==========================================================
+
+With the banned cells out of the Liberty, every repair of the ECO level
+lacks them, and any instance left in a database fails to link to a timing
+view at sign-off. The ECO stage also stops when one of its own cell lists
+names a banned cell, or when one is left in the database. The SRAM Liberty is
+unchanged and is copied with the same unit fix as in the frozen flow.
+``make eco-kit-test`` holds the updated views to exactly these changes
+against the installed ones and is seen to fail on four spoiled copies: a view
+that keeps the delay gates, a changed cell area, raised Metal1 tables, and a
+changed layer resistance.
+
+14.2 Hold without the delay gates
+---------------------------------
+
+The four-stage delay gate is the cheapest hold cell of the kit per
+nanosecond. At the fast corner with a light load, ``sg13g2_dlygate4sd3_1``
+delays a signal by about 0.25 ns in 16.3 um2, while ``sg13g2_buf_1`` gives
+about 0.04 ns in 7.3 um2, so a removed delay gate is replaced by five or six
+buffers (about 40 um2) and costs six or seven changes. The design avoids that
+demand in two ways. The frozen flow keeps the delay gates on its don't-use
+list in every repair, hold repair included, so its hold cells are buffers,
+and the early SRAM clock branch (section 10) covers the SRAM input hold
+without hold cells, as design review finding DR10 required.
+
+The frozen database used for the ECO runs below holds the figures in the
+table. It contains no delay gate, so the ECO replaces none, and the hold
+demand that the update adds is met with ``sg13g2_buf_1``. No hold cell of
+either level drives an SRAM input.
+
+.. table:: Hold cells
+
+   ==============================================  ==============  ==============
+   item                                            frozen          ECO
+   ==============================================  ==============  ==============
+   standard cells (fill excluded)                  44,712          45,345
+   delay gates                                     0               0
+   hold cells (``hold<N>``, all ``sg13g2_buf_1``)  266             619
+   hold cell area                                  1,931 um2       4,493 um2
+   share of the standard-cell area                 0.27%           0.63%
+   hold cells at SRAM inputs                       0               0
+   ==============================================  ==============  ==============
+
+The ECO's hold repair adds 353 ``sg13g2_buf_1`` (2,562 um2) for the
+endpoints that the raised capacitance and the new routes leave short of
+hold (180 in the first round and 48 in the second), and is counted against the change budget with the other repairs in
+section 14.4.
+
+14.3 ECO stage
+--------------
+
+The ECO runs in two rounds (``make eco``). The first starts from the frozen
+database and the second from the first round's result, so that the nets that
+the first round changed are repaired again on their extracted routes. Each
+round runs the steps below, each step a stage of its own that restarts from
+the checkpoint of the one before.
+
+1. Extraction of the start database with the updated rules and the cut
+   resistances that sign-off sets, written once for each corner with
+   sign-off's capacitance scale (1.12 slow, 1.00 typical, 0.88 fast).
+2. Repair: fill removed, incremental global route started, banned cells
+   taken out of their nets, then ``repair_design``, buffers at SRAM pins and
+   stronger drivers where the extracted routes break slew or capacitance,
+   setup repair and hold repair. The repairs see the three corners at once,
+   with the functional SDC and the test controls left free, so that shift
+   paths get their hold repair too. Unchanged cells are locked during
+   legalization, the wires of every net whose pins changed or moved are
+   removed, and the incremental global route is ended.
+3. Detailed route, then antenna repair and detailed route in turns.
+4. Fill, supply connection and the final views.
+5. Extraction and timing of the result in each mode at every corner.
+
+The second round's views are the ECO level's (``build/flow/eco/final``), and
+``make eco-stream`` streams its GDS with the frozen level's stream step.
+
+14.4 Change budget
+------------------
+
+The ECO may change at most 6% of the frozen level's standard-cell instances.
+Changes are counted in the classes of sign-off's frozen check, against the
+frozen database and over both rounds: a standard cell added, removed, resized
+(another master) or moved (another origin or orientation) counts once in
+each class that applies, so a cell that was resized and moved counts twice.
+Antenna diodes count as added cells, and fill is not counted. Macros and
+pins may not change at all. ``make eco-checks`` counts the share from the two
+databases. The sign-off configuration computes it from the frozen check's
+figures as a goal, which leaves the diodes out and so reads slightly lower.
+
+.. table:: Changes against the frozen database
+
+   ======================  ==============
+   class                   instances
+   ======================  ==============
+   added                   633 (353 hold buffers, 209 repair buffers, 40 SRAM pin
+                           buffers, 31 antenna diodes)
+   removed                 0
+   resized                 361
+   moved                   91
+   total                   1,085 (2.43% of 44,712, limit 2,682)
+   ======================  ==============
+
+14.5 Sign-off of the ECO level
+------------------------------
+
+``signoff/awasa_xip_eco.toml`` includes the locked ECO limits unchanged,
+reads the updated Liberty and extraction rules at each corner, and times both
+modes at every corner. Its ``[frozen]`` table names the frozen database and
+keeps the logic, the clock tree, the ports, the pins, the pin order and the
+outline. Placement is not kept whole, because a cell that grows when it is
+sized moves to the nearest free site. Those moves count against the change
+budget, and the own checks hold every macro to its frozen place. No
+exception is listed. Its goals are the frozen level's and two of its own: the
+change share (at most 6%) and the utilization (at most 58%).
+
+``make signoff-eco`` runs the sign-off command on the ECO level and then the
+own checks below, whatever the verdict. Each is seen to fail on a bad case in
+``tests/cases``.
+
+.. table:: Own checks of the ECO level
+
+   ==================================  ==========================================  ==========================
+   check                               rule                                        bad cases
+   ==================================  ==========================================  ==========================
+   updated kit (``eco-kit-test``)      only the update differs from the kit        4 spoiled kits
+   instance changes (``eco-checks``)   at most 6% of the frozen standard cells,    7% of the cells moved,
+                                       macros and pins unchanged                   a macro moved
+   banned cells                        none left                                   a hold buffer swapped for
+                                                                                   a delay gate
+   hold cells                          under 8% of the standard-cell area          buffers past 9%
+   utilization                         56% within 2 points                         cells past 58.5%
+   ==================================  ==========================================  ==========================
+
+14.6 Results
+------------
+
+The ECO was developed on the routed database of run P12 as signed off in
+run S1, before the frozen level gained its own repair on extracted
+parasitics. The updated kit makes that database miss setup by 3.012 ns at the
+slow corner and hold by 0.069 ns at the fast corner. After the two rounds the
+extracted timing is as below, in each mode at every corner, with the same
+figures from the sign-off command and from the flow's own extraction.
+
+.. table:: Slack of the ECO level (ns, updated kit)
+
+   ==========  ==========  ==========  ==========
+   mode        corner      setup       hold
+   ==========  ==========  ==========  ==========
+   func        slow        -1.002      0.149
+   func        typical     1.567       0.093
+   func        fast        2.479       0.028
+   shift       slow        2.246       0.149
+   shift       typical     4.732       0.093
+   shift       fast        6.065       0.028
+   ==========  ==========  ==========  ==========
+
+The two rounds are compared below with the frozen database on the updated
+kit. Setup in the first column is the extracted slow-corner figure, and the
+repair stage's own estimate after each round was about -0.44 ns, because the
+new and resized cells' nets are estimated before they are routed.
+
+.. table:: ECO rounds (slow-corner setup, fast-corner hold, extracted)
+
+   =====================  ==========  ==========  ====================  ===========
+   database               setup       hold        electrical misses     changes
+   =====================  ==========  ==========  ====================  ===========
+   frozen, updated kit    -3.012      -0.069      161                   0
+   first round            -1.248      -0.007      19                    2.17%
+   second round           -1.002      0.028       5                     2.43%
+   =====================  ==========  ==========  ====================  ===========
+
+Detailed routing left no violation and no antenna fault in either round.
+The sign-off command passes every check that it ran on the ECO level except
+slack and electrical: function on the final netlist, equivalence,
+crossings, frozen, placement, macros, grid, routing, antenna, power
+(21.9 mW), IR drop (0.053%), DRC, LVS, corners, parasitics, clocks, SDC,
+constraints, exceptions and the goals, the change share at 2.36% among
+them. The misses that remain are setup at the slow corner in ``func``
+(44 endpoints, all on the hit data into ``ahbs_hrdata`` and ``ahbc_hrdata``
+from the lookup's result registers and the AHB address inputs), two slew
+misses of 31 ps on one net, three ``hrdata`` output registers driving their
+ports with 305 to 313 fF against 300 fF, and five ``scan_out`` ports without
+a buffer. The own checks pass: 2.43% of the instances changed, no banned
+cell, hold cells at 0.63% of the cell area, 57.46% utilization, the floorplan
+check, the scan shift of all nine chains and the four-state reset run.

@@ -1,0 +1,115 @@
+# ============================================================================
+# eco.tcl
+# Kit-update repairs on the frozen awasa_xip database
+# ============================================================================
+
+source flow/scripts/eco_lib.tcl
+source flow/settings/route.tcl
+
+set stage_dir $round_dir/repair
+file mkdir $stage_dir $eco_report_dir
+
+read_db $::env(ECO_START_DB)
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Updated kit
+# ----------------------------------------------------------------------------
+# The repairs take their cells from the updated Liberty, which lacks the
+# banned ones. The cell lists that the ECO names itself are checked here.
+set cell_lists [list fill_cells $fill_cells antenna_diode $antenna_diode slew_fix_buffer $slew_fix_buffer \
+    eco_macro_pin_buffer $eco_macro_pin_buffer tie_low_cell [lindex $tie_low_cell 0] \
+    tie_high_cell [lindex $tie_high_cell 0]]
+foreach {list cells} $cell_lists {
+    foreach cell $cells {
+        if {$cell in $banned_cells} { error "$list holds the banned cell $cell" }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Incremental route and banned cells
+# ----------------------------------------------------------------------------
+# Fill and the banned cells are taken out before the timing views are read,
+# because database edits under extracted parasitics leave the estimator in a
+# state that stops the repairs (EST-0104). Each banned cell leaves its net,
+# and hold repair below puts in what the path then needs. The nets that keep
+# its loads have partial parasitics until the next round extracts them.
+remove_fillers
+set_routing_settings
+set_global_route_adjustments
+
+set before [eco_snapshot]
+global_route -start_incremental
+set banned [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] in $banned_cells ? $inst : [continue]}
+}]
+foreach inst $banned {
+    bypass_cell $inst
+}
+set summary [list banned_cells_removed [llength $banned]]
+
+# ----------------------------------------------------------------------------
+# Updated timing views
+# ----------------------------------------------------------------------------
+read_eco_timing_views flow $::env(ECO_START_SPEF)
+foreach cell $banned_cells {
+    if {[llength [get_lib_cells -quiet */$cell]]} { error "the updated Liberty still holds $cell" }
+}
+set_dont_use [get_lib_cells -quiet [lmap cell $dont_use_cells {string cat */ $cell}]]
+
+foreach {key value} [eco_timing_summary] {
+    lappend summary start_$key $value
+}
+lappend summary start_electrical [eco_timing_reports start]
+
+# ----------------------------------------------------------------------------
+# Repairs
+# ----------------------------------------------------------------------------
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_utilization $eco_max_utilization
+lassign [repair_extracted_electrical $eco_report_dir/eco_electrical_left.rpt $eco_macro_pin_buffer $slew_fix_buffer] \
+    pin_buffers sized_buffers
+lappend summary macro_pin_buffers $pin_buffers buffers_sized_for_routes $sized_buffers
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $eco_max_utilization -skip_buffer_removal
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
+    -max_utilization $eco_max_utilization -skip_buffer_removal
+
+# ----------------------------------------------------------------------------
+# Legalization and routes
+# ----------------------------------------------------------------------------
+# Only new and resized cells may move. Every other cell is locked while the
+# legalizer runs and gets its own status back afterwards.
+set locked [lock_unchanged $before]
+detailed_placement
+foreach {inst status} $locked {
+    $inst setPlacementStatus $status
+}
+check_placement -verbose
+global_connect
+
+lassign [destroy_changed_wires $before] changes nets_rerouted
+route_incremental_end $eco_report_dir/eco_congestion.rpt
+foreach {key value} $changes {
+    lappend summary cells_$key $value
+}
+lappend summary nets_rerouted $nets_rerouted
+
+# ----------------------------------------------------------------------------
+# Checks and checkpoint
+# ----------------------------------------------------------------------------
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $banned_cells} { error "banned cell [$inst getName] is left" }
+}
+check_macros
+check_supplies 1
+write_db $stage_dir/${design_top}_eco_repair.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# Changed nets carry placement estimates here, and the round's own
+# extraction follows the detailed route.
+foreach {key value} [eco_timing_summary] {
+    lappend summary $key $value
+}
+lappend summary electrical [eco_timing_reports repair]
+write_summary $eco_report_dir/eco_repair.rpt [concat [design_summary] $summary]

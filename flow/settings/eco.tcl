@@ -1,0 +1,51 @@
+# ============================================================================
+# eco.tcl
+# Kit update and ECO stage settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit update
+# ----------------------------------------------------------------------------
+# The update bans the four-stage delay gates and raises the capacitance of
+# every wire on Metal2 to Metal5 by 10%.
+set banned_cells          {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set kit_cap_layers        {Metal2 Metal3 Metal4 Metal5}
+set kit_cap_scale         1.10
+set kit_corners           {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
+set kit_macro_corners     {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C}
+set kit_macros            {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+
+# ----------------------------------------------------------------------------
+# Corners and modes
+# ----------------------------------------------------------------------------
+# Scene, standard-cell corner, SRAM corner and capacitance scale. Sign-off
+# scales the capacitance of one extraction by corner, 12% up at the slow
+# corner and 12% down at the fast one, and keeps its resistance.
+set eco_corners {
+    slow  slow_1p08V_125C  slow_1p08V_125C  1.12
+    typ   typ_1p20V_25C    typ_1p20V_25C    1.00
+    fast  fast_1p32V_m40C  fast_1p32V_m55C  0.88
+}
+set eco_modes {
+    func  constraints/awasa_xip_func.sdc
+    shift constraints/awasa_xip_shift.sdc
+}
+
+# ----------------------------------------------------------------------------
+# Change budget
+# ----------------------------------------------------------------------------
+# The specification's limits: at most 6% of the frozen standard-cell
+# instances changed, hold cells under 8% of the cell area.
+set change_limit_pct      6.0
+set hold_area_limit_pct   8.0
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set eco_setup_margin      0.05
+set eco_hold_margin       0.05
+set eco_slew_margin       10
+set eco_cap_margin        10
+set eco_max_utilization   58.0
+set eco_antenna_rounds    3
+set eco_macro_pin_buffer  sg13g2_buf_4
