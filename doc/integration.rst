@@ -93,3 +93,103 @@ ports: 3.3 ns for the AHB ports and ``rst_n``, 4.2 ns for the configuration
 stream, and 9.0 ns for the flash PHY ports, each as input and output delay
 against the port's clock. Scan shift runs at 25 MHz on both clocks with
 ``test_mode`` and ``scan_en`` high.
+
+4 Resets
+========
+
+Both resets are active low and asserted asynchronously, and the chip must
+release each one synchronously to its own clock. The minimum lengths are
+given in the table below.
+
+.. table:: Minimum reset lengths
+
+   ==============  =====================================  ======================
+   reset           minimum length                         at nominal clocks
+   ==============  =====================================  ======================
+   ``rst_n``       12 ``clk`` cycles and 5 ``phy_clk``    100 ns
+                   cycles, whichever is longer
+   ``phy_rst_n``   10 ``phy_clk`` cycles and 24 ``clk``   200 ns
+                   cycles, whichever is longer
+   ==============  =====================================  ======================
+
+Both resets must be held high during scan shift, since each clears its
+chains asynchronously. The block has no reset bypass and does not read
+``test_mode``.
+
+5 Scan
+======
+
+The block holds nine scan chains of ``sg13g2_sdfrbpq_1`` flops, stitched by
+location after global placement. Each ``scan_in`` and ``scan_out`` has its
+own buffer at the pin. Shift runs at 25 MHz (40 ns) on both clocks with
+``scan_en`` high, which opens every clock gate. The chains of the clean run
+C1 are given in the table below.
+
+.. table:: Scan chains
+
+   ======  ===========  ======  ======================
+   chain   clock        flops   length of path (mm)
+   ======  ===========  ======  ======================
+   0 to 7  ``clk``      581     9.6 to 16.2
+   8       ``phy_clk``  242     5.0
+   ======  ===========  ======  ======================
+
+6 Hand-off views
+================
+
+``make views`` writes the views of a level under ``build/views/LEVEL``. None
+of them is committed.
+
+.. table:: Hand-off views
+
+   ===============================  ==============================================================
+   file                             content
+   ===============================  ==============================================================
+   ``LEVEL.gds``                    the streamed layout
+   ``LEVEL.lef``                    abstract with pins, obstructions on Metal1 to TopMetal1, and
+                                    VDD and VSS pins on the TopMetal1 stripes
+   ``LEVEL.v``                      netlist without physical cells
+   ``LEVEL_physical.v``             netlist with fill, antenna diodes and supplies
+   ``LEVEL_CORNER.spef``            parasitics at the slow, typical and fast corners
+   ``LEVEL_CORNER.lib``             timing model of mode ``func`` at each corner
+   ``LEVEL_func.sdc``, ``_shift``   the constraints of both modes
+   ``LEVEL_pins.csv``               pin order: pin, direction, side, layer and centre in um
+   ===============================  ==============================================================
+
+The corners are slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C)
+and fast (1.32 V, -40 C, minimum RC), as sign-off times them. Each timing
+model is written in a session of its own from an SDC without driving cells,
+and carries no derate or uncertainty, which the chip's own constraints add.
+``make views-check`` compares each model with the block's own timing at its
+ports under the specification's 20 fF port load and fails over 10 ps.
+
+7 Late kit update
+=================
+
+The ECO level ``awasa_xip_eco`` takes the late kit update on the frozen
+database: the delay gates ``sg13g2_dlygate4sd1_1`` to ``sd3_1`` are banned
+and Metal2 to Metal5 capacitance rises by 10%. The frozen database holds no
+delay gate, so none is replaced. The ECO adds hold and repair buffers and
+resizes cells, and keeps the macros, pins and pin order. Its method and
+figures are in plan section 14. It has been run only on the database of
+sign-off run S1, where it changed 2.43% of the cells and left a setup miss of
+1.002 ns, so no ECO view is released yet.
+
+8 Known misses
+==============
+
+The misses of the latest whole run (clean run C1, sign-off run S2) that
+concern the chip are given in the table below.
+
+.. table:: Known misses
+
+   ==========================  ======================================================================
+   item                        state
+   ==========================  ======================================================================
+   setup, slow corner, func    -0.163 ns on 17 paths into ``ahbc_hrdata`` and ``ahbs_hrdata``
+   ``scan_out`` port buffers   five ports without a buffer in C1; a buffer on every port from commit
+                               1973c0e on, not yet in a whole run
+   timing models               up to 105 ps from the block under the 20 fF port load, through the
+                               unbuffered ``scan_out`` ports (run V1, on the database of run S1)
+   ECO level                   not signed off (setup -1.002 ns in run E1)
+   ==========================  ======================================================================

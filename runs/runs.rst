@@ -55,6 +55,30 @@ Areas are standard-cell areas without macros (1,294,000 um2).
    P13   ee5b2d4   detailed route,    -0.183     -2.605     +0.022     0         10005  736,322     58.0%   P12 with soft blockages over the pin
                    stopped            (grt)      (grt)      (grt)                                            channels (not committed); stopped at
                                                                                                              iteration 2 once P12 had converged
+   T1    9a1410f   repair on P12,     .          .          .          .         .      .           .       changed cells locked in legalization;
+                   stopped                                                                                    DPL-0033 (record below)
+   T2    9a1410f   repair on P12,     -1.313     .          .          .         .      .           .       incremental global route; GRT-0703
+                   stopped            (extr.)                                                                 inside repair_timing
+   T3    9a1410f   repair on P12,     .          .          .          .         .      .           .       extraction in the session; DRT-1010
+                   stopped                                                                                    on the rewritten wires
+   T4    9a1410f   repair and         -0.989     -4.035     +0.057     0         0      710,387     57.3%   one round at unit capacitance
+                   antennas on P12    (extr.)
+   T5    54ac787   repair on P12,     -0.217     -2.493     +0.043     0         0      .           .       three rounds, capacitance by corner;
+                   3 rounds           (extr.)                                                                 48 slew and capacitance misses left
+   G1    54ac787   global route       -0.359     -1.279     +0.031     0         .      709,882     .       P12 stitched placement, fitted RC, one
+                                                                                                             thread (read-data record)
+   G2    54ac787   global route       -0.166     -1.437     +0.033     0         .      706,711     .       G1 with result and hrdata registers
+                                                                                                             moved to their loads (fix 1a)
+   G3    54ac787   global route       -0.126     -0.910     +0.037     0         .      707,616     .       G1 with fix 1b; worst path now an AHB
+                                                                                                             input
+   E1    b26bd7a   ECO level, GDS,    -1.002     -14.0      +0.028     0         0      .           57.5%   late kit update on S1's database (P12),
+                   whole sign-off     (extr.)    (extr.)    (extr.)                                           two rounds, 2.43% of cells changed,
+                                                                                                             619 hold buffers; FAIL on slack and
+                                                                                                             electrical (plan section 14)
+   C1    f2e9824   GDS, whole         -0.104     -0.407     +0.080     0         0      718,510     57.5%   clean build: fitted RC, three repair
+                   sign-off           (extr.)    (extr.)    (extr.)                                           rounds; placed 55.4%, global route
+                                                                                                             -0.016 ns, routed -0.21 ns before
+                                                                                                             repair; 0 antenna faults
    ====  ========  =================  =========  =========  =========  ========  =====  ==========  ======  =========================================
 
 2 Function runs
@@ -97,6 +121,13 @@ this folder.
                    streamed                        setup -6.253 ns), electrical (48 slew, 60 capacitance),
                                                    antenna (1 net), record; every other failure was a pending
                                                    row with nothing under it
+   S2    f2e9824   C1, clean build,      FAIL      slack (setup -0.163 ns at the slow corner in func, 17
+                   routed, repaired and            endpoints), electrical (5 scan_out ports without a
+                   streamed                        buffer); antenna and record failed only on pending rows
+                                                   left from S1; DRC 1,962 s; runs/signoff.csv written
+   E1    b26bd7a   ECO level on S1's     FAIL      slack (setup -1.002 ns at the slow corner in func),
+                   database, two rounds            electrical (1 slew, 3 port loads, 5 scan_out ports);
+                                                   coverage, mutants, rtl and record not run
    ====  ========  ====================  ========  ==========================================================
 
 4 Records
@@ -105,5 +136,8 @@ this folder.
 Runs that decided something have a record in this folder: "Run record: PHY
 reset crossing against its bound" (P1 to P3, B3, B4), "Run record: tag
 write mask read differently" (B2, B4), "Run record: detailed routing over
-the SRAM columns" (R1, R2, P11 to P13) and "Run record: first whole sign-off"
-(S1).
+the SRAM columns" (R1, R2, P11 to P13), "Run record: first whole sign-off"
+(S1), "Global-route estimate against extraction" (P12, S1), "Run record:
+repair on extracted parasitics after routing" (T1 to T5, C1, S2), "Read-data
+path after routing" (G1 to G3) and "Run record: hand-off views and their
+timing check" (V1). The ECO run E1 is described in plan section 14.

@@ -10,45 +10,54 @@ commands arrive as packets on a 32-bit configuration stream.
 
 ![Routed design](doc/images/awasa_xip_final.png)
 
-The picture shows the streamed GDS of run P12 (commit ee5b2d4, runs table in
-runs/): eight data macros in two columns, the tag macro at the south end of
-the spine, the logic in the spine and the north band, and the TopMetal1 and
-Metal5 supply stripes over everything.
+The picture shows the streamed GDS of clean run C1 (commit f2e9824, runs
+table in runs/): eight data macros in two columns, the tag macro at the
+south end of the spine, the logic in the spine and the north band, and the
+TopMetal1 and Metal5 supply stripes over everything.
 
-**Status: not signed off.** The RTL is frozen at commit 739994a, and the
-floorplan is on the outline derived from it (2,317.5 x 1,545 um, 56.07%
-placed). The design is routed with no router violation, streamed, and the
-whole `signoff run` has been made on it in both modes at every corner
-(run S1, `make signoff`, on the routed database of run P12). Its verdict is
-SIGNOFF FAIL: setup misses by 2.11 ns at the slow corner, small hold misses
-remain, long shared SRAM input nets break slew and capacitance limits, and
-one antenna ratio is over. Every miss stands in signoff/pending with its
-figure. The next work is an ECO stage on the routed database.
+**Status: not signed off.** The RTL is frozen at commit 739994a. Clean run
+C1 rebuilt the design from an empty build folder at commit f2e9824, through
+synthesis, placement, clock trees, routing, three rounds of repair on
+extracted parasitics, antenna rounds, fill and GDS, and ran the whole
+`signoff run` on it. Its verdict is SIGNOFF FAIL. Setup misses by 0.163 ns at the slow corner
+in func, and five `scan_out` ports have no buffer. Every other check passed,
+DRC and LVS included, once the pending rows left over from run S1 (antenna,
+record) are removed, which is done here. Both misses stand in
+signoff/pending with their figures. The ECO level of the late kit update has
+scripts, a sign-off configuration and own checks, but has not been run on
+C1's database (see below). The commits after f2e9824 (a buffer on every
+`scan_out`, the hand-off views, the ECO level) are not yet covered by a
+whole run.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest figure
 and the run that gave it (runs/runs.rst lists the runs and their commits).
+Figures marked "flow" come from the flow's own extraction of C1, timed
+with the flow's SDC, which leaves the test controls free. The extraction
+equals sign-off's (run T5, round 0), but sign-off's mode figures bind.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock, slow corner, 5% OCV | 120 MHz (8.333 ns), WNS >= 0 | -2.112 ns, 159 of 10,627 endpoints (extracted) | S1 | open |
-| PHY clock | 50 MHz | no PHY path among the misses | S1 | open with the core clock |
-| hold, every corner | >= 0 | -0.039 ns fast, 21 endpoints (worst on scan-in pins) | S1 | open |
-| scan shift timing | 25 MHz | setup -6.25 ns on the rst_n crossing bound, hold -0.039 ns | S1 | open (constraint) |
-| hit latency | at most 5 cycles | 5 | B6, S1 | met |
-| miss latency | at most 6 cycles after the PHY edge | 6 (only where a PHY edge meets a clk edge) | B6, S1 | met, no margin |
-| hit throughput, both ports | at least 0.99 words per cycle | 0.9966 | B6, S1 | met |
-| utilization | 56% at RTL freeze | 56.07% placed; 57.2% routed | P10, P12 | met |
-| outline | 3:2 | 2,317.5 x 1,545 um | P10 | met |
-| pins | AHB and configuration north, PHY south | floorplan check on the final database | S1 | met |
-| routing layers | Metal1 to TopMetal1 | routing check; no shape on TopMetal2 | S1 | met |
-| static IR drop | 2% per rail | 0.05% (0.62 mV) VDD, 0.04% VSS at 21.3 mW | S1 | met |
-| hold buffers | under 8% of cell area | see own checks below | S1 | met |
-| antennas | clean | 1 net at ratio 233 (limit 200) | S1 | open |
-| slew, capacitance, fanout | Liberty and SDC | 48 slew and 60 capacitance misses at the slow corner | S1 | open |
-| DRC, LVS | clean, no waiver | see sign-off run below | S1 | see below |
-| SRAM clock advance (review finding DR10) | about 0.7 ns at the slow corner | 0.740 ns; no hold cell at an SRAM input | P10, P12 | met |
+| core clock, slow corner, 5% OCV | 120 MHz (8.333 ns), WNS >= 0 | -0.163 ns, 17 of 10,627 endpoints (flow: -0.104 ns) | C1 | open |
+| PHY clock | 50 MHz | met | C1 | met |
+| hold, every corner and mode | >= 0 | met (flow: +0.080 ns at the fast corner) | C1 | met |
+| scan shift timing | 25 MHz | met in setup and hold at every corner | C1 | met |
+| hit latency | at most 5 cycles | 5 | C1 | met |
+| miss latency | at most 6 cycles after the PHY edge | 6 (only where a PHY edge meets a clk edge) | C1 | met, no margin |
+| hit throughput, both ports | at least 0.99 words per cycle | 0.9966 | C1 | met |
+| utilization | 56% at RTL freeze | 55.39% placed; 57.51% routed | C1 | met |
+| outline | 3:2, at most 3,580,538 um2 | 2,317.5 x 1,545 um | C1 | met |
+| pins | AHB and configuration north, PHY south | floorplan check on the final database | C1 | met |
+| routing layers | Metal1 to TopMetal1 | routing check; no shape on TopMetal2 | C1 | met |
+| static IR drop | 2% per rail | 0.06% VDD, 0.08% VSS at 21.2 mW | C1 | met |
+| hold buffers | under 8% of cell area | 313 hold buffers, 0.316% of cell area | C1 | met |
+| antennas | clean | no fault; one buffer at an SRAM pin | C1 | met |
+| slew, capacitance, fanout | Liberty and SDC | met; 5 scan_out ports without a buffer | C1 | open |
+| DRC, LVS | clean, no waiver | DRC (kit deck, 1,962 s) and LVS pass | C1 | met |
+| estimate against extraction | within 0.2 ns at the slow corner | -0.016 ns at global route, -0.21 ns routed | C1 | met |
+| SRAM clock advance (review finding DR10) | about 0.7 ns at the slow corner | 0.721 to 0.752 ns | C1 | met |
+| timing models against the block | within 10 ps at the ports | 105 ps under the port load, 0.3 ps unloaded (database of S1) | V1 | open |
 
 ## Layout of the repository
 
@@ -84,8 +93,10 @@ flow's own stop checks with their bad cases, and the scan shift simulation.
 |---|---|
 | `make ci` | everything that runs on each landing, about 15 minutes on 8 cores |
 | `make place` | synthesis to detailed placement |
-| `make stream` | the whole flow to the routed, filled database and its GDS, about 1.5 hours on 8 cores |
-| `make signoff` | `make stream`, the feed points, `signoff run` (about 35 minutes), then the own checks |
+| `make stream` | the whole flow to the routed, repaired, filled database and its GDS, about 2 hours on 8 cores |
+| `make signoff` | `make stream`, the feed points, `signoff run` (about 40 minutes), then the own checks; `RECORD=1` writes runs/signoff.csv |
+| `make views` | the hand-off views of a level (GDS, LEF, netlists, SPEF and Liberty models by corner, SDCs, pin order) |
+| `make views-check` | each timing model against the block's own port timing, and its bad cases (`views-check-selftest`) |
 | `make picture` | the README's picture from the streamed GDS |
 | `make model` | the Murphi protocol models, outside CI |
 
@@ -96,34 +107,61 @@ scan shift simulation of all nine chains, the hold-cell area against 8% of
 cell area, and a four-state Icarus run from unknown inputs through both
 resets in which no functional output may stay unknown. Each is seen to fail
 on its bad cases in the same target. The SDC sets no clock-path transition
-limit, so no clock slew script is needed. In run S1 all of them passed:
-utilization 57.21%, 266 hold cells (0.273% of cell area), 88 output bits
-known after reset.
+limit, so no clock slew script is needed. In clean run C1 all of them
+passed: utilization 57.51%, 313 hold cells (0.316% of cell area), 88 output
+bits known after reset. `make signoff-eco` signs off the ECO level
+(`awasa_xip_eco`, plan section 14) and runs its own checks: instance
+changes against 6% of the frozen cells, no banned cell, hold cells under 8%
+of cell area, and utilization. `make signoff` does not run it yet.
 
 `build/` is a link to a folder under /var/cache and is not committed.
 
 ## Known weaknesses
 
-- Run S1 misses setup by 2.112 ns at the slow corner, hold by 0.039 ns at the
-  fast corner, slew, capacitance and one antenna ratio (signoff/pending).
-  The routed wires of the SRAM input buses, which are shared by the four
-  macros of a column and cross it, are much longer than the global-route
-  estimate (-0.167 ns there). No post-route repair stage exists yet.
-- The shift SDC keeps the functional bound on the `rst_n` crossing, which
-  gives a shift setup miss of 6.253 ns.
-- S1 read the routed database of run P12 without repeating detailed routing:
-  the stage stamps of that run were made before the pinned core list was
-  left out of the digest, and the rebuilt global routes matched P12 in every
-  summary figure. A `make signoff` from a clean checkout routes again.
-- Two mutants survive (run B6) and are argued equivalent: the abort
-  register's early release (no other entry can be an abort candidate while
-  the aborted one is live) and the key-needed flag of a keyed entry (such an
-  entry always owns the AES engine, so no start can be issued). No
-  port-level case shows them, and the RTL keeps the redundant terms.
+- Setup misses by 0.163 ns at the slow corner in func (17 endpoints, run C1).
+  The paths run from `ahbc_haddr` and the lookup result registers through
+  the read-data multiplexer into `ahbc_hrdata` and `ahbs_hrdata`. The four
+  hit trees (5.3 to 6.1 mm of wire each) and the column OR nets span both
+  macro columns, and the result registers sit 250 to 1,360 um from their
+  loads (runs/read_data_path.rst). Repair on extraction stops there
+  (RSZ-0062). Moving the registers to their loads (run G3) mended the
+  register paths at global route but left the long nets, and was not routed.
+- The estimate on global routes now lies 0.19 ns from the extraction in run
+  C1 (-0.016 against -0.21 ns), with layer RC fitted to the routed design of
+  run P12. The fit has one value per layer, and the nets over the macros
+  couple more than its median.
+- Clean run C1 took four `make signoff` calls on one build folder that started
+  empty. The first three stopped in the new repair stage (RSZ-0074 once
+  global routes were in the session, an escaped instance name, a crash in
+  getPinGridPositions while rebuffering), and each fix changed only that
+  stage, so the stages before it were reused by their stamps (commits
+  54ac787, d8e8b93, 29a8b5d, f2e9824).
+- Run S2 (the sign-off of C1) ran in a clone with nothing beside it, so its
+  lock check was not applicable. `signoff lock` passes in the project's own
+  checkout with both locked limits files copied unchanged.
+- Five `scan_out` ports meet logic without a buffer in C1, so the electrical
+  check fails on them and the timing models differ from the block by up to
+  105 ps under the 20 fF port load (run V1). Commit 1973c0e puts a buffer on
+  every `scan_out`. No whole run covers that commit yet, and C1 and every
+  figure here come from commit f2e9824.
+- Two mutants survive and are argued equivalent. The abort register's early
+  release (survivor 21) breaks the rule of the core to PHY protocol document
+  (section 3, Abort), but only in the register's own state: a prefetch is
+  written only after every older fill has ended, so no other entry can be an
+  abort candidate while the aborted one is live, and no port shows the
+  difference. The bench may not reach inside the design, so the rule cannot
+  be asserted there. The key-needed flag of a keyed entry (survivor 100)
+  breaks no stated rule, since such an entry always owns the AES engine and
+  no start can be issued. The RTL keeps both terms.
+- The late kit update (ECO level `awasa_xip_eco`) has its kit script, ECO
+  stage, sign-off configuration and own checks, but has not been run on C1's
+  database, and its sign-off has not passed.
 - The miss latency of 6 cycles is met with no margin where a PHY edge meets
   a core edge; the RTL bench cannot show metastability.
 - `scan_out` may be unknown in operation after reset, since six chains end
   on data flops without reset; the interface states that it is defined only
   in shift.
 - The chip grid's strap pitch and width in doc/integration.rst are an
-  assumption of this block; IR drop is 0.05% with them.
+  assumption of this block.
+- The timing models carry no derate or uncertainty and model the `func` mode
+  only. VDD and VSS appear in them as plain input pins.
