@@ -257,13 +257,38 @@ FINAL_DB := $(FINAL_DIR)/awasa_xip.odb
 RECORD ?= 0
 SIGNOFF_ARGS := $(if $(filter 1,$(RECORD)),--record)
 
+# Cores and threads of the ECO level's rounds, which run beside the frozen
+# level's sign-off.
+ECO_CORES   ?= 8-14
+ECO_THREADS ?= 7
+
+# Both levels: the ECO rounds start from the final database on their own
+# cores while the frozen level is signed off, and the ECO level is signed off
+# after them. The rounds' make is told that the frozen stages are built, so
+# that the two makes never run a stage of the frozen level side by side.
+# Each sign-off is followed by its own checks, whatever its verdict, and any
+# failure fails the target.
 signoff: stream power-sources
+	@status=0; mkdir -p $(FLOW_DIR)/eco; \
+	$(MAKE) --no-print-directory eco-stream CORES=$(ECO_CORES) THREADS=$(ECO_THREADS) FROZEN_STAGE= \
+	    > $(FLOW_DIR)/eco/eco_stream.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory signoff-frozen || status=1; \
+	if wait $$eco; then \
+	    $(MAKE) --no-print-directory signoff-eco || status=1; \
+	else \
+	    tail -n 40 $(FLOW_DIR)/eco/eco_stream.log; \
+	    echo "ECO level: the rounds failed, so its sign-off did not run"; status=1; \
+	fi; \
+	exit $$status
+
+# The frozen level alone
+signoff-frozen: stream power-sources
 	@status=0; \
 	taskset -c $(CORES) signoff run signoff/awasa_xip.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-.PHONY: own-checks check-scan-final
+.PHONY: signoff signoff-frozen own-checks check-scan-final
 own-checks:
 	@status=0; \
 	for target in check-floorplan check-scan-final check-hold-buffers check-hold-buffers-selftest \

@@ -25,10 +25,10 @@ by the floorplan script from the groups below.
    ==========  ================================================  ===================
    edge        ports                                             span of the edge
    ==========  ================================================  ===================
-   north       ``ahbc_*``                                        4% to 30%
-   north       ``cfg_*``, ``clk``, ``rst_n``, ``test_mode``,     38% to 62%
+   north       ``ahbc_*``                                        24% to 40%
+   north       ``cfg_*``, ``clk``, ``rst_n``, ``test_mode``,     41% to 59%
                ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-   north       ``ahbs_*``                                        70% to 96%
+   north       ``ahbs_*``                                        60% to 76%
    south       ``phy_*``, ``scan_in[8]``, ``scan_out[8]``        6% to 30%
    ==========  ================================================  ===================
 

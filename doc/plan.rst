@@ -257,9 +257,16 @@ placement blockage. Each pair faces a 100 um pin channel that holds its array
 output flops and the hit gating. The 661 um spine between the columns holds
 the logic, and its north end opens onto a 236 um band across the die, so the
 wide traffic between the ports and the spine is not squeezed past a macro. The
-code port lies in the north-west of that band and the system port in the
-north-east, each below its pins, with the arbiter, window map, configuration
-parser and key store between them at the top of the spine. The miss sequencer
+AHB and configuration pins stand over the spine's north end: the code port's
+from 24% to 40% of the north edge, the configuration, clock, reset and test
+pins from 41% to 59%, and the system port's from 60% to 76%. The code port
+lies in the north-west of that band and the system port in the north-east,
+each below its pins, with the arbiter, window map, configuration parser and
+key store between them at the top of the spine. The AHB pins first spanned 4%
+to 30% and 70% to 96%, above the macro columns. In clean run C1 the code
+port's address inputs then met their first buffers 600 to 1,180 um from the
+pins, next to the read-data logic in the spine, and the pin net of
+``ahbc_haddr[9]`` took 0.79 ns on the worst setup path into ``hrdata``. The miss sequencer
 and fill buffer lie in the middle of the spine, the AES engine and the core
 side of the data FIFO in the lower spine. The tag macro sits at the south end
 of the spine with its pins facing north, so its output flops and the tag
@@ -306,7 +313,13 @@ and every clock gate, with at most 8 loads on each buffer, the fanout limit of
 the kit's Liberty. The nine SRAM clock pins hang on a branch built by script
 after the tree, to arrive about 0.7 ns ahead of the register tree at the slow
 corner. That skew covers the macros' input hold without hold buffers and adds
-the same time to the SRAM read path. The ``phy_clk`` tree serves the PHY
+the same time to the SRAM read path. After the tree, a register whose setup
+slack at the slow corner lies under 0.25 ns gets up to three ``sg13g2_buf_4``
+levels (about 0.35 ns) in front of its clock pin, where its own launch paths
+keep that time and 0.1 ns besides. The 0.25 ns covers what the placement
+estimate at that stage leaves out: clean run C1 went from +0.004 ns after the
+tree to -0.21 ns routed and extracted. The ``hrdata`` registers are the main
+users, since their outputs have over 2 ns to the ports. The ``phy_clk`` tree serves the PHY
 domain in the south band. Register banks with an enable are clocked through
 ``xip_clock_gate``, whose test enable is ``scan_en``.
 

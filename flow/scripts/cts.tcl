@@ -40,9 +40,9 @@ proc report_ends {args} {
     return $ends
 }
 
-# A register that still misses setup at the slow corner, and whose own
-# launch paths have the time to spare, gets its clock later through a
-# buffer in front of its clock pin. Registers on one leaf net share the
+# A register whose setup slack at the slow corner lies under the target,
+# and whose own launch paths have the time to spare, gets its clock later
+# through a buffer in front of its clock pin. Registers on one leaf net share the
 # buffer, and each round adds one buffer level where a miss remains.
 proc add_useful_skew {} {
     set block [ord::get_db_block]
@@ -51,13 +51,13 @@ proc add_useful_skew {} {
     for {set round 1} {$round <= $::useful_skew_rounds} {incr round} {
         set groups {}
         foreach {group pin slack} [report_ends -path_delay max -scenes slow -group_path_count 1000 \
-                                       -endpoint_path_count 1 -slack_max 0] {
+                                       -endpoint_path_count 1 -slack_max $::useful_skew_target] {
             if {$group ni $::clock_ports || ![regexp {^(.+)/D$} $pin -> name]} continue
             set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
             if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
             set launch [lindex [report_ends -path_delay max -scenes slow -from [get_cells [$inst getName]] \
                                     -group_path_count 1] 2]
-            if {$launch ne "" && $launch < -$slack + $::useful_skew_margin} continue
+            if {$launch ne "" && $launch < $::useful_skew_target - $slack + $::useful_skew_margin} continue
             set clock_pin [$inst findITerm CLK]
             dict lappend groups [[$clock_pin getNet] getName] $clock_pin
         }

@@ -36,11 +36,13 @@ set sram_tap_radius         300.0
 # Useful skew
 # ----------------------------------------------------------------------------
 # At most three buffer levels (about 0.35 ns at the slow corner) in front
-# of a register that misses setup, kept only where its launch paths keep
-# the margin.
+# of a register whose setup slack lies under the target, kept only where its
+# launch paths keep the margin. The target covers what the placement
+# estimate at this stage leaves out of the routed design's delay.
 set useful_skew_buffer      sg13g2_buf_4
 set useful_skew_rounds      3
 set useful_skew_margin      0.10
+set useful_skew_target      0.25
 
 # ----------------------------------------------------------------------------
 # Repair after the tree

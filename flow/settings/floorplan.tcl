@@ -35,9 +35,9 @@ set pin_layer_vertical    Metal4
 set pin_layer_horizontal  Metal3
 set pin_depth             1.0
 set pin_groups {
-    north {^ahbc_}                                                          0.04 0.30
-    north {^(cfg_|clk$|rst_n$|test_mode$|scan_en$|scan_(in|out)\[[0-7]\]$)}  0.38 0.62
-    north {^ahbs_}                                                          0.70 0.96
+    north {^ahbc_}                                                          0.24 0.40
+    north {^(cfg_|clk$|rst_n$|test_mode$|scan_en$|scan_(in|out)\[[0-7]\]$)}  0.41 0.59
+    north {^ahbs_}                                                          0.60 0.76
     south {^(phy_|scan_(in|out)\[8\]$)}                                     0.06 0.30
 }
 
