@@ -266,6 +266,9 @@ ECO_THREADS ?= 7
 # cores while the frozen level is signed off, and the ECO level is signed off
 # after them. The rounds' make is told that the frozen stages are built, so
 # that the two makes never run a stage of the frozen level side by side.
+# The ECO level's sign-off gets the rounds' cores and threads, since a
+# stage's stamp holds its command line, and other threads would run the
+# rounds again.
 # Each sign-off is followed by its own checks, whatever its verdict, and any
 # failure fails the target.
 signoff: stream power-sources
@@ -274,7 +277,7 @@ signoff: stream power-sources
 	    > $(FLOW_DIR)/eco/eco_stream.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory signoff-frozen || status=1; \
 	if wait $$eco; then \
-	    $(MAKE) --no-print-directory signoff-eco || status=1; \
+	    $(MAKE) --no-print-directory signoff-eco CORES=$(ECO_CORES) THREADS=$(ECO_THREADS) FROZEN_STAGE= || status=1; \
 	else \
 	    tail -n 40 $(FLOW_DIR)/eco/eco_stream.log; \
 	    echo "ECO level: the rounds failed, so its sign-off did not run"; status=1; \

@@ -21,7 +21,7 @@ ECO_ENV := env ECO_DIR=$(ECO_DIR)
 # the stages below follow the views' content.
 ECO_KIT          := $(ECO_DIR)/kit
 ECO_KIT_MANIFEST := $(ECO_KIT)/manifest.txt
-ECO_KIT_SOURCES  := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_*.lib) \
+ECO_KIT_SOURCES  := $(wildcard $(PLATFORM_DIR)/lib/sg13g2_stdcell_*.lib) \
                     $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
                     $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
                     $(wildcard $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_*.lib) \
@@ -200,3 +200,26 @@ signoff-eco: eco-stream $(if $(FROZEN_STAGE),power-sources)
 	    -D flow_dir=$(FLOW_DIR) -D eco_dir=$(ECO_DIR) -D frozen_db=$(FROZEN_DB) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the ECO level
+# ----------------------------------------------------------------------------
+# The frozen level's view targets, given the ECO level's name, database,
+# GDS, updated Liberty views and extraction rules. ECO_VIEWS_PREREQUISITES
+# may be emptied to build the views of an ECO database already made.
+ECO_VIEWS_PREREQUISITES ?= eco-stream
+ECO_VIEWS_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+eco_views_libs   = $(ECO_KIT)/lib/sg13g2_stdcell_$(1).lib $(foreach sram, $(ECO_VIEWS_SRAMS), $(ECO_KIT)/lib/$(sram)_$(2).lib)
+
+ECO_VIEWS_VARS := VIEWS_LEVEL=awasa_xip_eco VIEWS_DB=$(ECO_FINAL_DB) VIEWS_GDS=$(ECO_GDS) \
+                  VIEWS_PREREQUISITES=$(ECO_VIEWS_PREREQUISITES) VIEWS_RCX_RULES=$(ECO_KIT)/rcx/IHP_rcx_patterns.rules \
+                  "VIEWS_LIBS_slow_1p08V_125C=$(call eco_views_libs,slow_1p08V_125C,slow_1p08V_125C)" \
+                  "VIEWS_LIBS_typ_1p20V_25C=$(call eco_views_libs,typ_1p20V_25C,typ_1p20V_25C)" \
+                  "VIEWS_LIBS_fast_1p32V_m40C=$(call eco_views_libs,fast_1p32V_m40C,fast_1p32V_m55C)"
+
+.PHONY: views-eco views-check-eco
+views-eco:
+	$(MAKE) --no-print-directory views $(ECO_VIEWS_VARS)
+
+views-check-eco:
+	$(MAKE) --no-print-directory views-check views-check-selftest $(ECO_VIEWS_VARS)

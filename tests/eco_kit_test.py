@@ -178,7 +178,7 @@ def main():
     views = []
     for corner in settings["kit_corners"]:
         name = f"sg13g2_stdcell_{corner}.lib"
-        views.append(("liberty", f"lib/{name}", os.path.join(pdk, "libs.ref", "sg13g2_stdcell", "lib", name)))
+        views.append(("liberty", f"lib/{name}", os.path.join(platform, "lib", name)))
     views.append(("rules", "rcx/IHP_rcx_patterns.rules",
                   os.path.join(pdk, "libs.tech", "librelane", "openrcx", "IHP_rcx_patterns.rules")))
     views.append(("layer_rc", "setRC.tcl", os.path.join(platform, "setRC.tcl")))

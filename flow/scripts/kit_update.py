@@ -175,10 +175,12 @@ def main():
         elif os.path.exists(path):
             os.remove(path)
 
-    # Standard-cell Liberty without the banned cells
+    # Standard-cell Liberty without the banned cells, from the views that the
+    # frozen level is built and signed off with, so that the two levels differ
+    # only by the update
     for corner in settings["kit_corners"]:
         name = f"sg13g2_stdcell_{corner}.lib"
-        source = os.path.join(pdk, "libs.ref", "sg13g2_stdcell", "lib", name)
+        source = os.path.join(platform, "lib", name)
         with open(source) as handle:
             text = handle.read()
         write(manifest, os.path.join(args.out, "lib", name), remove_cells(text, banned, source), source)
