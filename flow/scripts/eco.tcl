@@ -69,6 +69,7 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_uti
 lassign [repair_extracted_electrical $eco_report_dir/eco_electrical_left.rpt $eco_macro_pin_buffer $slew_fix_buffer] \
     pin_buffers sized_buffers
 lappend summary macro_pin_buffers $pin_buffers buffers_sized_for_routes $sized_buffers
+lappend summary clock_buffers_sized [repair_clock_slew $eco_clock_slew_scene $eco_clock_slew_limit]
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $eco_max_utilization -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
     -max_utilization $eco_max_utilization -skip_buffer_removal

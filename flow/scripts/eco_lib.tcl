@@ -224,6 +224,39 @@ proc repair_extracted_electrical {report pin_buffer strong_buffer} {
     return [list $added [dict size $drivers]]
 }
 
+# Clock nets whose loads see a slew over the limit at the given scene get a
+# stronger driver, one size a round: the tree's buffers were sized for the
+# frozen capacitance. Returns the buffers sized.
+proc repair_clock_slew {scene limit} {
+    set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set sized 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set master [[[$driver getInst] getMaster] getName]
+        set index [lsearch -exact $sizes $master]
+        if {$index < 0 || $index == [llength $sizes] - 1} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "NULL"} continue
+            tee -variable text -quiet [list report_slews -scenes $scene $pin]
+            foreach value [regexp -all -inline {[0-9]+\.[0-9]+} [lindex [split [string trim $text] \n] end]] {
+                if {$value > $worst} { set worst $value }
+            }
+        }
+        if {$worst > $limit} {
+            replace_cell [sta::find_instance [[$driver getInst] getName]] [lindex $sizes [expr {$index + 1}]]
+            puts [format "clock slew: %s %.3f ns at %s, %s sized to %s" [$net getName] $worst $scene \
+                [[$driver getInst] getName] [lindex $sizes [expr {$index + 1}]]]
+            incr sized
+        }
+    }
+    return $sized
+}
+
 # Macro input pins among the loads, in groups of one pin channel each. A new
 # group starts where the next pin lies over 150 um further north, while the
 # two pin rows of a channel are 100 um apart. Each group is {pins x y}, with

@@ -42,10 +42,19 @@ set hold_area_limit_pct   8.0
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-set eco_setup_margin      0.05
+# The setup margin covers what a repaired net loses once it is routed
+# again: in release run R1 and trial E3 each round repaired to an estimate
+# of +0.04 to +0.06 ns and routed to -0.19 to -0.44 ns.
+set eco_setup_margin      0.30
 set eco_hold_margin       0.05
 set eco_slew_margin       10
 set eco_cap_margin        10
 set eco_max_utilization   58.0
 set eco_antenna_rounds    3
 set eco_macro_pin_buffer  sg13g2_buf_4
+
+# Clock slew: the sign-off command wants sharp clock edges (150 ps at the
+# typical corner), which the tree's buffers no longer give on the raised
+# capacitance (trial E3: 158.7 ps at u_ahbc.buffer_data[130]_reg/CLK).
+set eco_clock_slew_scene  typ
+set eco_clock_slew_limit  0.135
