@@ -437,7 +437,12 @@ ECO needs no RTL or test patch, and ``eco/`` holds none.
 ``make eco-kit`` writes the updated kit under the build folder from the
 installed one (``flow/scripts/kit_update.py``). No kit file is committed. The
 changes are the ones below, and every other line of each view is the
-installed one.
+installed one. The standard-cell Liberty is the flow platform's, which the
+frozen level is built and signed off with, so that the two levels differ only
+by the update. Up to commit 36d6c3f it was the kit's own later revision, whose
+input pins have capacitance ranges: on the final database of release run R1
+that revision alone reads -0.08 ns at the slow corner against +0.13 ns
+(runs: release runs R1 and R2).
 
 .. table:: Kit update
 
@@ -476,28 +481,25 @@ list in every repair, hold repair included, so its hold cells are buffers,
 and the early SRAM clock branch (section 10) covers the SRAM input hold
 without hold cells, as design review finding DR10 required.
 
-The frozen database used for the ECO runs below holds the figures in the
-table. It contains no delay gate, so the ECO replaces none, and the hold
-demand that the update adds is met with ``sg13g2_buf_1``. No hold cell of
-either level drives an SRAM input.
+The frozen database of release run R2 holds the figures in the table. It
+contains no delay gate, so the ECO replaces none, and the hold demand that
+the update adds is met with ``sg13g2_buf_1``. No hold cell of either level
+drives an SRAM input. The early SRAM clock branch leaves the frozen level
+194 hold cells (0.196% of the cell area), against 8% allowed, and in trial E4
+the update needs no new one: hold at the fast corner stays at +0.061 ns.
 
 .. table:: Hold cells
 
-   ==============================================  ==============  ==============
-   item                                            frozen          ECO
-   ==============================================  ==============  ==============
-   standard cells (fill excluded)                  44,712          45,345
-   delay gates                                     0               0
-   hold cells (``hold<N>``, all ``sg13g2_buf_1``)  266             619
-   hold cell area                                  1,931 um2       4,493 um2
-   share of the standard-cell area                 0.27%           0.63%
-   hold cells at SRAM inputs                       0               0
-   ==============================================  ==============  ==============
-
-The ECO's hold repair adds 353 ``sg13g2_buf_1`` (2,562 um2) for the
-endpoints that the raised capacitance and the new routes leave short of
-hold (180 in the first round and 48 in the second), and is counted against the change budget with the other repairs in
-section 14.4.
+   ==============================================  ==============  ==============  ==============
+   item                                            frozen (R2)     ECO (R2)        ECO (E4)
+   ==============================================  ==============  ==============  ==============
+   standard cells (fill excluded)                  45,356          @R2_CELLS@       45,438
+   delay gates                                     0               0               0
+   hold cells (``hold<N>``, all ``sg13g2_buf_1``)  194             @R2_HOLD@             194
+   hold cell area                                  1,408 um2       @R2_HOLD_AREA@       1,408 um2
+   share of the standard-cell area                 0.196%          @R2_HOLD_PCT@          0.196%
+   hold cells at SRAM inputs                       0               0               0
+   ==============================================  ==============  ==============  ==============
 
 14.3 ECO stage
 --------------
@@ -514,7 +516,9 @@ the checkpoint of the one before.
 2. Repair: fill removed, incremental global route started, banned cells
    taken out of their nets, then ``repair_design``, buffers at SRAM pins and
    stronger drivers where the extracted routes break slew or capacitance,
-   setup repair and hold repair. The repairs see the three corners at once,
+   a stronger driver for each clock net whose loads see over 0.135 ns of
+   slew at the typical corner (the sign-off command wants 150 ps there),
+   setup repair with a 0.30 ns margin and hold repair. The repairs see the three corners at once,
    with the functional SDC and the test controls left free, so that shift
    paths get their hold repair too. Unchanged cells are locked during
    legalization, the wires of every net whose pins changed or moved are
@@ -539,18 +543,19 @@ pins may not change at all. ``make eco-checks`` counts the share from the two
 databases. The sign-off configuration computes it from the frozen check's
 figures as a goal, which leaves the diodes out and so reads slightly lower.
 
-.. table:: Changes against the frozen database
+.. table:: Changes against the frozen database of R2
 
-   ======================  ==============
-   class                   instances
-   ======================  ==============
-   added                   633 (353 hold buffers, 209 repair buffers, 40 SRAM pin
-                           buffers, 31 antenna diodes)
-   removed                 0
-   resized                 361
-   moved                   91
-   total                   1,085 (2.43% of 44,712, limit 2,682)
-   ======================  ==============
+   ======================  ==============  ==============
+   class                   ECO (R2)        ECO (E4)
+   ======================  ==============  ==============
+   added                   @R2_ADDED@             82
+   removed                 0               0
+   resized                 @R2_RESIZED@             171
+   moved                   @R2_MOVED@              36
+   total                   @R2_TOTAL@             289 (0.637% of
+                                           45,356, limit
+                                           2,721)
+   ======================  ==============  ==============
 
 14.5 Sign-off of the ECO level
 ------------------------------
@@ -561,8 +566,10 @@ modes at every corner. Its ``[frozen]`` table names the frozen database and
 keeps the logic, the clock tree, the ports, the pins, the pin order and the
 outline. Placement is not kept whole, because a cell that grows when it is
 sized moves to the nearest free site. Those moves count against the change
-budget, and the own checks hold every macro to its frozen place. No
-exception is listed. Its goals are the frozen level's and two of its own: the
+budget, and the own checks hold every macro to its frozen place. One
+exception is listed: the clock buffer that the clock-slew step of section
+14.3 sizes in place (``clkbuf_5_17_0_u_ahbc.g_buffer[1].u_gate.gated_clk``,
+``sg13g2_buf_8`` to ``sg13g2_buf_16``), with its reason. Its goals are the frozen level's and two of its own: the
 change share (at most 6%) and the utilization (at most 58%).
 
 ``make signoff-eco`` runs the sign-off command on the ECO level and then the
@@ -586,52 +593,49 @@ own checks below, whatever the verdict. Each is seen to fail on a bad case in
 14.6 Results
 ------------
 
-The ECO was developed on the routed database of run P12 as signed off in
-run S1, before the frozen level gained its own repair on extracted
-parasitics. The updated kit makes that database miss setup by 3.012 ns at the
-slow corner and hold by 0.069 ns at the fast corner. After the two rounds the
-extracted timing is as below, in each mode at every corner, with the same
-figures from the sign-off command and from the flow's own extraction.
+The ECO has run on four frozen databases. The table gives the slow-corner
+setup in ``func`` as the flow extracts it with the updated rules, which
+equalled the sign-off command's figure wherever both were read (E2, E3).
+Hold is met at every corner in every run.
 
-.. table:: Slack of the ECO level (ns, updated kit)
+.. table:: ECO runs (slow-corner setup in ns, extracted)
 
-   ==========  ==========  ==========  ==========
-   mode        corner      setup       hold
-   ==========  ==========  ==========  ==========
-   func        slow        -1.002      0.149
-   func        typical     1.567       0.093
-   func        fast        2.479       0.028
-   shift       slow        2.246       0.149
-   shift       typical     4.732       0.093
-   shift       fast        6.065       0.028
-   ==========  ==========  ==========  ==========
+   ======  ========  ======================  ==========  ==========  ==========  ====================================
+   run     commit    frozen database         start       round 1     round 2     sign-off of the ECO level
+   ======  ========  ======================  ==========  ==========  ==========  ====================================
+   E1      b26bd7a   P12 (S1), -2.112        -3.012      -1.248      -1.002      FAIL: slack, electrical
+   E2      d0e707c   C1, -0.163              -0.482      -0.487      -0.484      OPEN: slack, electrical
+   R1      36d6c3f   R1, +0.132              -0.483      -0.356      -0.440      stopped (record: release runs)
+   R2      9acdc63   R2 (= R1), +0.132       @R2_ECO_ROW@
+   E3      73b8b67   R1, +0.132              -0.273      -0.185      -0.253      FAIL: clocks (158.7 ps at the
+                                                                                 typical corner, limit 150 ps); open:
+                                                                                 slack, electrical
+   E4      707e327   R1, +0.132              -0.273      -0.278      -0.272      @E4_SIGNOFF@
+   ======  ========  ======================  ==========  ==========  ==========  ====================================
 
-The two rounds are compared below with the frozen database on the updated
-kit. Setup in the first column is the extracted slow-corner figure, and the
-repair stage's own estimate after each round was about -0.44 ns, because the
-new and resized cells' nets are estimated before they are routed.
+Three changes were tried against the setup miss that the update leaves,
+each on the same frozen database:
 
-.. table:: ECO rounds (slow-corner setup, fast-corner hold, extracted)
+1. Runs R1 and R2 take the method of sections 14.3 and 14.4 as it stood
+   (setup margin 0.05 ns), on a frozen database with 0.13 ns in hand. The
+   updated kit of that commit was written from the kit's later Liberty
+   revision, which alone costs 0.21 ns (section 14.1).
+2. Trial E3 writes the kit from the frozen level's own Liberty. The start
+   falls from -0.483 to -0.273 ns, and the ECO reaches -0.185 ns after the
+   first round and -0.253 ns after the second.
+3. Trial E4 adds a setup margin of 0.30 ns and the clock-slew repair. The
+   margin does not gain: the second round repairs to +0.300 ns in the
+   estimate and routes to -0.272 ns.
 
-   =====================  ==========  ==========  ====================  ===========
-   database               setup       hold        electrical misses     changes
-   =====================  ==========  ==========  ====================  ===========
-   frozen, updated kit    -3.012      -0.069      161                   0
-   first round            -1.248      -0.007      19                    2.17%
-   second round           -1.002      0.028       5                     2.43%
-   =====================  ==========  ==========  ====================  ===========
+In every run since R1 the worst path is the same: from
+``result_flash_addr[24]_reg`` through the hit data of the west column into
+``ahbc_hrdata[14]_reg``, with 2.0 ns of it in one ``sg13g2_a22oi_1``
+(``_36985_``) that drives the 430 um net joining the column's two pairs. The
+net reads 0.121 pF in the frozen sign-off and 0.134 pF on the updated kit.
+Each round changes a cell on that net, so its wires are removed and it is
+routed again, and it comes back at 0.160 to 0.164 pF, while the round's
+repair has seen only its placement estimate. A round that repaired the net
+on its own extracted route, or kept the route of a net whose driver is not
+changed, would be the next step; neither has been tried.
 
-Detailed routing left no violation and no antenna fault in either round.
-The sign-off command passes every check that it ran on the ECO level except
-slack and electrical: function on the final netlist, equivalence,
-crossings, frozen, placement, macros, grid, routing, antenna, power
-(21.9 mW), IR drop (0.053%), DRC, LVS, corners, parasitics, clocks, SDC,
-constraints, exceptions and the goals, the change share at 2.36% among
-them. The misses that remain are setup at the slow corner in ``func``
-(44 endpoints, all on the hit data into ``ahbs_hrdata`` and ``ahbc_hrdata``
-from the lookup's result registers and the AHB address inputs), two slew
-misses of 31 ps on one net, three ``hrdata`` output registers driving their
-ports with 305 to 313 fF against 300 fF, and five ``scan_out`` ports without
-a buffer. The own checks pass: 2.43% of the instances changed, no banned
-cell, hold cells at 0.63% of the cell area, 57.46% utilization, the floorplan
-check, the scan shift of all nine chains and the four-state reset run.
+@ECO_DETAIL@

@@ -50,9 +50,16 @@ rcx  = "$eco_dir/kit/rcx/IHP_rcx_patterns.rules"
 # since a cell that grows when it is sized moves to the nearest free site.
 # Those moves count against the change budget below, and the project's own
 # check holds every macro to its frozen place.
+#
+# One clock buffer is sized in place. With the raised capacitance its sinks'
+# edges reach 158.7 ps at the typical corner (trial E3) against the 150 ps
+# that sharp clock edges allow, since it also drives five antenna diodes.
+# Its place, its sinks and the rest of the tree stay as they are.
 [frozen]
-start = "$frozen_db"
-keep  = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
+start  = "$frozen_db"
+keep   = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
+except = ["clkbuf_5_17_0_u_ahbc.g_buffer[1].u_gate.gated_clk"]
+reason = "the ECO gives this clock buffer the next size (sg13g2_buf_8 to sg13g2_buf_16) in its place, because the raised wire capacitance leaves its sinks with 158.7 ps edges at the typical corner against 150 ps; its sinks and the rest of the tree are unchanged"
 
 # ----------------------------------------------------------------------------
 # Targets of the ECO
