@@ -122,16 +122,16 @@ chains asynchronously. The block has no reset bypass and does not read
 The block holds nine scan chains of ``sg13g2_sdfrbpq_1`` flops, stitched by
 location after global placement. Each ``scan_in`` and ``scan_out`` has its
 own buffer at the pin. Shift runs at 25 MHz (40 ns) on both clocks with
-``scan_en`` high, which opens every clock gate. The chains of the clean run
-C1 are given in the table below.
+``scan_en`` high, which opens every clock gate. The chains of release run
+R2 are given in the table below.
 
 .. table:: Scan chains
 
    ======  ===========  ======  ======================
    chain   clock        flops   length of path (mm)
    ======  ===========  ======  ======================
-   0 to 7  ``clk``      581     9.6 to 16.2
-   8       ``phy_clk``  242     5.0
+   0 to 7  ``clk``      581     9.3 to 16.6
+   8       ``phy_clk``  242     5.4
    ======  ===========  ======  ======================
 
 6 Hand-off views
@@ -161,7 +161,10 @@ and fast (1.32 V, -40 C, minimum RC), as sign-off times them. Each timing
 model is written in a session of its own from an SDC without driving cells,
 and carries no derate or uncertainty, which the chip's own constraints add.
 ``make views-check`` compares each model with the block's own timing at its
-ports under the specification's 20 fF port load and fails over 10 ps.
+ports under the specification's 20 fF port load and fails over 10 ps. On the
+frozen database of release run R2 it passes at every corner, the models
+lying within 2.41 ps of the block (run V2). ``make views-eco`` and ``make
+views-check-eco`` do the same for the ECO level.
 
 7 Late kit update
 =================
@@ -169,27 +172,30 @@ ports under the specification's 20 fF port load and fails over 10 ps.
 The ECO level ``awasa_xip_eco`` takes the late kit update on the frozen
 database: the delay gates ``sg13g2_dlygate4sd1_1`` to ``sd3_1`` are banned
 and Metal2 to Metal5 capacitance rises by 10%. The frozen database holds no
-delay gate, so none is replaced. The ECO adds hold and repair buffers and
-resizes cells, and keeps the macros, pins and pin order. Its method and
-figures are in plan section 14. It has been run only on the database of
-sign-off run S1, where it changed 2.43% of the cells and left a setup miss of
-1.002 ns, so no ECO view is released yet.
+delay gate, so none is replaced. The ECO adds repair buffers, resizes cells
+and one clock buffer, and keeps the macros, pins and pin order; it needs no
+hold cell. Its method and figures are in plan section 14. In release run R2
+it changed 178 instances (0.392%) and added 16 hold cells, and it misses
+setup by 0.440 ns and the sign-off command's clock-edge bar on one gated
+clock net (plan section 14.6). The ECO level is not signed off, so its views are not part of
+the release; views built from an ECO database carry the same pins and
+outline as the frozen level's.
 
 8 Known misses
 ==============
 
-The misses of the latest whole run (clean run C1, sign-off run S2) that
-concern the chip are given in the table below.
+The frozen level is signed off in release run R2 and has no known miss. The
+misses of the ECO level that concern the chip are given in the table below.
 
-.. table:: Known misses
+.. table:: Known misses of the ECO level
 
    ==========================  ======================================================================
    item                        state
    ==========================  ======================================================================
-   setup, slow corner, func    -0.163 ns on 17 paths into ``ahbc_hrdata`` and ``ahbs_hrdata``
-   ``scan_out`` port buffers   five ports without a buffer in C1; a buffer on every port from commit
-                               1973c0e on, not yet in a whole run
-   timing models               up to 105 ps from the block under the 20 fF port load, through the
-                               unbuffered ``scan_out`` ports (run V1, on the database of run S1)
-   ECO level                   not signed off (setup -1.002 ns in run E1)
+   setup, slow corner, func    -0.440 ns on three paths into ``ahbc_hrdata`` and ``ahbs_hrdata`` (run R2;
+                               -0.253 ns in trial E3)
+   SRAM input slew             met in run R2; trial E4 leaves four ``A_DIN`` pins at up to 0.614 ns
+                               against 0.595 ns
+   clock edges                 158.0 ps at the typical corner against 150 ps on one gated clock net of
+                               the code port (run R2); trial E4 sizes its buffer
    ==========================  ======================================================================

@@ -266,13 +266,13 @@ key store between them at the top of the spine. The AHB pins first spanned 4%
 to 30% and 70% to 96%, above the macro columns. In clean run C1 the code
 port's address inputs then met their first buffers 600 to 1,180 um from the
 pins, next to the read-data logic in the spine, and the pin net of
-``ahbc_haddr[9]`` took 0.79 ns on the worst setup path into ``hrdata``. The miss sequencer
-and fill buffer lie in the middle of the spine, the AES engine and the core
-side of the data FIFO in the lower spine. The tag macro sits at the south end
-of the spine with its pins facing north, so its output flops and the tag
-compare lie at the spine's south mouth. The PHY-domain logic lies in the south
-band west of the tag macro, below the PHY pins, and the 60 um under the tag
-macro is kept for routing.
+``ahbc_haddr[9]`` took 0.79 ns on the worst setup path into ``hrdata``. The
+miss sequencer and fill buffer lie in the middle of the spine, the AES engine
+and the core side of the data FIFO in the lower spine. The tag macro sits at
+the south end of the spine with its pins facing north, so its output flops and
+the tag compare lie at the spine's south mouth. The PHY-domain logic lies in
+the south band west of the tag macro, below the PHY pins, and the 60 um under
+the tag macro is kept for routing.
 
 9 Power grid
 ============
@@ -318,10 +318,11 @@ slack at the slow corner lies under 0.25 ns gets up to three ``sg13g2_buf_4``
 levels (about 0.35 ns) in front of its clock pin, where its own launch paths
 keep that time and 0.1 ns besides. The 0.25 ns covers what the placement
 estimate at that stage leaves out: clean run C1 went from +0.004 ns after the
-tree to -0.21 ns routed and extracted. The ``hrdata`` registers are the main
-users, since their outputs have over 2 ns to the ports. The ``phy_clk`` tree serves the PHY
-domain in the south band. Register banks with an enable are clocked through
-``xip_clock_gate``, whose test enable is ``scan_en``.
+tree to -0.21 ns routed and extracted. In release run R2, 73 skew buffers
+serve 80 registers, 47 of them ``hrdata`` registers, whose outputs have over 2
+ns to the ports. The ``phy_clk`` tree serves the PHY domain in the south band.
+Register banks with an enable are clocked through ``xip_clock_gate``, whose
+test enable is ``scan_en``.
 
 Every flop is on a scan chain. Chains 0 to 7 are in the ``clk`` domain and
 balanced in length, and chain 8 is in the ``phy_clk`` domain. Flops are
@@ -493,11 +494,11 @@ the update needs no new one: hold at the fast corner stays at +0.061 ns.
    ==============================================  ==============  ==============  ==============
    item                                            frozen (R2)     ECO (R2)        ECO (E4)
    ==============================================  ==============  ==============  ==============
-   standard cells (fill excluded)                  45,356          @R2_CELLS@       45,438
+   standard cells (fill excluded)                  45,356          45,433          45,438
    delay gates                                     0               0               0
-   hold cells (``hold<N>``, all ``sg13g2_buf_1``)  194             @R2_HOLD@             194
-   hold cell area                                  1,408 um2       @R2_HOLD_AREA@       1,408 um2
-   share of the standard-cell area                 0.196%          @R2_HOLD_PCT@          0.196%
+   hold cells (``hold<N>``, all ``sg13g2_buf_1``)  194             210             194
+   hold cell area                                  1,408 um2       1,524 um2       1,408 um2
+   share of the standard-cell area                 0.196%          0.212%          0.196%
    hold cells at SRAM inputs                       0               0               0
    ==============================================  ==============  ==============  ==============
 
@@ -548,13 +549,12 @@ figures as a goal, which leaves the diodes out and so reads slightly lower.
    ======================  ==============  ==============
    class                   ECO (R2)        ECO (E4)
    ======================  ==============  ==============
-   added                   @R2_ADDED@             82
+   added                   77              82
    removed                 0               0
-   resized                 @R2_RESIZED@             171
-   moved                   @R2_MOVED@              36
-   total                   @R2_TOTAL@             289 (0.637% of
-                                           45,356, limit
-                                           2,721)
+   resized                 91              171
+   moved                   10              36
+   total                   178 (0.392%)    289 (0.637%)
+   limit                   2,721 (6%)      2,721 (6%)
    ======================  ==============  ==============
 
 14.5 Sign-off of the ECO level
@@ -604,13 +604,19 @@ Hold is met at every corner in every run.
    run     commit    frozen database         start       round 1     round 2     sign-off of the ECO level
    ======  ========  ======================  ==========  ==========  ==========  ====================================
    E1      b26bd7a   P12 (S1), -2.112        -3.012      -1.248      -1.002      FAIL: slack, electrical
-   E2      d0e707c   C1, -0.163              -0.482      -0.487      -0.484      OPEN: slack, electrical
+   E2      d0e707c   C1, -0.163              -0.482      -0.487      -0.484      OPEN: slack, electrical, record
    R1      36d6c3f   R1, +0.132              -0.483      -0.356      -0.440      stopped (record: release runs)
-   R2      9acdc63   R2 (= R1), +0.132       @R2_ECO_ROW@
-   E3      73b8b67   R1, +0.132              -0.273      -0.185      -0.253      FAIL: clocks (158.7 ps at the
-                                                                                 typical corner, limit 150 ps); open:
+   R2      9acdc63   R2 (= R1), +0.132       -0.483      -0.356      -0.440      FAIL: clocks (158.0 ps at the
+                                                                                 typical corner, limit 150 ps),
+                                                                                 electrical (met, but its pending
+                                                                                 row stood); open: slack
+   E3      73b8b67   R1, +0.132              -0.273      -0.185      -0.253      FAIL: clocks (158.7 ps), record
+                                                                                 (no ``--record``); open: slack,
+                                                                                 electrical
+   E4      707e327   R1, +0.132              -0.273      -0.278      -0.272      FAIL: frozen (the sized clock
+                                                                                 buffer; passes with the exception
+                                                                                 of commit b35f8fc), record; open:
                                                                                  slack, electrical
-   E4      707e327   R1, +0.132              -0.273      -0.278      -0.272      @E4_SIGNOFF@
    ======  ========  ======================  ==========  ==========  ==========  ====================================
 
 Three changes were tried against the setup miss that the update leaves,
@@ -638,4 +644,13 @@ repair has seen only its placement estimate. A round that repaired the net
 on its own extracted route, or kept the route of a net whose driver is not
 changed, would be the next step; neither has been tried.
 
-@ECO_DETAIL@
+Apart from the open and failed items in the table, the sign-off command
+passed every check that it ran on the ECO level in runs R2 and E4: function
+on the final netlist, equivalence, rtl, crossings, placement, macros, grid,
+routing, antenna, power, IR drop, LVS, corners, parasitics, SDC,
+constraints, exceptions and the goals (DRC passed in 1,825 s in R2 and in 1,820 s in E4).
+The SRAM input slews that E4 leaves are 0.614 ns against 0.595 ns on
+``A_DIN[15]`` of the east column's upper pair (ways 0 and 1, odd), on a net that the
+pair shares. The census checks of the ECO level pass in both: changes within
+6%, no banned cell, hold cells under 8%, utilization 57.50% (R2) and 57.53%
+(E4), and no pin or macro changed. R2 also ran the floorplan, scan shift and four-state reset checks on its ECO database, and they passed.

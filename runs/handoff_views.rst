@@ -135,7 +135,51 @@ The driven clock case shows why the models are written from an SDC without
 ``set_driving_cell``: the ``sg13g2_buf_2`` that the SDC puts on ``clk``
 drives the root of the tree, and its delay of about 0.4 ns enters every arc.
 
-5 Not checked
+5 Runs V2 to V4
+===============
+
+Run V2 built the frozen level's views on the final database of release run
+R1 (identical to R2's) and ran ``make views-check views-check-selftest``.
+Every ``scan_out`` has its own buffer there, and the check passes at every
+corner:
+
+.. table:: Model against block at 20 fF, run V2 (frozen level, R1)
+
+   ================  ============  ===========  =====================  ========
+   corner            setup (ps)    hold (ps)    clock-to-output (ps)   faults
+   ================  ============  ===========  =====================  ========
+   slow_1p08V_125C   +0.01         +0.01        -2.21                  0
+   typ_1p20V_25C     +0.01         +0.00        -2.41                  0
+   fast_1p32V_m40C   +0.01         +0.00        -2.18                  0
+   ================  ============  ===========  =====================  ========
+
+The three bad cases failed as expected. The worst difference, at
+``ahbs_hresp``, is the wire resistance between its output buffer and the pin.
+
+Run V3 built the ECO level's views (``make views-check-eco``) on the ECO
+database of run E2, whose updated kit was then written from the kit's own
+later Liberty revision. The check failed with 196 faults at the slow corner,
+almost all on the earliest clock-to-output of the outputs (up to +36.5 ps at
+``scan_out[0]``, model later than block), and on the same long
+``ahbs_hrdata[2]`` output net as the frozen level of C1 (-107.8 ps). The
+later revision gives input pins a rise and fall capacitance range, so the
+block's minimum path sees smaller loads than its maximum path, while the
+model's delay table holds one value for both: in the block ``scan_out[0]``
+reads 2.683 ns earliest and 2.749 ns latest, in the model 2.744 ns for both.
+A model that reads later than the block at its earliest clock-to-output is
+optimistic for hold at the chip. The updated kit is now written from the
+platform's Liberty (commit 73b8b67), which has no such range.
+
+Run V4 built and checked the ECO level's views in the same way on the ECO
+database of trial E3, whose updated kit is written from the platform's
+Liberty (commit 73b8b67), on the final database of release run R1. The check
+passes at every corner: setup and hold within 0.01 ps, clock-to-output
+within 2.50 ps (slow), 2.43 ps (typical) and 2.27 ps (fast), each at
+``ahbs_hresp``, and the three bad cases failed as expected. The views of the
+ECO database of release run R2, whose kit still came from the later
+revision, were not built.
+
+6 Not checked
 =============
 
 - No timing model is written for the shift mode.
@@ -152,4 +196,3 @@ drives the root of the tree, and its delay of about 0.4 ns enters every arc.
 - The netlists were not simulated, read back or compared with the sign-off
   netlist, and the copied GDS and SDCs were not checked again. The SDCs
   source the sign-off command's helper ``/opt/signoff/sdc.tcl``.
-- The ECO level's views were not built, since no ECO database exists yet.

@@ -22,63 +22,85 @@ Areas are standard-cell areas without macros (1,294,000 um2).
    run   commit    stage reached      WNS (ns)   TNS (ns)   hold (ns)  overflow  DRC    area (um2)  util.   note
    ====  ========  =================  =========  =========  =========  ========  =====  ==========  ======  =========================================
    P1    84a70ae   detailed place     -1.207     -1.631     -0.036     0         .      684,500     60.0%   trial outline; worst path phy_rst_n
-                                                                                                             crossing (first record below)
+                                                                                                            crossing (first record below)
    P2    84a70ae   detailed place     -1.657     -15.441    -0.044     111       .      707,191     60.7%   later RTL; global-route WNS -5.221
    P3    81bced9   detailed place     -1.284     -6.455     -0.027     0         .      697,980     60.5%   global-route WNS -1.287; phy_rst_n path
    P4    81bced9   detailed place     -0.31      .          .          91        .      .           60.5%   clk group only; global-route clk -3.81
-                                      (clk)                                                                  from congestion at a channel mouth
+                                      (clk)                                                                 from congestion at a channel mouth
    P5    916502d   detailed place     -1.657     -14.06     -0.031     170       .      .           59.6%   P2 with scan chains stitched
    P6    f7a0ad9   global place,      -0.337     -7.282     -0.076     .         .      670,818     55.8%   2,325 x 1,550 um outline, 4 windows;
-                   scan stitched                                                                             chains 8 x 581 and 242
+                   scan stitched                                                                            chains 8 x 581 and 242
    P7    f7a0ad9   detailed place     -0.017     -0.024     -0.062     0         .      636,020     54.8%   P6 continued; global-route WNS -0.357;
-                                                                                                             worst path AHB input to lookahead address
+                                                                                                            worst path AHB input to lookahead address
    P8    85fa71a   global route       -0.066     -0.097     +0.022     0         .      706,261     56.8%   after the clock tree and repair; SRAM
-                   after clock tree                                                                          branch 0.663 ns early (slow); 49 hold
-                                                                                                             buffers, 356 um2 (0.05% of cell area);
-                                                                                                             clk skew 0.308 ns slow; 30 diodes
+                   after clock tree                                                                         branch 0.663 ns early (slow); 49 hold
+                                                                                                            buffers, 356 um2 (0.05% of cell area);
+                                                                                                            clk skew 0.308 ns slow; 30 diodes
    P9    76cd694   global route       -0.573     -9.325     +0.030     0         .      707,674     56.9%   RTL frozen (739994a); stitched placement
-                   after clock tree                                                                          667,735 um2 (55.7%); 67 diodes, 4 antenna
-                                                                                                             faults left
+                   after clock tree                                                                         667,735 um2 (55.7%); 67 diodes, 4 antenna
+                                                                                                            faults left
    R1    76cd694   detailed route,    .          .          .          .         1,873  .           .       P9; stalled over the macros after 14
-                   stopped                                                                                   iterations (record below)
+                   stopped                                                                                  iterations (record below)
    R2    53bd031   detailed route,    -0.573     .          .          0         1,274  .           .       P9 with Metal4 obstructed over the
-                   stopped            (grt)                                                                     macros; stopped at iteration 5
+                   stopped            (grt)                                                                 macros; stopped at iteration 5
    P10   34704cd   global route       -0.058     -0.122     +0.017     0         .      705,442     57.1%   2,317.5 x 1,545 um outline of RTL freeze;
-                   after clock tree                                                                          placed 56.07%; clock tree WNS +0.008,
-                                                                                                             SRAM branch 0.740 ns early (slow)
+                   after clock tree                                                                         placed 56.07%; clock tree WNS +0.008,
+                                                                                                            SRAM branch 0.740 ns early (slow)
    P11   34704cd   global route,      .          .          .          not       .      .           .       P10 with Metal4 to TopMetal1 obstructed
-                   stopped                                             cleared                                  over the macros
+                   stopped                                             cleared                              over the macros
    P12   ee5b2d4   detailed route     -0.167     -1.958     +0.030     0         0      707,520     57.2%   P10 with Metal5 and TopMetal1 at half
-                                      (grt)      (grt)      (grt)                                            capacity over the macros; 0 violations
-                                                                                                             after 20 iterations, 153 diodes, 1
-                                                                                                             antenna fault left
+                                      (grt)      (grt)      (grt)                                           capacity over the macros; 0 violations
+                                                                                                            after 20 iterations, 153 diodes, 1
+                                                                                                            antenna fault left
    P13   ee5b2d4   detailed route,    -0.183     -2.605     +0.022     0         10005  736,322     58.0%   P12 with soft blockages over the pin
-                   stopped            (grt)      (grt)      (grt)                                            channels (not committed); stopped at
-                                                                                                             iteration 2 once P12 had converged
+                   stopped            (grt)      (grt)      (grt)                                           channels (not committed); stopped at
+                                                                                                            iteration 2 once P12 had converged
    T1    9a1410f   repair on P12,     .          .          .          .         .      .           .       changed cells locked in legalization;
-                   stopped                                                                                    DPL-0033 (record below)
+                   stopped                                                                                  DPL-0033 (record below)
    T2    9a1410f   repair on P12,     -1.313     .          .          .         .      .           .       incremental global route; GRT-0703
-                   stopped            (extr.)                                                                 inside repair_timing
+                   stopped            (extr.)                                                               inside repair_timing
    T3    9a1410f   repair on P12,     .          .          .          .         .      .           .       extraction in the session; DRT-1010
-                   stopped                                                                                    on the rewritten wires
+                   stopped                                                                                  on the rewritten wires
    T4    9a1410f   repair and         -0.989     -4.035     +0.057     0         0      710,387     57.3%   one round at unit capacitance
                    antennas on P12    (extr.)
    T5    54ac787   repair on P12,     -0.217     -2.493     +0.043     0         0      .           .       three rounds, capacitance by corner;
-                   3 rounds           (extr.)                                                                 48 slew and capacitance misses left
+                   3 rounds           (extr.)                                                               48 slew and capacitance misses left
    G1    54ac787   global route       -0.359     -1.279     +0.031     0         .      709,882     .       P12 stitched placement, fitted RC, one
-                                                                                                             thread (read-data record)
+                                                                                                            thread (read-data record)
    G2    54ac787   global route       -0.166     -1.437     +0.033     0         .      706,711     .       G1 with result and hrdata registers
-                                                                                                             moved to their loads (fix 1a)
+                                                                                                            moved to their loads (fix 1a)
    G3    54ac787   global route       -0.126     -0.910     +0.037     0         .      707,616     .       G1 with fix 1b; worst path now an AHB
-                                                                                                             input
+                                                                                                            input
    E1    b26bd7a   ECO level, GDS,    -1.002     -14.0      +0.028     0         0      .           57.5%   late kit update on S1's database (P12),
-                   whole sign-off     (extr.)    (extr.)    (extr.)                                           two rounds, 2.43% of cells changed,
-                                                                                                             619 hold buffers; FAIL on slack and
-                                                                                                             electrical (plan section 14)
+                   whole sign-off     (extr.)    (extr.)    (extr.)                                         two rounds, 2.43% of cells changed,
+                                                                                                            619 hold buffers; FAIL on slack and
+                                                                                                            electrical (plan section 14)
    C1    f2e9824   GDS, whole         -0.104     -0.407     +0.080     0         0      718,510     57.5%   clean build: fitted RC, three repair
-                   sign-off           (extr.)    (extr.)    (extr.)                                           rounds; placed 55.4%, global route
-                                                                                                             -0.016 ns, routed -0.21 ns before
-                                                                                                             repair; 0 antenna faults
+                   sign-off           (extr.)    (extr.)    (extr.)                                         rounds; placed 55.4%, global route
+                                                                                                            -0.016 ns, routed -0.21 ns before
+                                                                                                            repair; 0 antenna faults
+   G4    d0e707c   global route       -0.054     -0.136     +0.030     0         .      713,956     57.4%   AHB pins over the spine (24-40%, 60-76%),
+                   after clock tree                                                                         not committed in that state; worst path
+                                                                                                            ahbs_haddr to hrdata, now logic-bound
+   G5    36d6c3f   global route       +0.015     0.000      +0.031     0         .      714,785     57.4%   G4 with a useful-skew target of 0.25 ns:
+                   after clock tree                                                                         73 skew buffers, 47 at hrdata registers;
+                                                                                                            initial -1.621 ns (C1 -1.273)
+   E2    d0e707c   ECO level on C1's  -0.484     -9.972     +0.050     0         0      .           .       two rounds, 0.63% of cells changed;
+                   database, whole    (extr.)    (extr.)    (extr.)                                         worst path ahbc_haddr[9] to hrdata as in
+                   sign-off                                                                                 C1; from registers -0.03 ns
+   R1    36d6c3f   GDS, both levels,  +0.132     0.000      +0.077     0         0      717,029     57.5%   release run from a clean clone: G5's
+                   whole sign-off     (extr.)    (extr.)    (extr.)                                         placement, routed +0.073 ns before
+                                                                                                            repair; ECO rounds -0.356 and -0.440 ns
+                                                                                                            (record: release runs R1 and R2)
+   R2    9acdc63   GDS, both levels,  +0.132     0.000      +0.077     0         0      717,029     57.5%   release run: every frozen stage equal to
+                   whole sign-off     (extr.)    (extr.)    (extr.)                                         R1's; ECO rounds -0.356 and -0.440 ns,
+                                                                                                            0.392% of cells changed
+   E3    73b8b67   ECO level on R1's  -0.253     -0.337     +0.070     0         0      .           57.5%   updated kit from the frozen level's
+                   database, whole    (extr.)    (extr.)    (extr.)                                         Liberty: start -0.273, round 1 -0.185 ns
+                   sign-off
+   E4    707e327   ECO level on R1's  -0.272     -0.384     +0.061     0         0      .           57.5%   E3 with a 0.30 ns setup margin and the
+                   database, whole    (extr.)    (extr.)    (extr.)                                         clock-slew repair; 0.637% of cells
+                   sign-off                                                                                 changed, no new hold cell
    ====  ========  =================  =========  =========  =========  ========  =====  ==========  ======  =========================================
 
 2 Function runs
@@ -128,6 +150,22 @@ this folder.
    E1    b26bd7a   ECO level on S1's     FAIL      slack (setup -1.002 ns at the slow corner in func),
                    database, two rounds            electrical (1 slew, 3 port loads, 5 scan_out ports);
                                                    coverage, mutants, rtl and record not run
+   E2    d0e707c   ECO level on C1's     OPEN      slack (setup -0.484 ns at the slow corner in func, 32
+                   database, two rounds            endpoints), electrical (A_DOUT[53] 64.83 fF against 64 fF,
+                                                   5 scan_out ports); record not written; lock N/A (no
+                                                   limits beside the clone); DRC 2,034 s
+   R1    36d6c3f   R1, frozen level      FAIL      slack and electrical, only on pending rows left from C1,
+                                                   with nothing failing under them; every other check
+                                                   passed; ECO sign-off stopped (record below)
+   R2    9acdc63   R2, frozen level      PASS      none; 30 checks passed, record written (RECORD=1)
+   R2    9acdc63   R2, ECO level         FAIL      clocks (158.0 ps at the typical corner against 150 ps),
+                                                   electrical (met, but its pending row stood); open: slack
+                                                   (setup -0.440 ns, 3 endpoints); DRC (1,825 s), LVS and the own checks pass
+   E3    73b8b67   E3, ECO level         FAIL      clocks (158.7 ps), record (run without --record); open:
+                                                   slack (-0.253 ns), electrical (6 SRAM A_DIN slews)
+   E4    707e327   E4, ECO level         FAIL      frozen (the sized clock buffer; passes with commit
+                                                   b35f8fc's exception), record; open: slack (-0.272 ns),
+                                                   electrical (4 SRAM A_DIN slews); clocks pass
    ====  ========  ====================  ========  ==========================================================
 
 4 Records
@@ -139,5 +177,6 @@ write mask read differently" (B2, B4), "Run record: detailed routing over
 the SRAM columns" (R1, R2, P11 to P13), "Run record: first whole sign-off"
 (S1), "Global-route estimate against extraction" (P12, S1), "Run record:
 repair on extracted parasitics after routing" (T1 to T5, C1, S2), "Read-data
-path after routing" (G1 to G3) and "Run record: hand-off views and their
-timing check" (V1). The ECO run E1 is described in plan section 14.
+path after routing" (G1 to G3), "Run record: hand-off views and their
+timing check" (V1, V2) and "Run record: release runs R1 and R2 of both
+levels" (G4, G5, E2, R1, R2, E3). The ECO run E1 is described in plan section 14.

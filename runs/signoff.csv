@@ -2,16 +2,33 @@ name,figure,value
 awasa_xip,bench_hit_latency_cycles,5
 awasa_xip,bench_hit_words_per_cycle,0.9966
 awasa_xip,bench_miss_latency_cycles,5
-awasa_xip,cell_area_um2,718510
+awasa_xip,cell_area_um2,717029
 awasa_xip,core_area_um2,3.49954e+06
 awasa_xip,die_area_um2,3.58054e+06
 awasa_xip,excepted_endpoints,3590
 awasa_xip,exceptions,14
-awasa_xip,hold_slack_ns,0.080252
+awasa_xip,hold_slack_ns,0.076511
 awasa_xip,max_delays_ns,11.333
 awasa_xip,period_ns,8.333
-awasa_xip,power_mw,21.1601
-awasa_xip,setup_slack_ns,-0.16253
+awasa_xip,power_mw,21.2896
+awasa_xip,setup_slack_ns,0.131503
 awasa_xip,synth_cells,40077
 awasa_xip,timed_endpoints,23798
-awasa_xip,wire_length_um,3.44477e+06
+awasa_xip,wire_length_um,3.37423e+06
+awasa_xip_eco,bench_hit_latency_cycles,5
+awasa_xip_eco,bench_hit_words_per_cycle,0.9966
+awasa_xip_eco,bench_miss_latency_cycles,5
+awasa_xip_eco,cell_area_um2,718359
+awasa_xip_eco,core_area_um2,3.49954e+06
+awasa_xip_eco,die_area_um2,3.58054e+06
+awasa_xip_eco,eco_changed_cells_pct,0.385811
+awasa_xip_eco,excepted_endpoints,3590
+awasa_xip_eco,exceptions,14
+awasa_xip_eco,hold_slack_ns,0.049825
+awasa_xip_eco,max_delays_ns,11.333
+awasa_xip_eco,period_ns,8.333
+awasa_xip_eco,power_mw,21.8918
+awasa_xip_eco,setup_slack_ns,-0.440351
+awasa_xip_eco,synth_cells,40077
+awasa_xip_eco,timed_endpoints,23798
+awasa_xip_eco,wire_length_um,3.37446e+06

@@ -1,0 +1,238 @@
+.. ============================================================================
+.. release_run.rst
+.. Run record: release runs R1 and R2 of both levels
+.. ============================================================================
+
+==================================================
+Run record: release runs R1 and R2 of both levels
+==================================================
+
+1 Changes since clean run C1
+============================
+
+Clean run C1 (commit f2e9824) missed setup by 0.163 ns at the slow corner in
+``func`` on 17 paths from ``ahbc_haddr`` into ``ahbc_hrdata``, and five
+``scan_out`` ports had no buffer. The paths were read on C1's final database
+with sign-off's SPEF:
+
+- Every failing path started at an AHB address input. The worst started at
+  ``ahbc_haddr[9]``, whose pin net took 0.79 ns at 1.04 ns of slew into an
+  ``sg13g2_buf_16`` input buffer. The code port's address pins stood at 4% to
+  15% of the north edge, above the west macro column, and their first
+  buffers sat 600 to 1,180 um away, next to the read-data logic in the spine.
+- From registers, the worst path into ``hrdata`` had +0.18 ns. The
+  ``hrdata`` registers' own outputs had over 2.2 ns to their ports.
+- The ECO of run E2 on C1's database left the same input path at -0.484 ns,
+  and paths from registers at -0.03 to +0.10 ns.
+
+Three changes followed, each judged at global route before the release run:
+
+.. table:: Changes and their trials at global route (slow-corner setup)
+
+   =====  ==================================================  ==============  ==============
+   run    change                                              global route    initial WNS
+   =====  ==================================================  ==============  ==============
+   C1     (commit f2e9824)                                    -0.016 ns       -1.273 ns
+   G4     AHB pins over the spine: code port 24% to 40% of    -0.054 ns       -2.011 ns
+          the north edge, system port 60% to 76%,
+          configuration group 41% to 59%
+   G5     G4 and useful skew for every register under         +0.015 ns       -1.621 ns
+          0.25 ns of slack after the tree, not only for
+          failing ones
+   =====  ==================================================  ==============  ==============
+
+In G4 the pin nets were short (the worst input buffer 0.50 ns, driving its
+own wire), and the worst path became logic-bound: ``ahbs_haddr[18]``
+through the stream-buffer compare and the word select into ``hrdata``, 4.3
+ns of cells and wire against a 4.78 ns budget. G5 added 73 skew buffers in
+front of 80 registers, 47 of them ``hrdata`` registers, and its worst paths
+at global route were +0.02 to +0.04 ns. Commit 36d6c3f holds both changes
+and the ``make signoff`` that signs off both levels in one call.
+
+2 Run R1
+========
+
+Run R1 ran ``make signoff RECORD=1 CORES=0-7 THREADS=8 ECO_CORES=8-14
+ECO_THREADS=7`` at commit 36d6c3f on a fresh clone with the locked limits
+beside it and an empty build folder. Its placement and global route equal
+trial G5's figure for figure.
+
+.. table:: Stages of run R1 (8 threads)
+
+   ===============  ===========  ====================================================
+   stage            time (s)     result
+   ===============  ===========  ====================================================
+   synthesis        46           40,077 cells
+   global place     130          .
+   detailed place   527          55.35% utilization
+   clock tree       176          73 useful-skew buffers, 49 hold buffers; clk skew
+                                 0.479 ns slow; SRAM branch 0.627 to 0.655 ns early
+   global route     308          +0.015 ns setup, no overflow
+   detailed route   1,380        0 violations; extracted +0.073 ns before repair
+   repair rounds    363, 287,    +0.073, +0.049 and +0.131 ns before rounds 1 to 3;
+                    282          electrical misses 18, 10, 1; 365 and 71 cells changed
+   antennas,        .            0 antenna faults; +0.132 ns, hold +0.077 ns
+   finish, stream
+   ===============  ===========  ====================================================
+
+The frozen level's sign-off passed every check except slack and electrical,
+and those two failed only with "nothing fails under the pending row ...:
+remove the row", on the rows that signoff/pending then held for C1. Its
+verdict was therefore SIGNOFF FAIL. The figures were:
+
+.. table:: Frozen level in run R1 (sign-off command)
+
+   ===============================  ===========================
+   figure                           value
+   ===============================  ===========================
+   setup, slow, func                +0.1315 ns
+   hold, fast, func and shift       +0.0765 ns
+   setup, slow, shift               +2.897 ns
+   setup, typical / fast, func      +1.726 / +2.548 ns
+   clock latency, skew (slow)       2.089 ns, 0.489 ns
+   cells, cell area                 45,356, 717,029 um2
+   utilization                      57.47%
+   wire                             3.374 m, no TopMetal2
+   power                            21.29 mW
+   static IR drop                   0.05% (0.594 mV)
+   DRC, LVS                         0 violations (1,922 s), pass
+   hit latency, miss latency,       5, 5 to 6, 0.9966
+   words per cycle
+   ===============================  ===========================
+
+The own checks all passed on R1's final database: floorplan (57.47%,
+9 macros, 242 ports, chains of 8 x 581 and 242 flops), scan shift of all
+nine chains and its bad case, 194 hold cells (0.196% of cell area) and both
+bad cases, and the four-state reset run (88 output bits) and its bad case.
+
+The ECO rounds ran beside the sign-off on cores 8 to 14. The frozen database
+read -0.483 ns on the updated kit. The first round repaired to an estimate
+of +0.050 ns and routed to -0.356 ns, the second repaired to +0.040 ns and
+routed to -0.440 ns, with one electrical miss left. The worst path runs from
+``result_flash_addr[24]_reg`` into ``ahbc_hrdata[14]_reg``, and 1.98 ns of
+it is one ``sg13g2_a22oi_1`` driving the 430 um net that joins the west
+column's two pairs (``_33435_``). That net reads 0.121 pF in the frozen
+sign-off, 0.134 pF on the updated kit, and 0.160 and 0.164 pF after the two
+rounds had routed it again; each round's repair saw only the estimate of the
+new route.
+
+R1's ECO sign-off did not run to its end. Its make ran both ECO rounds again,
+because the sign-off's make ran on other threads and a stage's stamp holds
+the thread count; R1 was stopped there, since R2 was already running.
+
+3 Run R2
+========
+
+Commit 9acdc63 removes the frozen level's pending rows for slack and
+electrical and the ECO level's record row, and changes no stage input. Run
+R2 ran ``make signoff RECORD=1 CORES=7-14 THREADS=8 ECO_CORES=0-6
+ECO_THREADS=7`` at that commit on a fresh clone, the locked limits beside it,
+on an empty build folder.
+
+Every stage of the frozen level equals R1's: the stage reports of placement,
+clock tree and the three repair rounds are the same files, the final
+picture is the same, and of the 93 figures of the frozen sign-off only the
+RTL simulation's wall time differs. The frozen level's verdict is **SIGNOFF
+PASS** (30 checks passed; frozen, levels, faults and record not applicable,
+the record being written by ``RECORD=1``). Its own checks passed: the
+floorplan check (57.47%), the scan shift of all nine chains and its bad
+case, 194 hold cells (0.196% of cell area) and both bad cases, and the
+four-state reset run (88 output bits, released after 12 ``clk`` and 5
+``phy_clk`` edges) and its bad case.
+
+The ECO rounds ran twice in R2's one make. The first pass ran beside the
+frozen sign-off on cores 0 to 6 with 7 threads. Once the frozen level was
+signed off, the ECO sign-off's make found the rounds' stamps stale, since it
+ran with ``THREADS=8`` and a stage's stamp holds the thread count, and ran
+both rounds again; the ECO level's database and figures come from that
+second pass. Its first round routed to -0.356 ns and its second to -0.440
+ns, as in R1. The ECO changed 178 instances (0.392% of 45,356), added 16
+hold cells (210 in all, 0.212% of the cell area) and left 57.50%
+utilization.
+
+The ECO level's verdict is **SIGNOFF FAIL**:
+
+- slack (open): -0.440 ns at the slow corner in ``func``, 3 of 10,627
+  endpoints, from ``result_flash_addr[24]_reg`` into ``ahbc_hrdata[14]_reg``;
+- clocks (fail): 158.0 ps of slew at ``u_ahbc.buffer_data[130]_reg/CLK`` at
+  the typical corner against 150 ps, in both modes;
+- electrical (fail): nothing failed under the pending row that commit
+  9acdc63 had kept for it.
+
+Every other check passed, DRC (1,825 s), LVS, frozen and the goals among
+them, and the record was written. The ECO level's own checks passed: the
+floorplan check (57.50%), the scan shift of all nine chains, the four-state
+reset run, the kit test with its four bad kits, and the census checks with
+their five bad cases (0.392% of the instances changed, no banned cell, 210
+hold cells at 0.212%, no pin or macro changed). Run R2 took 164 minutes from
+the clone to the last check, and ``make signoff`` failed on the ECO level's
+verdict.
+
+4 Liberty of the two levels
+===========================
+
+The frozen level is built and signed off with the flow platform's
+standard-cell Liberty (revision 0.1.3). The updated kit of commit 36d6c3f
+was written from the kit's own Liberty (revision 0.1.4), whose input pins
+have rise and fall capacitance ranges. On R1's final database with its
+sign-off SPEF at the slow corner, the later revision alone reads -0.08 ns
+(TNS -0.48 ns) against +0.13 ns. A fifth of the ECO level's start miss
+therefore came from the revision and not from the update. Commit 73b8b67
+writes the updated kit from the platform's Liberty.
+
+5 ECO trials E3 and E4
+======================
+
+Both trials ran ``make eco-stream`` on R1's final database (``FROZEN_DB``
+given, 7 and 5 threads on cores 0 to 6) from clones at their commits, and
+the sign-off command on the result with ``-D`` naming R1's flow folder.
+
+.. table:: ECO trials on R1's frozen database (slow-corner setup, extracted)
+
+   =====  ========  ===============================  ========  ========  ========  ================================
+   run    commit    change                           start     round 1   round 2   sign-off
+   =====  ========  ===============================  ========  ========  ========  ================================
+   E3     73b8b67   kit written from the frozen      -0.273    -0.185    -0.253    FAIL: clocks, record; open: slack
+                    level's Liberty                                                (-0.253 ns, 4 endpoints),
+                                                                                   electrical (6 SRAM A_DIN
+                                                                                   slews, worst 0.618 ns against
+                                                                                   0.595 ns); DRC and LVS pass
+   E4     707e327   E3, a 0.30 ns setup margin and   -0.273    -0.278    -0.272    FAIL: frozen (the sized
+                                                                                   clock buffer), record; open:
+                                                                                   slack (-0.272 ns, 2
+                                                                                   endpoints), electrical (4
+                                                                                   SRAM A_DIN slews); clocks
+                                                                                   pass; DRC and LVS pass
+                    the clock-slew repair
+   =====  ========  ===============================  ========  ========  ========  ================================
+
+E3's sign-off failed its clock check at 158.7 ps against 150 ps at the
+typical corner on ``u_ahbc.buffer_data[130]_reg/CLK``, whose ``sg13g2_buf_8``
+also drives five antenna diodes. No pending row covers that check, so the
+verdict is FAIL; the record failed too, since the trials ran without
+``--record`` and runs/signoff.csv then held no row of the ECO level. In E4 the new clock-slew step found that one net (0.160 ns
+at the typical corner) and sized its driver to ``sg13g2_buf_16``. The 0.30
+ns margin let the second round repair to +0.300 ns in its estimate, but the
+routed result stayed on the same ``sg13g2_a22oi_1`` at 2.01 ns. E4 changed
+289 instances (0.637% of 45,356) and added no hold cell: hold at the fast
+corner is +0.061 ns. Its own ECO checks pass (no banned cell, 194 hold cells
+at 0.196%, 57.53% utilization, no pin or macro changed).
+
+The ECO level's views of E3 pass the model check at every corner (run V4,
+record "Run record: hand-off views and their timing check").
+
+5 Not run or not checked
+========================
+
+- R1's ECO sign-off was stopped while it ran the rounds again; R1 has no ECO
+  verdict.
+- R2's ECO views were not built. Those of trial E3 were (run V4).
+- E3 and E4 are ECO-only runs on R1's database at commits after the
+  release; no whole ``make signoff`` covers commits 73b8b67, 707e327 and
+  b35f8fc.
+- E4's frozen check was run again alone at commit b35f8fc (``--only
+  frozen``, its own output folder) and passed with the exception; E4's
+  other checks were not run again.
+- E4's floorplan, scan shift and reset checks on its ECO database were not
+  run; its census checks (changes, banned cells, hold cells, utilization,
+  pins, macros) were.

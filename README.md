@@ -10,54 +10,82 @@ commands arrive as packets on a 32-bit configuration stream.
 
 ![Routed design](doc/images/awasa_xip_final.png)
 
-The picture shows the streamed GDS of clean run C1 (commit f2e9824, runs
-table in runs/): eight data macros in two columns, the tag macro at the
-south end of the spine, the logic in the spine and the north band, and the
-TopMetal1 and Metal5 supply stripes over everything.
+The picture shows the streamed GDS of the frozen level from release run R2
+(commit 9acdc63): eight data macros in two columns, the tag macro at the
+south end of the spine, the logic in the spine and the north band below the
+AHB and configuration pins, and the TopMetal1 and Metal5 supply stripes over
+everything.
 
-**Status: not signed off.** The RTL is frozen at commit 739994a. Clean run
-C1 rebuilt the design from an empty build folder at commit f2e9824, through
-synthesis, placement, clock trees, routing, three rounds of repair on
-extracted parasitics, antenna rounds, fill and GDS, and ran the whole
-`signoff run` on it. Its verdict is SIGNOFF FAIL. Setup misses by 0.163 ns at the slow corner
-in func, and five `scan_out` ports have no buffer. Every other check passed,
-DRC and LVS included, once the pending rows left over from run S1 (antenna,
-record) are removed, which is done here. Both misses stand in
-signoff/pending with their figures. The ECO level of the late kit update has
-scripts, a sign-off configuration and own checks, but has not been run on
-C1's database (see below). The commits after f2e9824 (a buffer on every
-`scan_out`, the hand-off views, the ECO level) are not yet covered by a
-whole run.
+**Status.** Release run R2 rebuilt both levels from a clean checkout on an
+empty build folder in one `make signoff RECORD=1` at commit 9acdc63, with
+the locked limits beside it, and ran both sign-offs and every own check.
+
+- The frozen level `awasa_xip` is **signed off: SIGNOFF PASS** in run R2,
+  and every own check passes. Setup is met at the slow corner in `func` by
+  +0.132 ns, hold at the fast corner by +0.077 ns, and `shift` at every
+  corner.
+- The ECO level `awasa_xip_eco` (the late kit update) is **not signed off:
+  SIGNOFF FAIL** in run R2. Setup misses by 0.440 ns at the slow corner in
+  `func` on three paths into `hrdata`, one gated clock net has 158.0 ps
+  edges at the typical corner against 150 ps, and the electrical check,
+  which the ECO met, failed on the pending row that was written for it
+  before the run. Hold, shift, the change budget (0.39%), DRC and LVS are
+  met. Trials after the release (E3, E4) bring setup to -0.253 and -0.272 ns
+  and mend the clock edges, but do not close setup; they are not in a whole
+  run.
+
+The RTL is frozen at commit 739994a. Run R1 (commit 36d6c3f) built the same
+databases as R2, stage for stage, and passed every check of the frozen
+level, but failed it on the two pending rows left from clean run C1, which
+commit 9acdc63 removes. runs/release_run.rst records both runs.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest figure
-and the run that gave it (runs/runs.rst lists the runs and their commits).
-Figures marked "flow" come from the flow's own extraction of C1, timed
-with the flow's SDC, which leaves the test controls free. The extraction
-equals sign-off's (run T5, round 0), but sign-off's mode figures bind.
+The tables give each target of the specification against the figure of
+release run R2 (runs/runs.rst lists every run and its commit). Setup and
+hold figures are those of the sign-off command, which equal the flow's own
+extraction within 1 ps in this run.
 
-| target | specification | measured | run | status |
-|---|---|---|---|---|
-| core clock, slow corner, 5% OCV | 120 MHz (8.333 ns), WNS >= 0 | -0.163 ns, 17 of 10,627 endpoints (flow: -0.104 ns) | C1 | open |
-| PHY clock | 50 MHz | met | C1 | met |
-| hold, every corner and mode | >= 0 | met (flow: +0.080 ns at the fast corner) | C1 | met |
-| scan shift timing | 25 MHz | met in setup and hold at every corner | C1 | met |
-| hit latency | at most 5 cycles | 5 | C1 | met |
-| miss latency | at most 6 cycles after the PHY edge | 6 (only where a PHY edge meets a clk edge) | C1 | met, no margin |
-| hit throughput, both ports | at least 0.99 words per cycle | 0.9966 | C1 | met |
-| utilization | 56% at RTL freeze | 55.39% placed; 57.51% routed | C1 | met |
-| outline | 3:2, at most 3,580,538 um2 | 2,317.5 x 1,545 um | C1 | met |
-| pins | AHB and configuration north, PHY south | floorplan check on the final database | C1 | met |
-| routing layers | Metal1 to TopMetal1 | routing check; no shape on TopMetal2 | C1 | met |
-| static IR drop | 2% per rail | 0.06% VDD, 0.08% VSS at 21.2 mW | C1 | met |
-| hold buffers | under 8% of cell area | 313 hold buffers, 0.316% of cell area | C1 | met |
-| antennas | clean | no fault; one buffer at an SRAM pin | C1 | met |
-| slew, capacitance, fanout | Liberty and SDC | met; 5 scan_out ports without a buffer | C1 | open |
-| DRC, LVS | clean, no waiver | DRC (kit deck, 1,962 s) and LVS pass | C1 | met |
-| estimate against extraction | within 0.2 ns at the slow corner | -0.016 ns at global route, -0.21 ns routed | C1 | met |
-| SRAM clock advance (review finding DR10) | about 0.7 ns at the slow corner | 0.721 to 0.752 ns | C1 | met |
-| timing models against the block | within 10 ps at the ports | 105 ps under the port load, 0.3 ps unloaded (database of S1) | V1 | open |
+### Frozen level `awasa_xip`
+
+| target | specification | measured (run R2) | status |
+|---|---|---|---|
+| core clock, slow corner, 5% OCV | 120 MHz (8.333 ns), WNS >= 0 | +0.132 ns | met |
+| PHY clock | 50 MHz | met | met |
+| hold, every corner and mode | >= 0 | +0.077 ns at the fast corner | met |
+| scan shift timing | 25 MHz | setup +2.897 ns, hold +0.077 ns | met |
+| hit latency | at most 5 cycles | 5 | met |
+| miss latency | at most 6 cycles after the PHY edge | 6 (only where a PHY edge meets a clk edge) | met, no margin |
+| hit throughput, both ports | at least 0.99 words per cycle | 0.9966 | met |
+| utilization | 56% at RTL freeze | 55.35% placed, 57.47% routed | met |
+| outline | 3:2, at most 3,580,538 um2 | 2,317.5 x 1,545 um | met |
+| pins | AHB and configuration north, PHY south | floorplan check on the final database | met |
+| routing layers | Metal1 to TopMetal1 | routing check; no shape on TopMetal2 | met |
+| static IR drop | 2% per rail | 0.05% (0.59 mV) at 21.3 mW | met |
+| hold buffers | under 8% of cell area | 194 hold cells, 0.196% of cell area | met |
+| antennas | clean | no fault | met |
+| slew, capacitance, fanout | Liberty and SDC | met | met |
+| DRC, LVS | clean, no waiver | DRC (kit deck) and LVS pass | met |
+| estimate against extraction | within 0.2 ns at the slow corner | +0.015 ns at global route, +0.073 ns routed | met |
+| SRAM clock advance (review finding DR10) | about 0.7 ns at the slow corner | 0.627 to 0.655 ns after the tree | met |
+| timing models against the block | within 10 ps at the ports | within 2.41 ps at every corner (run V2, on R1's identical database) | met |
+
+### ECO level `awasa_xip_eco`
+
+| target | specification | measured (run R2) | status |
+|---|---|---|---|
+| core clock, slow corner, 5% OCV, updated kit | WNS >= 0 | -0.440 ns, 3 of 10,627 endpoints (trials: E3 -0.253, E4 -0.272) | open |
+| hold, every corner and mode | >= 0 | +0.050 ns at the fast corner | met |
+| scan shift timing | 25 MHz | setup +2.501 ns, hold +0.050 ns | met |
+| banned delay gates | none left | none | met |
+| instances changed | at most 6% | 178 of 45,356 (0.392%) | met |
+| hold buffers | under 8% of cell area | 210 hold cells, 0.212% | met |
+| utilization | 56% within 2 points | 57.50% | met |
+| macros, pins, pin order, outline | kept | frozen check | met |
+| clock edges | 150 ps at the typical corner | 158.0 ps on one gated clock net (E4: met, with the sized buffer as a frozen exception) | open |
+| slew, capacitance, fanout | Liberty and SDC | met (E4 leaves four SRAM A_DIN slews up to 0.614 ns against 0.595 ns) | met |
+| DRC, LVS | clean, no waiver | DRC (kit deck, 1,825 s) and LVS pass | met |
+| timing models against the block | within 10 ps at the ports | ECO views of R2 not built; of trial E3 within 2.50 ps (run V4) | open |
 
 ## Layout of the repository
 
@@ -93,57 +121,57 @@ flow's own stop checks with their bad cases, and the scan shift simulation.
 |---|---|
 | `make ci` | everything that runs on each landing, about 15 minutes on 8 cores |
 | `make place` | synthesis to detailed placement |
-| `make stream` | the whole flow to the routed, repaired, filled database and its GDS, about 2 hours on 8 cores |
-| `make signoff` | `make stream`, the feed points, `signoff run` (about 40 minutes), then the own checks; `RECORD=1` writes runs/signoff.csv |
+| `make stream` | the whole flow to the routed, repaired, filled database and its GDS, about 70 minutes on 8 cores |
+| `make signoff` | both levels: `make stream`, the feed points, the frozen level's `signoff run` and own checks, beside them the ECO rounds on `ECO_CORES`, then the ECO level's `signoff run` and own checks; about 3 hours on 15 cores; `RECORD=1` writes runs/signoff.csv |
+| `make signoff-frozen`, `make signoff-eco` | one level's sign-off and own checks |
 | `make views` | the hand-off views of a level (GDS, LEF, netlists, SPEF and Liberty models by corner, SDCs, pin order) |
 | `make views-check` | each timing model against the block's own port timing, and its bad cases (`views-check-selftest`) |
+| `make views-eco`, `make views-check-eco` | the same for the ECO level |
 | `make picture` | the README's picture from the streamed GDS |
 | `make model` | the Murphi protocol models, outside CI |
 
-`make signoff` runs these own checks on the final database after the
-sign-off command, whatever its verdict, and fails if either fails: the
-floorplan check (utilization, macros, keep-outs, pins, layers, chains), the
-scan shift simulation of all nine chains, the hold-cell area against 8% of
-cell area, and a four-state Icarus run from unknown inputs through both
-resets in which no functional output may stay unknown. Each is seen to fail
-on its bad cases in the same target. The SDC sets no clock-path transition
-limit, so no clock slew script is needed. In clean run C1 all of them
-passed: utilization 57.51%, 313 hold cells (0.316% of cell area), 88 output
-bits known after reset. `make signoff-eco` signs off the ECO level
-(`awasa_xip_eco`, plan section 14) and runs its own checks: instance
-changes against 6% of the frozen cells, no banned cell, hold cells under 8%
-of cell area, and utilization. `make signoff` does not run it yet.
+`make signoff` runs these own checks on the frozen level's final database
+after its sign-off, whatever the verdict: the floorplan check (utilization,
+macros, keep-outs, pins, layers, chains), the scan shift simulation of all
+nine chains, the hold-cell area against 8% of cell area, and a four-state
+Icarus run from unknown inputs through both resets in which no functional
+output may stay unknown. On the ECO level it runs the same floorplan, scan
+and reset checks, and its own: instance changes against 6% of the frozen
+cells, no banned cell, hold cells under 8% of cell area, and utilization.
+Each check is seen to fail on its bad cases in the same target. The SDC sets
+no clock-path transition limit, so no clock slew script is needed. In run R2
+all of them passed on the frozen level, and on the ECO level the floorplan
+check (57.50%), the scan shift of all nine chains, the four-state reset run,
+the kit test and the census checks (0.392% of the instances changed, no
+banned cell, hold cells at 0.212%) passed, each with its bad cases.
 
 `build/` is a link to a folder under /var/cache and is not committed.
 
 ## Known weaknesses
 
-- Setup misses by 0.163 ns at the slow corner in func (17 endpoints, run C1).
-  The paths run from `ahbc_haddr` and the lookup result registers through
-  the read-data multiplexer into `ahbc_hrdata` and `ahbs_hrdata`. The four
-  hit trees (5.3 to 6.1 mm of wire each) and the column OR nets span both
-  macro columns, and the result registers sit 250 to 1,360 um from their
-  loads (runs/read_data_path.rst). Repair on extraction stops there
-  (RSZ-0062). Moving the registers to their loads (run G3) mended the
-  register paths at global route but left the long nets, and was not routed.
-- The estimate on global routes now lies 0.19 ns from the extraction in run
-  C1 (-0.016 against -0.21 ns), with layer RC fitted to the routed design of
-  run P12. The fit has one value per layer, and the nets over the macros
-  couple more than its median.
-- Clean run C1 took four `make signoff` calls on one build folder that started
-  empty. The first three stopped in the new repair stage (RSZ-0074 once
-  global routes were in the session, an escaped instance name, a crash in
-  getPinGridPositions while rebuffering), and each fix changed only that
-  stage, so the stages before it were reused by their stamps (commits
-  54ac787, d8e8b93, 29a8b5d, f2e9824).
-- Run S2 (the sign-off of C1) ran in a clone with nothing beside it, so its
-  lock check was not applicable. `signoff lock` passes in the project's own
-  checkout with both locked limits files copied unchanged.
-- Five `scan_out` ports meet logic without a buffer in C1, so the electrical
-  check fails on them and the timing models differ from the block by up to
-  105 ps under the 20 fF port load (run V1). Commit 1973c0e puts a buffer on
-  every `scan_out`. No whole run covers that commit yet, and C1 and every
-  figure here come from commit f2e9824.
+- The ECO level is not signed off (run R2, plan section 14.6). Its setup
+  miss sits on one `sg13g2_a22oi_1` that drives the 430 um net joining the
+  west column's two pairs: each ECO round changes a cell on it, so it is
+  routed again, and it comes back at 0.160 to 0.164 pF against 0.134 pF
+  before, while the round's repair has seen only its estimate. Three
+  attempts (R2's method, the kit from the frozen Liberty in E3, a 0.30 ns
+  margin with clock-slew repair in E4) left -0.440, -0.253 and -0.272 ns.
+  Commits 73b8b67, 707e327 and b35f8fc, which hold E3's and E4's changes,
+  are not covered by a whole run.
+- The ECO rounds of run R2 ran twice in its one `make signoff`: once beside
+  the frozen sign-off on 7 threads, then again inside the ECO sign-off's
+  make on 8, because a stage's stamp holds its thread count. The ECO level's
+  figures come from the second pass. Commit 73b8b67 passes the rounds'
+  threads to the ECO sign-off; no whole run covers it.
+- In run R2 the updated kit was written from the kit's own standard-cell
+  Liberty, a later revision than the flow platform's that the frozen level
+  is built and signed off with. On R2's frozen database the revision alone
+  reads -0.08 ns against +0.13 ns at the slow corner, so 0.21 ns of the ECO
+  level's start miss (-0.483 ns) is not the update's. Commit 73b8b67 writes
+  the kit from the platform's Liberty (trials E3 and E4). ECO views built
+  with that revision fail the model check on the earliest clock-to-output
+  (run V3, on run E2's database), since its pin capacitance ranges give the
+  block's minimum paths lighter loads than a model's single table holds.
 - Two mutants survive and are argued equivalent. The abort register's early
   release (survivor 21) breaks the rule of the core to PHY protocol document
   (section 3, Abort), but only in the register's own state: a prefetch is
@@ -153,9 +181,6 @@ of cell area, and utilization. `make signoff` does not run it yet.
   be asserted there. The key-needed flag of a keyed entry (survivor 100)
   breaks no stated rule, since such an entry always owns the AES engine and
   no start can be issued. The RTL keeps both terms.
-- The late kit update (ECO level `awasa_xip_eco`) has its kit script, ECO
-  stage, sign-off configuration and own checks, but has not been run on C1's
-  database, and its sign-off has not passed.
 - The miss latency of 6 cycles is met with no margin where a PHY edge meets
   a core edge; the RTL bench cannot show metastability.
 - `scan_out` may be unknown in operation after reset, since six chains end
