@@ -502,6 +502,9 @@ the update needs no new one: hold at the fast corner stays at +0.061 ns.
    hold cells at SRAM inputs                       0               0               0
    ==============================================  ==============  ==============  ==============
 
+The last row was read once from each database, as the hold cells whose
+output net reaches a macro input; no own check of the project counts it.
+
 14.3 ECO stage
 --------------
 
