@@ -34,6 +34,14 @@ the locked limits beside it, and ran both sign-offs and every own check.
   and mend the clock edges, but do not close setup; they are not in a whole
   run.
 
+Release 1.0 is the commit that first records run R2 in this README. The
+commits between 9acdc63 and it change the ECO level's kit script, ECO stage,
+view targets and sign-off configuration (trials E3 and E4), the ECO
+sign-off's threads in `make signoff`, the pending rows and the documents. No
+frozen stage reads a changed file, but the frozen stages list
+flow/settings/eco.tcl among their inputs, so a rebuild at a later commit
+runs them again.
+
 The RTL is frozen at commit 739994a. Run R1 (commit 36d6c3f) built the same
 databases as R2, stage for stage, and passed every check of the frozen
 level, but failed it on the two pending rows left from clean run C1, which
