@@ -66,13 +66,18 @@ lappend summary start_electrical [eco_timing_reports start]
 # Repairs
 # ----------------------------------------------------------------------------
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_utilization $eco_max_utilization
-lassign [repair_extracted_electrical $eco_report_dir/eco_electrical_left.rpt $eco_macro_pin_buffer $slew_fix_buffer] \
+lassign [repair_extracted_electrical $eco_report_dir/eco_electrical_left.rpt $eco_macro_pin_buffer $slew_fix_buffer \
+             $eco_macro_slew_guards] \
     pin_buffers sized_buffers
 lappend summary macro_pin_buffers $pin_buffers buffers_sized_for_routes $sized_buffers
 lappend summary clock_buffers_sized [repair_clock_slew $eco_clock_slew_scene $eco_clock_slew_limit]
-repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $eco_max_utilization -skip_buffer_removal
+lassign [buffer_weak_drivers slow $eco_setup_margin $eco_weak_driver_delay $eco_weak_driver_paths $eco_weak_driver_buffer] \
+    drive_buffers drivers_sized
+lappend summary weak_drivers_buffered $drive_buffers weak_buffers_sized $drivers_sized
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $eco_max_utilization -skip_buffer_removal \
+    -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
-    -max_utilization $eco_max_utilization -skip_buffer_removal
+    -max_utilization $eco_max_utilization -skip_buffer_removal -skip_pin_swap
 
 # ----------------------------------------------------------------------------
 # Legalization and routes

@@ -168,17 +168,22 @@ proc bypass_cell {inst} {
 # channel that it reaches, between the two macros' pins there, since the
 # shared nets run along a column to all four macros. An SRAM output gets a
 # buffer at the pin that drives all its loads, and a weak buffer driving a
-# net that misses is replaced by a strong one, hold buffers aside. Returns
-# the numbers of buffers added and sized.
+# net that misses is replaced by a strong one, hold buffers aside. Given
+# guards (scene and slew), an SRAM input net is mended too where it comes
+# within its scene's guard at a macro pin. Returns the numbers of
+# buffers added and sized.
 #
 # insert_buffer crashes without -buffer_name, and numbers the names that it
 # is given.
-proc repair_extracted_electrical {report pin_buffer strong_buffer} {
+proc repair_extracted_electrical {report pin_buffer strong_buffer {guards {}}} {
     report_check_types -max_slew -max_capacitance -violators > $report
     set handle [open $report]
     set inputs {}
     set outputs {}
     set drivers {}
+    if {[llength $guards]} {
+        set inputs [guarded_macro_inputs $guards]
+    }
     foreach line [split [read $handle] \n] {
         if {![regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} continue
         set pin [get_pins -quiet $name]
@@ -222,6 +227,88 @@ proc repair_extracted_electrical {report pin_buffer strong_buffer} {
         replace_cell [sta::find_instance [$inst getName]] $strong_buffer
     }
     return [list $added [dict size $drivers]]
+}
+
+# A weak driver on a long route is the ECO's most fragile stage: its delay
+# follows the routed capacitance, which the placement estimate of a changed
+# net does not see. In trial E4, one sg13g2_a22oi_1 drove a 427 um net that
+# the estimate put at 0.101 pF and each reroute gave 0.167 pF, so each round
+# repaired to a positive estimate and routed to -0.27 ns. Every stage on a
+# path that misses the setup margin at the given scene on the extracted
+# routes, whose cell takes longer than the delay limit, is mended here,
+# before timing repair: a buffer of one or two drives is sized up, and any
+# other cell gets a strong buffer beside its output pin that drives all its
+# loads, so that only that buffer sees the route. Hold buffers, clock cells
+# and macros are left alone. Returns the numbers of buffers added and sized.
+proc buffer_weak_drivers {scene margin delay_limit path_count buffer} {
+    tee -variable text -quiet [list report_checks -path_delay max -scenes $scene -group_path_count $path_count \
+        -endpoint_path_count 1 -slack_max $margin -fields {cap} -format full]
+    set stages {}
+    foreach line [split $text \n] {
+        # cap, delay, time, edge, output pin and cell
+        if {![regexp {^\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+[\^v]\s+(\S+)\s+\((\S+)\)$} $line \
+                  -> cap delay time name cell]} continue
+        if {$delay <= $delay_limit || [dict exists $stages $name]} continue
+        dict set stages $name [list $cell $delay]
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set added 0
+    set sized 0
+    dict for {name stage} $stages {
+        lassign $stage cell delay
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set net [$iterm getNet]
+        if {[$master isBlock] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        if {[regexp {^hold\d+$} [$inst getName]] || [regexp {gcp} [$master getName]]} continue
+        if {[llength [$net getBTerms]]} continue
+        if {[regexp {^sg13g2_buf_(1|2)$} [$master getName]]} {
+            replace_cell [sta::find_instance [$inst getName]] $buffer
+            puts [format "weak driver: %s (%s) %.2f ns, sized to %s" $name $cell $delay $buffer]
+            incr sized
+            continue
+        }
+        set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+        if {![llength $loads]} continue
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell $buffer -load_pins $loads \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_drive_buffer -net_name eco_drive_net
+        puts [format "weak driver: %s (%s) %.2f ns, buffered with %s" $name $cell $delay $buffer]
+        incr added
+    }
+    return [list $added $sized]
+}
+
+# SRAM input nets whose slew at a macro pin exceeds the guard of a scene,
+# each with one such pin. The guards are given as scene and slew. Another
+# round's reroute of a neighbour can take such a pin over its limit: in
+# trial E4, A_DIN[15] of the east column's upper pair came out at 0.614 ns
+# against 0.595 ns at the slow corner.
+proc guarded_macro_inputs {guards} {
+    set inputs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+            if {[dict exists $inputs $net]} continue
+            set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "NULL"} continue
+            foreach {scene guard} $guards {
+                tee -variable text -quiet [list report_slews -scenes $scene $pin]
+                foreach value [regexp -all -inline {[0-9]+\.[0-9]+} [lindex [split [string trim $text] \n] end]] {
+                    if {$value > $guard} { dict set inputs $net $pin }
+                }
+            }
+        }
+    }
+    puts "macro input nets over their slew guard: [dict size $inputs]"
+    return $inputs
 }
 
 # Clock nets whose loads see a slew over the limit at the given scene get a

@@ -58,3 +58,19 @@ set eco_macro_pin_buffer  sg13g2_buf_4
 # capacitance (trial E3: 158.7 ps at u_ahbc.buffer_data[130]_reg/CLK).
 set eco_clock_slew_scene  typ
 set eco_clock_slew_limit  0.135
+
+# Weak drivers on long routes: a stage over 1.0 ns at the slow corner on
+# the extracted routes of a path that misses the setup margin, among the
+# worst 1,000 endpoints, gets a strong buffer at its output (see
+# buffer_weak_drivers). Timing repair swaps no pins, since a swap changes no
+# cell and yet reroutes the nets of both pins, while the estimate, not the
+# route, judges its gain: in trial E4 the swaps of the column-join net's
+# load pin took it from 0.134 to 0.167 pF.
+set eco_weak_driver_delay  1.0
+set eco_weak_driver_paths  1000
+set eco_weak_driver_buffer sg13g2_buf_4
+
+# SRAM input slew guards: 90% of the macros' input limits (0.5952, 0.476
+# and 0.38 ns at the slow, typical and fast corners), so that a reroute
+# nearby leaves each pin within its limit.
+set eco_macro_slew_guards {slow 0.535 typ 0.428 fast 0.342}
