@@ -123,7 +123,7 @@ The block holds nine scan chains of ``sg13g2_sdfrbpq_1`` flops, stitched by
 location after global placement. Each ``scan_in`` and ``scan_out`` has its
 own buffer at the pin. Shift runs at 25 MHz (40 ns) on both clocks with
 ``scan_en`` high, which opens every clock gate. The chains of release run
-R2 are given in the table below.
+R3 (the same database as R2's) are given in the table below.
 
 .. table:: Scan chains
 
@@ -162,9 +162,11 @@ model is written in a session of its own from an SDC without driving cells,
 and carries no derate or uncertainty, which the chip's own constraints add.
 ``make views-check`` compares each model with the block's own timing at its
 ports under the specification's 20 fF port load and fails over 10 ps. On the
-frozen database of release run R2 it passes at every corner, the models
-lying within 2.41 ps of the block (run V2). ``make views-eco`` and ``make
-views-check-eco`` do the same for the ECO level.
+frozen database of release runs R1 to R3 (the same database in each) it
+passes at every corner, the models lying within 2.41 ps of the block (run
+V2). ``make views-eco`` and ``make
+views-check-eco`` do the same for the ECO level, whose models lie within
+2.22 ps of the block on the ECO database of release run R3 (run V5).
 
 7 Late kit update
 =================
@@ -172,30 +174,24 @@ views-check-eco`` do the same for the ECO level.
 The ECO level ``awasa_xip_eco`` takes the late kit update on the frozen
 database: the delay gates ``sg13g2_dlygate4sd1_1`` to ``sd3_1`` are banned
 and Metal2 to Metal5 capacitance rises by 10%. The frozen database holds no
-delay gate, so none is replaced. The ECO adds repair buffers, resizes cells
-and one clock buffer, and keeps the macros, pins and pin order; it needs no
-hold cell. Its method and figures are in plan section 14. In release run R2
-it changed 178 instances (0.392%) and added 16 hold cells, and it misses
-setup by 0.440 ns and the sign-off command's clock-edge bar on one gated
-clock net (plan section 14.6). The ECO level is not signed off, so its views are not part of
-the release; views built from an ECO database carry the same pins and
-outline as the frozen level's.
+delay gate, so none is replaced. The ECO adds repair buffers (among them a
+buffer at each weak driver on a long route and buffers at SRAM input pins),
+resizes cells and one clock buffer, and keeps the macros, pins and pin
+order; it needs no hold cell. Its method and figures are in plan section
+14. In release run R3 it changed 288 instances (0.635%), met setup by
++0.248 ns and hold by +0.064 ns on the updated kit, and is signed off. Its
+views carry the same pins and outline as the frozen level's; the chip takes
+the ECO level's views once the updated kit is its own.
 
 8 Known misses
 ==============
 
-The frozen level is signed off in release run R2 and has no known miss. The
-misses of the ECO level that concern the chip are given in the table below.
+Both levels are signed off in release run R3 and have no known miss that
+concerns the chip. The points below are what the chip must still check:
 
-.. table:: Known misses of the ECO level
-
-   ==========================  ======================================================================
-   item                        state
-   ==========================  ======================================================================
-   setup, slow corner, func    -0.440 ns on three paths into ``ahbc_hrdata`` and ``ahbs_hrdata`` (run R2;
-                               -0.253 ns in trial E3)
-   SRAM input slew             met in run R2; trial E4 leaves four ``A_DIN`` pins at up to 0.614 ns
-                               against 0.595 ns
-   clock edges                 158.0 ps at the typical corner against 150 ps on one gated clock net of
-                               the code port (run R2); trial E4 sizes its buffer
-   ==========================  ======================================================================
+- Antenna values are not in the abstract, so nets that cross the block's
+  edge must be protected at the chip.
+- The timing models carry no derate or uncertainty and model the ``func``
+  mode only.
+- The miss latency of 6 cycles is met with no margin where a PHY edge meets
+  a core edge.

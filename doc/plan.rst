@@ -482,19 +482,20 @@ list in every repair, hold repair included, so its hold cells are buffers,
 and the early SRAM clock branch (section 10) covers the SRAM input hold
 without hold cells, as design review finding DR10 required.
 
-The frozen database of release run R2 holds the figures in the table. It
+The frozen database of release runs R2 and R3 (the same) holds the figures in the table. It
 contains no delay gate, so the ECO replaces none, and the hold demand that
 the update adds is met with ``sg13g2_buf_1``. No hold cell of either level
 drives an SRAM input. The early SRAM clock branch leaves the frozen level
-194 hold cells (0.196% of the cell area), against 8% allowed, and in trial E4
-the update needs no new one: hold at the fast corner stays at +0.061 ns.
+194 hold cells (0.196% of the cell area), against 8% allowed, and in release
+run R3 the update needs no new one: hold at the fast corner stays at +0.064
+ns.
 
 .. table:: Hold cells
 
    ==============================================  ==============  ==============  ==============
-   item                                            frozen (R2)     ECO (R2)        ECO (E4)
+   item                                            frozen (R3)     ECO (R2)        ECO (R3)
    ==============================================  ==============  ==============  ==============
-   standard cells (fill excluded)                  45,356          45,433          45,438
+   standard cells (fill excluded)                  45,356          45,433          45,471
    delay gates                                     0               0               0
    hold cells (``hold<N>``, all ``sg13g2_buf_1``)  194             210             194
    hold cell area                                  1,408 um2       1,524 um2       1,408 um2
@@ -522,7 +523,9 @@ the checkpoint of the one before.
    stronger drivers where the extracted routes break slew or capacitance,
    a stronger driver for each clock net whose loads see over 0.135 ns of
    slew at the typical corner (the sign-off command wants 150 ps there),
-   setup repair with a 0.30 ns margin and hold repair. The repairs see the three corners at once,
+   a strong buffer at each weak driver on a long extracted route (below),
+   setup repair with a 0.30 ns margin and hold repair, neither swapping
+   pins. The repairs see the three corners at once,
    with the functional SDC and the test controls left free, so that shift
    paths get their hold repair too. Unchanged cells are locked during
    legalization, the wires of every net whose pins changed or moved are
@@ -533,6 +536,23 @@ the checkpoint of the one before.
 
 The second round's views are the ECO level's (``build/flow/eco/final``), and
 ``make eco-stream`` streams its GDS with the frozen level's stream step.
+
+Three rules of step 2 keep the repair's estimate close to what the round
+then routes, since the extraction of the start database is exact only for
+the nets that the round leaves alone:
+
+- Weak drivers. On the extracted routes, every stage over 1.0 ns at the
+  slow corner on a path among the worst 1,000 endpoints that miss the setup
+  margin is mended before timing repair: an ``sg13g2_buf_1`` or ``_2`` is
+  sized to ``sg13g2_buf_4``, and any other cell gets an ``sg13g2_buf_4``
+  beside its output that drives all its loads, so that only the buffer sees
+  the route. Hold buffers, clock cells and macros are left alone.
+- No pin swaps. A swap changes no cell, but both nets of the swapped pins
+  are routed again, and only their estimate judges its gain.
+- SRAM input guard. An SRAM input net whose slew comes within 90% of the
+  macro's limit at any corner (0.535, 0.428 and 0.342 ns at the slow,
+  typical and fast corners) gets its pin-channel buffers, so that the
+  reroute of a neighbour leaves it within the limit.
 
 14.4 Change budget
 ------------------
@@ -547,18 +567,18 @@ pins may not change at all. ``make eco-checks`` counts the share from the two
 databases. The sign-off configuration computes it from the frozen check's
 figures as a goal, which leaves the diodes out and so reads slightly lower.
 
-.. table:: Changes against the frozen database of R2
+.. table:: Changes against the frozen database of R2 (R3's is the same)
 
-   ======================  ==============  ==============
-   class                   ECO (R2)        ECO (E4)
-   ======================  ==============  ==============
-   added                   77              82
-   removed                 0               0
-   resized                 91              171
-   moved                   10              36
-   total                   178 (0.392%)    289 (0.637%)
-   limit                   2,721 (6%)      2,721 (6%)
-   ======================  ==============  ==============
+   ======================  ==============  ==============  ==============
+   class                   ECO (R2)        ECO (E4)        ECO (R3)
+   ======================  ==============  ==============  ==============
+   added                   77              82              115
+   removed                 0               0               0
+   resized                 91              171             141
+   moved                   10              36              32
+   total                   178 (0.392%)    289 (0.637%)    288 (0.635%)
+   limit                   2,721 (6%)      2,721 (6%)      2,721 (6%)
+   ======================  ==============  ==============  ==============
 
 14.5 Sign-off of the ECO level
 ------------------------------
@@ -596,7 +616,7 @@ own checks below, whatever the verdict. Each is seen to fail on a bad case in
 14.6 Results
 ------------
 
-The ECO has run on four frozen databases. The table gives the slow-corner
+The ECO has run on four different frozen databases. The table gives the slow-corner
 setup in ``func`` as the flow extracts it with the updated rules, which
 equalled the sign-off command's figure wherever both were read (E2, E3).
 Hold is met at every corner in every run.
@@ -620,9 +640,13 @@ Hold is met at every corner in every run.
                                                                                  buffer; passes with the exception
                                                                                  of commit b35f8fc), record; open:
                                                                                  slack, electrical
+   E5      657e678   R2 (= R1), +0.132       -0.273      +0.222      +0.248      record only (run without
+                                                                                 ``--record``); 30 passed
+   R3      657e678   R3 (= R2), +0.132       -0.273      +0.222      +0.248      **PASS** (31 passed); the same
+                                                                                 database as E5
    ======  ========  ======================  ==========  ==========  ==========  ====================================
 
-Three changes were tried against the setup miss that the update leaves,
+Four changes were tried against the setup miss that the update leaves,
 each on the same frozen database:
 
 1. Runs R1 and R2 take the method of sections 14.3 and 14.4 as it stood
@@ -636,24 +660,40 @@ each on the same frozen database:
    margin does not gain: the second round repairs to +0.300 ns in the
    estimate and routes to -0.272 ns.
 
-In every run since R1 the worst path is the same: from
+In every run from R1 to E4 the worst path is the same: from
 ``result_flash_addr[24]_reg`` through the hit data of the west column into
 ``ahbc_hrdata[14]_reg``, with 2.0 ns of it in one ``sg13g2_a22oi_1``
 (``_36985_``) that drives the 430 um net joining the column's two pairs. The
 net reads 0.121 pF in the frozen sign-off and 0.134 pF on the updated kit.
-Each round changes a cell on that net, so its wires are removed and it is
-routed again, and it comes back at 0.160 to 0.164 pF, while the round's
-repair has seen only its placement estimate. A round that repaired the net
-on its own extracted route, or kept the route of a net whose driver is not
-changed, would be the next step; neither has been tried.
+In E4 each round swapped the pins of its load (``A`` to ``B``, then back),
+so its wires were removed and it was routed again, and it came back at
+0.160 to 0.167 pF, while the round's repair had seen only its placement
+estimate of 0.101 pF.
 
-Apart from the open and failed items in the table, the sign-off command
-passed every check that it ran on the ECO level in runs R2 and E4: function
-on the final netlist, equivalence, rtl, crossings, placement, macros, grid,
-routing, antenna, power, IR drop, LVS, corners, parasitics, SDC,
-constraints, exceptions and the goals (DRC passed in 1,825 s in R2 and in 1,820 s in E4).
-The SRAM input slews that E4 leaves are 0.614 ns against 0.595 ns on
-``A_DIN[15]`` of the east column's upper pair (ways 0 and 1, odd), on a net that the
-pair shares. The census checks of the ECO level pass in both: changes within
-6%, no banned cell, hold cells under 8%, utilization 57.50% (R2) and 57.53%
-(E4), and no pin or macro changed. R2 also ran the floorplan, scan shift and four-state reset checks on its ECO database, and they passed.
+4. Trial E5 (commit 657e678) adds the three rules of section 14.3: weak
+   drivers on long extracted routes get a strong buffer before timing
+   repair, timing repair swaps no pins, and SRAM inputs within 90% of
+   their slew limit get their pin-channel buffers. The first round buffers
+   14 weak drivers, ``_36985_`` among them, and sizes 9 weak buffers; it
+   repairs to +0.302 ns in the estimate and routes to +0.222 ns. The second
+   round starts there, buffers no further driver, and routes to +0.248 ns.
+   No hold cell is added (194, as frozen), 288 instances change (0.635%),
+   and utilization is 57.53%.
+
+Release run R3 builds E5's ECO database again, file for file, from a clean
+checkout, and signs the ECO level off: **SIGNOFF PASS**, 31 checks passed,
+among them the slack, electrical, clock and frozen checks, function on the
+final netlist, equivalence, rtl, crossings, placement, macros, grid,
+routing, antenna, power, IR drop (0.05%), DRC (1,709 s), LVS, corners,
+parasitics, SDC, constraints, exceptions, the goals and the record. Its own
+checks pass: the floorplan check, the scan shift of all nine chains, the
+four-state reset run, the kit test, and the census checks (288 changes,
+0.635%; no banned cell; 194 hold cells, 0.196%; 57.53% utilization; no pin
+or macro changed).
+
+In the earlier runs, apart from the open and failed items in the table, the
+sign-off command passed every other check that it ran on the ECO level in
+R2 and E4 (DRC in 1,825 s in R2 and 1,820 s in E4). E4 left four SRAM input
+slews up to 0.614 ns against 0.595 ns, on ``A_DIN[15]`` of the east
+column's upper pair (ways 0 and 1, odd), on a net that the pair shares; in E5
+and R3 the slew guard gives that net its pin-channel buffers.

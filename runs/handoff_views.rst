@@ -135,7 +135,7 @@ The driven clock case shows why the models are written from an SDC without
 ``set_driving_cell``: the ``sg13g2_buf_2`` that the SDC puts on ``clk``
 drives the root of the tree, and its delay of about 0.4 ns enters every arc.
 
-5 Runs V2 to V4
+5 Runs V2 to V5
 ===============
 
 Run V2 built the frozen level's views on the final database of release run
@@ -178,6 +178,25 @@ within 2.50 ps (slow), 2.43 ps (typical) and 2.27 ps (fast), each at
 ``ahbs_hresp``, and the three bad cases failed as expected. The views of the
 ECO database of release run R2, whose kit still came from the later
 revision, were not built.
+
+Run V5 built and checked the ECO level's views (``make views-check-eco
+ECO_VIEWS_PREREQUISITES=``) on the ECO database of trial E5 (commit
+657e678, on R2's frozen database). Release run R3 builds that database
+again from a clean checkout, with the same DEF and netlist files, so these
+are the views of the released ECO level. The check passes at every corner:
+
+.. table:: Model against block at 20 fF, run V5 (ECO level, E5)
+
+   ================  ============  ===========  =====================  ========
+   corner            setup (ps)    hold (ps)    clock-to-output (ps)   faults
+   ================  ============  ===========  =====================  ========
+   slow_1p08V_125C   +0.01         +0.01        -2.22                  0
+   typ_1p20V_25C     +0.01         +0.01        -2.01                  0
+   fast_1p32V_m40C   -0.01         +0.00        -1.99                  0
+   ================  ============  ===========  =====================  ========
+
+The worst clock-to-output difference is again at ``ahbs_hresp``, and the
+three bad cases failed as expected.
 
 6 Not checked
 =============

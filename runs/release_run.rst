@@ -1,10 +1,10 @@
 .. ============================================================================
 .. release_run.rst
-.. Run record: release runs R1 and R2 of both levels
+.. Run record: release runs R1 to R3 of both levels
 .. ============================================================================
 
 ==================================================
-Run record: release runs R1 and R2 of both levels
+Run record: release runs R1 to R3 of both levels
 ==================================================
 
 1 Changes since clean run C1
@@ -221,15 +221,88 @@ at 0.196%, 57.53% utilization, no pin or macro changed).
 The ECO level's views of E3 pass the model check at every corner (run V4,
 record "Run record: hand-off views and their timing check").
 
-5 Not run or not checked
+6 Trial E5 and release run R3
+=============================
+
+Commit 657e678 gives the ECO's repair stage three rules (plan section
+14.3): every stage over 1.0 ns at the slow corner on the extracted routes of
+a path within the 0.30 ns setup margin gets an ``sg13g2_buf_4`` at its
+output (or, for a buffer of one or two drives, is sized to it) before timing
+repair; timing repair swaps no pins; and an SRAM input within 90% of its
+slew limit at any corner gets its pin-channel buffers. The cause was read on
+E4's databases: the column-join net ``_33435_`` has two pins, ``_36985_/Y``
+(``sg13g2_a22oi_1``) and one ``sg13g2_nand2_2`` input 427 um south. Its
+placement estimate is 0.101 pF at the slow corner, its route on the updated
+kit 0.134 pF, and E4's rounds swapped the load pin from ``A`` to ``B`` and
+back, so that it was routed again twice, at 0.167 and 0.168 pF. Over the
+490 nets that E4's first round routed again, the routed capacitance was
+0.83 to 0.90 of the estimate (median in each of four size classes), so the
+estimate is not low in general; the nets that miss are single long nets of
+weak drivers.
+
+Trial E5 ran ``make eco`` at that commit on R2's final database
+(``FROZEN_DB`` given, 8 threads on cores 0 to 7), then ``make eco-stream``
+and the sign-off command with ``-D`` naming R2's flow folder, and ``make
+views-check-eco`` on the result (run V5):
+
+.. table:: Rounds of trial E5 (slow-corner setup in ns)
+
+   ======  ==========  ===============  ===========  ===========================================
+   round   start       repair estimate  routed       changes of the round
+   ======  ==========  ===============  ===========  ===========================================
+   1       -0.273      +0.302           +0.222       14 weak drivers buffered, 9 weak buffers
+                                                     sized, 38 SRAM pin buffers (20 nets over
+                                                     the guard), 1 clock buffer sized; 97 cells
+                                                     added, 133 resized, 29 moved
+   2       +0.222      +0.300           +0.248       no weak driver; 4 SRAM pin buffers (2 nets);
+                                                     15 cells added, 12 resized, 5 moved
+   ======  ==========  ===============  ===========  ===========================================
+
+E5's sign-off passed every check but the record, which it ran without
+``--record`` (30 passed; lock not applicable, since the clone had no limits
+beside it): setup +0.2477 ns and hold +0.0636 ns, the electrical, clock and
+frozen checks met, DRC in 1,699 s and LVS passed. The routes of E5 took 378
+and 169 s against E4's 1,131 and 354 s.
+
+Run R3 ran ``make signoff RECORD=1 CORES=7-14 THREADS=8 ECO_CORES=0-7
+ECO_THREADS=8`` at commit 657e678 on a fresh clone, the locked limits beside
+it, on an empty build folder. The ECO rounds ran once, beside the frozen
+sign-off, and the ECO sign-off's make found their stamps current.
+
+- Frozen level: all 93 stage reports equal R2's, and the final DEF is the
+  same file. The GDS differs from R2's only in the stream's time stamps
+  (1,596 bytes, all in the library and structure dates). The verdict is
+  **SIGNOFF PASS** (30 passed; frozen, levels, faults not applicable;
+  record written), with DRC in 1,531 s. Its own checks passed, each with its
+  bad cases.
+- ECO level: the final DEF and netlist are the same files as E5's, and the
+  stage reports of both rounds are the same files as E5's (84 reports). The verdict is **SIGNOFF
+  PASS** (31 passed; levels and faults not applicable; record written): setup
+  +0.2477 ns at the slow corner in ``func`` and +2.917 ns in ``shift``, hold
+  +0.0636 ns at the fast corner in both modes, static IR drop 0.05% (0.62
+  mV) at 21.69 mW, DRC in 1,709 s, LVS, the frozen check with its one
+  exception, the electrical and clock checks, and the goals (0.628% of the
+  cells changed, as the goal counts them without diodes). Its own checks
+  passed: the floorplan check (57.53%), the scan shift of all nine chains
+  and its bad case, the four-state reset run, the kit test with its four
+  bad kits, and the census checks with their five bad cases (288 instances
+  changed, 0.635% of 45,356; no banned cell; 194 hold cells at 0.196%; no
+  pin or macro changed).
+- The run took 114 minutes from the clone to the last check (R2: 164), and
+  ``make signoff`` ended with status 0. runs/signoff.csv is the one that R3
+  wrote.
+
+7 Not run or not checked
 ========================
 
 - R1's ECO sign-off was stopped while it ran the rounds again; R1 has no ECO
   verdict.
-- R2's ECO views were not built. Those of trial E3 were (run V4).
-- E3 and E4 are ECO-only runs on R1's database at commits after the
-  release; no whole ``make signoff`` covers commits 73b8b67, 707e327 and
-  b35f8fc.
+- R2's ECO views were not built. Those of trial E3 were (run V4), and
+  those of E5 (run V5), whose database R3 builds again file for file.
+- R3's frozen views were not built again; those of R1 (run V2) stand for
+  the same database.
+- E3 and E4 are ECO-only runs on R1's database; run R3 covers their
+  commits (73b8b67, 707e327, b35f8fc) together with E5's.
 - E4's frozen check was run again alone at commit b35f8fc (``--only
   frozen``, its own output folder) and passed with the exception; E4's
   other checks were not run again.

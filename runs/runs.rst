@@ -101,6 +101,12 @@ Areas are standard-cell areas without macros (1,294,000 um2).
    E4    707e327   ECO level on R1's  -0.272     -0.384     +0.061     0         0      .           57.5%   E3 with a 0.30 ns setup margin and the
                    database, whole    (extr.)    (extr.)    (extr.)                                         clock-slew repair; 0.637% of cells
                    sign-off                                                                                 changed, no new hold cell
+   E5    657e678   ECO level on R2's  +0.248     0.000      +0.064     0         0      719,392     57.5%   weak drivers buffered, no pin swaps,
+                   database, whole    (extr.)    (extr.)    (extr.)                                         SRAM slew guard: round 1 +0.222 ns;
+                   sign-off                                                                                 0.635% of cells changed, no new hold cell
+   R3    657e678   GDS, both levels,  +0.132     0.000      +0.077     0         0      717,029     57.5%   release run: frozen stages equal to
+                   whole sign-off     (extr.)    (extr.)    (extr.)                                         R2's; ECO database equal to E5's
+                                                                                                            (+0.248 ns, hold +0.064 ns)
    ====  ========  =================  =========  =========  =========  ========  =====  ==========  ======  =========================================
 
 2 Function runs
@@ -166,6 +172,12 @@ this folder.
    E4    707e327   E4, ECO level         FAIL      frozen (the sized clock buffer; passes with commit
                                                    b35f8fc's exception), record; open: slack (-0.272 ns),
                                                    electrical (4 SRAM A_DIN slews); clocks pass
+   E5    657e678   E5, ECO level         FAIL      record only (run without --record); 30 checks passed,
+                                                   setup +0.248 ns, hold +0.064 ns; lock N/A (no limits beside
+                                                   the clone); DRC 1,699 s
+   R3    657e678   R3, frozen level      PASS      none; 30 checks passed, record written (RECORD=1)
+   R3    657e678   R3, ECO level         PASS      none; 31 checks passed, setup +0.248 ns, hold +0.064 ns,
+                                                   record written (RECORD=1); DRC 1,709 s; own checks pass
    ====  ========  ====================  ========  ==========================================================
 
 4 Records
@@ -178,5 +190,5 @@ the SRAM columns" (R1, R2, P11 to P13), "Run record: first whole sign-off"
 (S1), "Global-route estimate against extraction" (P12, S1), "Run record:
 repair on extracted parasitics after routing" (T1 to T5, C1, S2), "Read-data
 path after routing" (G1 to G3), "Run record: hand-off views and their
-timing check" (V1, V2) and "Run record: release runs R1 and R2 of both
-levels" (G4, G5, E2, R1, R2, E3). The ECO run E1 is described in plan section 14.
+timing check" (V1 to V5) and "Run record: release runs R1 to R3 of both
+levels" (G4, G5, E2, R1, R2, E3 to E5, R3). The ECO run E1 is described in plan section 14.

@@ -10,53 +10,45 @@ commands arrive as packets on a 32-bit configuration stream.
 
 ![Routed design](doc/images/awasa_xip_final.png)
 
-The picture shows the streamed GDS of the frozen level from release run R2
-(commit 9acdc63): eight data macros in two columns, the tag macro at the
-south end of the spine, the logic in the spine and the north band below the
-AHB and configuration pins, and the TopMetal1 and Metal5 supply stripes over
-everything.
+The picture shows the streamed GDS of the frozen level from release run R3
+(commit 657e678), the same layout as run R2's: eight data macros in two
+columns, the tag macro at the south end of the spine, the logic in the
+spine and the north band below the AHB and configuration pins, and the
+TopMetal1 and Metal5 supply stripes over everything.
 
-**Status.** Release run R2 rebuilt both levels from a clean checkout on an
-empty build folder in one `make signoff RECORD=1` at commit 9acdc63, with
+**Status.** Release run R3 rebuilt both levels from a clean checkout on an
+empty build folder in one `make signoff RECORD=1` at commit 657e678, with
 the locked limits beside it, and ran both sign-offs and every own check.
 
-- The frozen level `awasa_xip` is **signed off: SIGNOFF PASS** in run R2,
+- The frozen level `awasa_xip` is **signed off: SIGNOFF PASS** in run R3,
   and every own check passes. Setup is met at the slow corner in `func` by
   +0.132 ns, hold at the fast corner by +0.077 ns, and `shift` at every
-  corner.
-- The ECO level `awasa_xip_eco` (the late kit update) is **not signed off:
-  SIGNOFF FAIL** in run R2. Setup misses by 0.440 ns at the slow corner in
-  `func` on three paths into `hrdata`, one gated clock net has 158.0 ps
-  edges at the typical corner against 150 ps, and the electrical check,
-  which the ECO met, failed on the pending row that was written for it
-  before the run. Hold, shift, the change budget (0.39%), DRC and LVS are
-  met. Trials after the release (E3, E4) bring setup to -0.253 and -0.272 ns
-  and mend the clock edges, but do not close setup; they are not in a whole
-  run.
+  corner. Its database is the same as release run R2's, stage for stage.
+- The ECO level `awasa_xip_eco` (the late kit update) is **signed off:
+  SIGNOFF PASS** in run R3, and every own check passes. Setup is met at the
+  slow corner in `func` by +0.248 ns on the updated kit, hold at the fast
+  corner by +0.064 ns, and `shift` at every corner. The ECO changed 288
+  instances (0.635%) and added no hold cell.
 
-Release 1.0 is the commit that first records run R2 in this README. The
-commits between 9acdc63 and it change the ECO level's kit script, ECO stage,
-view targets and sign-off configuration (trials E3 and E4), the ECO
-sign-off's threads in `make signoff`, the pending rows and the documents. No
-frozen stage reads a changed file, but the frozen stages list
-flow/settings/eco.tcl among their inputs, so a rebuild at a later commit
-runs them again.
+Release 1.1 is the commit that first records run R3 in this README; the
+commits after 657e678 change only documents and the run table. Release 1.0
+(commit 2d2f416) recorded run R2, whose ECO level was not signed off.
 
-The RTL is frozen at commit 739994a. Run R1 (commit 36d6c3f) built the same
-databases as R2, stage for stage, and passed every check of the frozen
-level, but failed it on the two pending rows left from clean run C1, which
-commit 9acdc63 removes. runs/release_run.rst records both runs.
+The RTL is frozen at commit 739994a. Runs R1 (commit 36d6c3f) and R2
+(commit 9acdc63) built the same frozen database; R2 signed the frozen level
+off and failed the ECO level, which trial E5 and then run R3 close.
+runs/release_run.rst records all three runs.
 
 ## Targets and results
 
 The tables give each target of the specification against the figure of
-release run R2 (runs/runs.rst lists every run and its commit). Setup and
+release run R3 (runs/runs.rst lists every run and its commit). Setup and
 hold figures are those of the sign-off command, which equal the flow's own
-extraction within 1 ps in this run.
+extraction within 2 ps in this run.
 
 ### Frozen level `awasa_xip`
 
-| target | specification | measured (run R2) | status |
+| target | specification | measured (run R3) | status |
 |---|---|---|---|
 | core clock, slow corner, 5% OCV | 120 MHz (8.333 ns), WNS >= 0 | +0.132 ns | met |
 | PHY clock | 50 MHz | met | met |
@@ -73,27 +65,28 @@ extraction within 1 ps in this run.
 | hold buffers | under 8% of cell area | 194 hold cells, 0.196% of cell area | met |
 | antennas | clean | no fault | met |
 | slew, capacitance, fanout | Liberty and SDC | met | met |
-| DRC, LVS | clean, no waiver | DRC (kit deck) and LVS pass | met |
+| DRC, LVS | clean, no waiver | DRC (kit deck, 1,531 s) and LVS pass | met |
 | estimate against extraction | within 0.2 ns at the slow corner | +0.015 ns at global route, +0.073 ns routed | met |
 | SRAM clock advance (review finding DR10) | about 0.7 ns at the slow corner | 0.627 to 0.655 ns after the tree | met |
 | timing models against the block | within 10 ps at the ports | within 2.41 ps at every corner (run V2, on R1's identical database) | met |
 
 ### ECO level `awasa_xip_eco`
 
-| target | specification | measured (run R2) | status |
+| target | specification | measured (run R3) | status |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, updated kit | WNS >= 0 | -0.440 ns, 3 of 10,627 endpoints (trials: E3 -0.253, E4 -0.272) | open |
-| hold, every corner and mode | >= 0 | +0.050 ns at the fast corner | met |
-| scan shift timing | 25 MHz | setup +2.501 ns, hold +0.050 ns | met |
+| core clock, slow corner, 5% OCV, updated kit | WNS >= 0 | +0.248 ns (start on the frozen database -0.273 ns) | met |
+| hold, every corner and mode | >= 0 | +0.064 ns at the fast corner | met |
+| scan shift timing | 25 MHz | setup +2.917 ns, hold +0.064 ns | met |
 | banned delay gates | none left | none | met |
-| instances changed | at most 6% | 178 of 45,356 (0.392%) | met |
-| hold buffers | under 8% of cell area | 210 hold cells, 0.212% | met |
-| utilization | 56% within 2 points | 57.50% | met |
-| macros, pins, pin order, outline | kept | frozen check | met |
-| clock edges | 150 ps at the typical corner | 158.0 ps on one gated clock net (E4: met, with the sized buffer as a frozen exception) | open |
-| slew, capacitance, fanout | Liberty and SDC | met (E4 leaves four SRAM A_DIN slews up to 0.614 ns against 0.595 ns) | met |
-| DRC, LVS | clean, no waiver | DRC (kit deck, 1,825 s) and LVS pass | met |
-| timing models against the block | within 10 ps at the ports | ECO views of R2 not built; of trial E3 within 2.50 ps (run V4) | open |
+| instances changed | at most 6% | 288 of 45,356 (0.635%) | met |
+| hold buffers | under 8% of cell area | 194 hold cells, 0.196% (none added) | met |
+| utilization | 56% within 2 points | 57.53% | met |
+| macros, pins, pin order, outline | kept | frozen check, one listed exception (a clock buffer sized in place) | met |
+| clock edges | 150 ps at the typical corner | met | met |
+| slew, capacitance, fanout | Liberty and SDC | met | met |
+| static IR drop | 2% per rail | 0.05% (0.62 mV) at 21.7 mW | met |
+| DRC, LVS | clean, no waiver | DRC (kit deck, 1,709 s) and LVS pass | met |
+| timing models against the block | within 10 ps at the ports | within 2.22 ps at every corner (run V5, on E5's identical database) | met |
 
 ## Layout of the repository
 
@@ -130,7 +123,7 @@ flow's own stop checks with their bad cases, and the scan shift simulation.
 | `make ci` | everything that runs on each landing, about 15 minutes on 8 cores |
 | `make place` | synthesis to detailed placement |
 | `make stream` | the whole flow to the routed, repaired, filled database and its GDS, about 70 minutes on 8 cores |
-| `make signoff` | both levels: `make stream`, the feed points, the frozen level's `signoff run` and own checks, beside them the ECO rounds on `ECO_CORES`, then the ECO level's `signoff run` and own checks; about 3 hours on 15 cores; `RECORD=1` writes runs/signoff.csv |
+| `make signoff` | both levels: `make stream`, the feed points, the frozen level's `signoff run` and own checks, beside them the ECO rounds on `ECO_CORES`, then the ECO level's `signoff run` and own checks; 114 minutes on 15 cores in run R3; `RECORD=1` writes runs/signoff.csv |
 | `make signoff-frozen`, `make signoff-eco` | one level's sign-off and own checks |
 | `make views` | the hand-off views of a level (GDS, LEF, netlists, SPEF and Liberty models by corner, SDCs, pin order) |
 | `make views-check` | each timing model against the block's own port timing, and its bad cases (`views-check-selftest`) |
@@ -147,39 +140,43 @@ output may stay unknown. On the ECO level it runs the same floorplan, scan
 and reset checks, and its own: instance changes against 6% of the frozen
 cells, no banned cell, hold cells under 8% of cell area, and utilization.
 Each check is seen to fail on its bad cases in the same target. The SDC sets
-no clock-path transition limit, so no clock slew script is needed. In run R2
-all of them passed on the frozen level, and on the ECO level the floorplan
-check (57.50%), the scan shift of all nine chains, the four-state reset run,
-the kit test and the census checks (0.392% of the instances changed, no
-banned cell, hold cells at 0.212%) passed, each with its bad cases.
+no clock-path transition limit, so no clock slew script is needed. In run R3
+all of them passed on both levels, each with its bad cases: on the ECO level
+the floorplan check (57.53%), the scan shift of all nine chains, the
+four-state reset run, the kit test and the census checks (0.635% of the
+instances changed, no banned cell, hold cells at 0.196%).
 
 `build/` is a link to a folder under /var/cache and is not committed.
 
 ## Known weaknesses
 
-- The ECO level is not signed off (run R2, plan section 14.6). Its setup
-  miss sits on one `sg13g2_a22oi_1` that drives the 430 um net joining the
-  west column's two pairs: each ECO round changes a cell on it, so it is
-  routed again, and it comes back at 0.160 to 0.164 pF against 0.134 pF
-  before, while the round's repair has seen only its estimate. Three
-  attempts (R2's method, the kit from the frozen Liberty in E3, a 0.30 ns
-  margin with clock-slew repair in E4) left -0.440, -0.253 and -0.272 ns.
-  Commits 73b8b67, 707e327 and b35f8fc, which hold E3's and E4's changes,
-  are not covered by a whole run.
-- The ECO rounds of run R2 ran twice in its one `make signoff`: once beside
-  the frozen sign-off on 7 threads, then again inside the ECO sign-off's
-  make on 8, because a stage's stamp holds its thread count. The ECO level's
-  figures come from the second pass. Commit 73b8b67 passes the rounds'
-  threads to the ECO sign-off; no whole run covers it.
-- In run R2 the updated kit was written from the kit's own standard-cell
-  Liberty, a later revision than the flow platform's that the frozen level
-  is built and signed off with. On R2's frozen database the revision alone
-  reads -0.08 ns against +0.13 ns at the slow corner, so 0.21 ns of the ECO
-  level's start miss (-0.483 ns) is not the update's. Commit 73b8b67 writes
-  the kit from the platform's Liberty (trials E3 and E4). ECO views built
-  with that revision fail the model check on the earliest clock-to-output
-  (run V3, on run E2's database), since its pin capacitance ranges give the
-  block's minimum paths lighter loads than a model's single table holds.
+- The ECO level closes on three rules of its repair stage (plan section
+  14.3): a strong buffer at each weak driver on a long extracted route, no
+  pin swaps, and a slew guard at SRAM inputs. They answer what the trials
+  showed: a changed net is routed again, and the repair sees only its
+  placement estimate, which for the net that joins the west column's pairs
+  was 0.101 pF against 0.167 pF routed. Nets that the ECO changes are still
+  judged by their estimate until the next round extracts them, so a third
+  kit update on this database could meet the same effect on another net.
+- Own flow reports count antenna diodes as fanout, so they list
+  `place28124/X` (13) and the clock buffer
+  `clkbuf_5_17_0_u_ahbc.g_buffer[1].u_gate.gated_clk/X` (9) over the
+  Liberty fanout limit of 8; the sign-off command counts diodes as
+  capacitance only, and passes both.
+- Trial E5 and run R3 ran the ECO rounds on 8 threads, and R3's frozen
+  stages on 8 threads, as R1 and R2 did. Whether other thread counts give
+  the same databases was not tried; the command that reproduces R3 is
+  `make signoff RECORD=1 CORES=7-14 THREADS=8 ECO_CORES=0-7 ECO_THREADS=8`
+  (the defaults are `ECO_CORES=8-14 ECO_THREADS=7`).
+- In runs R1 and R2 the updated kit was written from the kit's own
+  standard-cell Liberty, a later revision than the flow platform's that the
+  frozen level is built and signed off with. On R2's frozen database the
+  revision alone reads -0.08 ns against +0.13 ns at the slow corner. Since
+  commit 73b8b67 the kit is written from the platform's Liberty. ECO views
+  built with that revision fail the model check on the earliest
+  clock-to-output (run V3, on run E2's database), since its pin capacitance
+  ranges give the block's minimum paths lighter loads than a model's single
+  table holds.
 - Two mutants survive and are argued equivalent. The abort register's early
   release (survivor 21) breaks the rule of the core to PHY protocol document
   (section 3, Abort), but only in the register's own state: a prefetch is
