@@ -258,9 +258,12 @@ RECORD ?= 0
 SIGNOFF_ARGS := $(if $(filter 1,$(RECORD)),--record)
 
 # Cores and threads of the ECO level's rounds, which run beside the frozen
-# level's sign-off.
-ECO_CORES   ?= 8-14
-ECO_THREADS ?= 7
+# level's sign-off. A stage's stamp holds its thread count, and release run
+# R3 ran both levels on 8 threads (CORES=7-14 ECO_CORES=0-7), so these
+# defaults give its stages; the cores may overlap, since the rounds start
+# once the frozen level's stages are done.
+ECO_CORES   ?= 7-14
+ECO_THREADS ?= 8
 
 # Both levels: the ECO rounds start from the final database on their own
 # cores while the frozen level is signed off, and the ECO level is signed off

@@ -162,11 +162,10 @@ model is written in a session of its own from an SDC without driving cells,
 and carries no derate or uncertainty, which the chip's own constraints add.
 ``make views-check`` compares each model with the block's own timing at its
 ports under the specification's 20 fF port load and fails over 10 ps. On the
-frozen database of release runs R1 to R3 (the same database in each) it
-passes at every corner, the models lying within 2.41 ps of the block (run
-V2). ``make views-eco`` and ``make
+frozen database of release run R3 it passes at every corner, the models
+lying within 2.41 ps of the block (run V6). ``make views-eco`` and ``make
 views-check-eco`` do the same for the ECO level, whose models lie within
-2.22 ps of the block on the ECO database of release run R3 (run V5).
+2.22 ps of the block on the ECO database of release run R3 (run V7).
 
 7 Late kit update
 =================

@@ -135,7 +135,7 @@ The driven clock case shows why the models are written from an SDC without
 ``set_driving_cell``: the ``sg13g2_buf_2`` that the SDC puts on ``clk``
 drives the root of the tree, and its delay of about 0.4 ns enters every arc.
 
-5 Runs V2 to V5
+5 Runs V2 to V7
 ===============
 
 Run V2 built the frozen level's views on the final database of release run
@@ -197,6 +197,25 @@ are the views of the released ECO level. The check passes at every corner:
 
 The worst clock-to-output difference is again at ``ahbs_hresp``, and the
 three bad cases failed as expected.
+
+Runs V6 and V7 built and checked the views of both levels again on release
+run R3's own build folder, at commit 657e678 (``make views-check
+views-check-selftest VIEWS_PREREQUISITES=`` and ``make views-check-eco
+ECO_VIEWS_PREREQUISITES=``, side by side on 4 and 3 threads). Both pass at
+every corner, and their bad cases failed as expected. V6 (frozen level)
+gives the figures of V2 within 0.02 ps, and V7 (ECO level) those of V5:
+
+.. table:: Model against block at 20 fF, runs V6 and V7 (release run R3)
+
+   ================  ==========================  ==========================
+   corner            frozen (V6): worst ps       ECO (V7): worst ps
+   ================  ==========================  ==========================
+   slow_1p08V_125C   -2.21 (``ahbs_hresp``)      -2.22 (``ahbs_hresp``)
+   typ_1p20V_25C     -2.41 (``ahbs_hresp``)      -2.01 (``ahbs_hresp``)
+   fast_1p32V_m40C   -2.18 (``ahbs_hresp``)      -1.99 (``ahbs_hresp``)
+   ================  ==========================  ==========================
+
+Setup and hold arcs lie within 0.01 ps in both.
 
 6 Not checked
 =============

@@ -297,10 +297,9 @@ sign-off, and the ECO sign-off's make found their stamps current.
 
 - R1's ECO sign-off was stopped while it ran the rounds again; R1 has no ECO
   verdict.
-- R2's ECO views were not built. Those of trial E3 were (run V4), and
-  those of E5 (run V5), whose database R3 builds again file for file.
-- R3's frozen views were not built again; those of R1 (run V2) stand for
-  the same database.
+- R2's ECO views were not built. Those of trial E3 (run V4), of E5 (run
+  V5) and of both levels of R3 (runs V6 and V7, after the run, on its build
+  folder) were.
 - E3 and E4 are ECO-only runs on R1's database; run R3 covers their
   commits (73b8b67, 707e327, b35f8fc) together with E5's.
 - E4's frozen check was run again alone at commit b35f8fc (``--only

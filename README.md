@@ -68,7 +68,7 @@ extraction within 2 ps in this run.
 | DRC, LVS | clean, no waiver | DRC (kit deck, 1,531 s) and LVS pass | met |
 | estimate against extraction | within 0.2 ns at the slow corner | +0.015 ns at global route, +0.073 ns routed | met |
 | SRAM clock advance (review finding DR10) | about 0.7 ns at the slow corner | 0.627 to 0.655 ns after the tree | met |
-| timing models against the block | within 10 ps at the ports | within 2.41 ps at every corner (run V2, on R1's identical database) | met |
+| timing models against the block | within 10 ps at the ports | within 2.41 ps at every corner (run V6, on R3's database) | met |
 
 ### ECO level `awasa_xip_eco`
 
@@ -86,7 +86,7 @@ extraction within 2 ps in this run.
 | slew, capacitance, fanout | Liberty and SDC | met | met |
 | static IR drop | 2% per rail | 0.05% (0.62 mV) at 21.7 mW | met |
 | DRC, LVS | clean, no waiver | DRC (kit deck, 1,709 s) and LVS pass | met |
-| timing models against the block | within 10 ps at the ports | within 2.22 ps at every corner (run V5, on E5's identical database) | met |
+| timing models against the block | within 10 ps at the ports | within 2.22 ps at every corner (run V7, on R3's database) | met |
 
 ## Layout of the repository
 
@@ -165,9 +165,11 @@ instances changed, no banned cell, hold cells at 0.196%).
   capacitance only, and passes both.
 - Trial E5 and run R3 ran the ECO rounds on 8 threads, and R3's frozen
   stages on 8 threads, as R1 and R2 did. Whether other thread counts give
-  the same databases was not tried; the command that reproduces R3 is
-  `make signoff RECORD=1 CORES=7-14 THREADS=8 ECO_CORES=0-7 ECO_THREADS=8`
-  (the defaults are `ECO_CORES=8-14 ECO_THREADS=7`).
+  the same databases was not tried. R3 ran `make signoff RECORD=1
+  CORES=7-14 THREADS=8 ECO_CORES=0-7 ECO_THREADS=8`; since the commit after
+  the release the defaults give the same thread counts (`CORES=0-7
+  THREADS=8 ECO_CORES=7-14 ECO_THREADS=8`), where release 1.1 had
+  `ECO_THREADS=7`.
 - In runs R1 and R2 the updated kit was written from the kit's own
   standard-cell Liberty, a later revision than the flow platform's that the
   frozen level is built and signed off with. On R2's frozen database the
