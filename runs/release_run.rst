@@ -292,7 +292,33 @@ sign-off, and the ECO sign-off's make found their stamps current.
   ``make signoff`` ended with status 0. runs/signoff.csv is the one that R3
   wrote.
 
-7 Not run or not checked
+7 Stricter antenna deck on R3's GDS
+===================================
+
+The kit's antenna deck passes a gate whose net reaches a diode only through
+a higher metal. A copy of that deck which counts no such diode (the kit's
+``antenna.drc`` with the diode terms set to zero by ``sed``, written under
+the build folder and not committed) was run by hand with KLayout on both
+GDS files of R3, one core each, 13.8 and 13.3 minutes. It flags gates
+that lie inside SRAM macros, at cumulative ratios just over the limit of
+200:
+
+.. table:: Stricter antenna deck, release run R3
+
+   ======  ==========================================  ==================  ==============
+   level   macro (gate position, um)                   layers flagged      worst ratio
+   ======  ==========================================  ==================  ==============
+   frozen  ``u_lookup.u_tag`` (994.3, 183)             Metal3 to TM2       200.27
+   frozen  ``u_lookup.u_data_w1_odd`` (1683.2, 957)    Metal4 to TM2       200.24
+   frozen  ``u_lookup.u_data_w0_even`` (645.4, 1070)   Metal5 to TM2       200.76
+   ECO     ``u_lookup.u_tag`` (994.3, 183)             Metal3 to TM2       200.27
+   ======  ==========================================  ==================  ==============
+
+The kit's own deck, run by the sign-off command's DRC, and the sign-off
+command's antenna check pass both levels. The probe is not part of ``make
+signoff``, has no bad case, and its findings were not traced to the nets.
+
+8 Not run or not checked
 ========================
 
 - R1's ECO sign-off was stopped while it ran the rounds again; R1 has no ECO

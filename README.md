@@ -158,6 +158,12 @@ instances changed, no banned cell, hold cells at 0.196%).
   was 0.101 pF against 0.167 pF routed. Nets that the ECO changes are still
   judged by their estimate until the next round extracts them, so a third
   kit update on this database could meet the same effect on another net.
+- A stricter copy of the kit's antenna deck, which counts no diode that
+  only a higher metal joins, run by hand on R3's GDS (runs/release_run.rst,
+  section 7), flags gates inside three SRAM macros at cumulative ratios of
+  200.24 to 200.76 against 200 on the frozen level, and one (200.27) on the
+  ECO level. The kit's deck and the sign-off command pass both levels. The
+  probe is not part of `make signoff`.
 - Own flow reports count antenna diodes as fanout, so they list
   `place28124/X` (13) and the clock buffer
   `clkbuf_5_17_0_u_ahbc.g_buffer[1].u_gate.gated_clk/X` (9) over the
