@@ -194,3 +194,8 @@ concerns the chip. The points below are what the chip must still check:
   mode only.
 - The miss latency of 6 cycles is met with no margin where a PHY edge meets
   a core edge.
+- A stricter copy of the kit's antenna deck, which counts no diode that only
+  a higher metal joins, flags gates inside three SRAM macros of the frozen
+  level (one of the ECO level) at cumulative ratios of 200.24 to 200.76
+  against 200; the kit's own deck passes them (run record of the release
+  runs, section 7).
