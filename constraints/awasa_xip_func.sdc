@@ -23,7 +23,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # The implementation flow sets flow_test_free and leaves both controls free,
 # so that shift paths are timed and repaired together with functional ones.
 if {!([info exists ::flow_test_free] && $::flow_test_free)} {
-    # Test mode is off in operation, which keeps the reset synchronizers in.
+    # Test mode is low in operation. The block does not read test_mode and
+    # has no reset bypass, so this case analysis changes no path: it only
+    # states the port's value, and the chip releases both resets itself
+    # (Awasa-XIP integration notes, section 4 Resets).
     set_case_analysis 0 [get_ports test_mode]
     # Scan shift is off in operation, so every flop takes its functional input.
     set_case_analysis 0 [get_ports scan_en]
