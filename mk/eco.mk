@@ -222,4 +222,4 @@ views-eco:
 	$(MAKE) --no-print-directory views $(ECO_VIEWS_VARS)
 
 views-check-eco:
-	$(MAKE) --no-print-directory views-check views-check-selftest $(ECO_VIEWS_VARS)
+	$(MAKE) --no-print-directory views-check $(ECO_VIEWS_VARS)

@@ -53,15 +53,20 @@ VIEWS_CAP_SCALES := slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88
 VIEWS_CHECK_LOAD   := 0.020
 VIEWS_TOLERANCE_PS := 10
 
+# The chip top's wire into each tested pin, in um. On Metal4 it holds about
+# 200 um2, over five times what the cumulative ratio of 200 allows on a
+# buffer's gate and well under what a driver or diode allows.
+VIEWS_CHIP_RUN_UM := 1000
+
 STA := taskset -c $(CORES) sta -no_init -no_splash -threads $(THREADS) -exit
 
 VIEWS_SPEFS  := $(foreach corner, $(VIEWS_CORNERS), $(VIEWS_DIR)/$(VIEWS_LEVEL)_$(corner).spef)
 VIEWS_MODELS := $(foreach corner, $(VIEWS_CORNERS), $(VIEWS_DIR)/$(VIEWS_LEVEL)_$(corner).lib)
 VIEWS_PINS   := $(VIEWS_DIR)/$(VIEWS_LEVEL)_pins.csv
 
-.PHONY: views views-kit views-physical views-pins views-models views-copies views-check views-check-selftest
+.PHONY: views views-kit views-physical views-abstract views-pins views-models views-copies views-check views-check-selftest
 
-views: views-physical views-pins views-models views-copies
+views: views-physical views-abstract views-pins views-models views-copies
 	@echo "views of $(VIEWS_LEVEL) in $(VIEWS_DIR)"
 
 # ----------------------------------------------------------------------------
@@ -80,12 +85,22 @@ views-kit:
 # ----------------------------------------------------------------------------
 views-physical: $(VIEWS_PREREQUISITES)
 	$(RUN_STAGE) views_physical --dir $(VIEWS_WORK) $(TOOLS) \
-	    --outputs $(addprefix $(VIEWS_DIR)/$(VIEWS_LEVEL), .lef .v _physical.v) $(VIEWS_SPEFS) $(VIEWS_WORK)/model.sdc \
+	    --outputs $(VIEWS_WORK)/abstract.lef $(addprefix $(VIEWS_DIR)/$(VIEWS_LEVEL), .v _physical.v) $(VIEWS_SPEFS) \
+	              $(VIEWS_WORK)/model.sdc \
 	    --inputs $(VIEWS_DB) $(VIEWS_MODEL_SDC) $(VIEWS_RCX_RULES) flow/settings/common.tcl flow/scripts/write_views.tcl \
 	    -- env VIEWS_LEVEL=$(VIEWS_LEVEL) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_DB=$(VIEWS_DB) \
 	        VIEWS_MODEL_SDC_SOURCE=$(VIEWS_MODEL_SDC) VIEWS_RCX_RULES=$(VIEWS_RCX_RULES) \
 	        "VIEWS_CUT_OHMS=$(VIEWS_CUT_OHMS)" "VIEWS_CAP_SCALES=$(VIEWS_CAP_SCALES)" \
 	        $(OPENROAD) flow/scripts/write_views.tcl
+
+# The figures that a chip's antenna check reads at each signal pin, from
+# the final database.
+views-abstract: views-physical
+	$(RUN_STAGE) views_abstract --dir $(VIEWS_WORK) $(TOOLS) \
+	    --outputs $(VIEWS_DIR)/$(VIEWS_LEVEL).lef $(VIEWS_DIR)/$(VIEWS_LEVEL)_antennas.csv \
+	    --inputs $(VIEWS_DB) $(VIEWS_WORK)/abstract.lef flow/scripts/abstract_antennas.py \
+	    -- $(OPENROAD) -python flow/scripts/abstract_antennas.py --db $(VIEWS_DB) --lef $(VIEWS_WORK)/abstract.lef \
+	        --out $(VIEWS_DIR)/$(VIEWS_LEVEL).lef --table $(VIEWS_DIR)/$(VIEWS_LEVEL)_antennas.csv
 
 views-pins: $(VIEWS_PREREQUISITES)
 	$(RUN_STAGE) views_pins --dir $(VIEWS_WORK) $(TOOLS) --outputs $(VIEWS_PINS) \
@@ -129,11 +144,13 @@ views-copies: $(VIEWS_PREREQUISITES)
 VIEWS_CHECK_ENV := VIEWS_LEVEL=$(VIEWS_LEVEL) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHECK=$(VIEWS_CHECK) VIEWS_DB=$(VIEWS_DB) \
                    VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC) "VIEWS_CORNERS=$(VIEWS_CORNERS)" \
                    VIEWS_CHECK_LOAD=$(VIEWS_CHECK_LOAD) VIEWS_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) \
-                   VIEWS_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+                   VIEWS_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef VIEWS_CELL_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                   VIEWS_PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_CHIP_RUN_UM=$(VIEWS_CHIP_RUN_UM) \
                    "RUN_STAGE=$(RUN_STAGE)" "OPENROAD=$(OPENROAD)" "STA=$(STA)"
 
 views-check: views
 	env $(VIEWS_CHECK_ENV) bash tests/check_views.sh check
+	env $(VIEWS_CHECK_ENV) bash tests/check_views.sh selftest
 
 views-check-selftest: views
 	env $(VIEWS_CHECK_ENV) bash tests/check_views.sh selftest

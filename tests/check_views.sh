@@ -13,7 +13,8 @@ case $part in
     *) echo "check views: unknown part '$part' (check or selftest)"; exit 1 ;;
 esac
 for name in VIEWS_LEVEL VIEWS_DIR VIEWS_CHECK VIEWS_DB VIEWS_MODEL_SDC VIEWS_CORNERS VIEWS_CHECK_LOAD \
-            VIEWS_TOLERANCE_PS VIEWS_TECH_LEF RUN_STAGE OPENROAD STA; do
+            VIEWS_TOLERANCE_PS VIEWS_TECH_LEF VIEWS_CELL_LEF VIEWS_PLATFORM_DIR VIEWS_CHIP_RUN_UM \
+            RUN_STAGE OPENROAD STA; do
     [[ -n ${!name:-} ]] || { echo "FAIL: $name is not set"; exit 1; }
 done
 for tool in openroad sta python3; do
@@ -59,10 +60,24 @@ compare_model() {
         --model "$out.tsv" --tolerance-ps "$VIEWS_TOLERANCE_PS" > "$out.txt" 2>&1
 }
 
+# The abstract read back, its antenna figures against the database, and the
+# chip top that routes into some of its pins
 abstract() {
-    local lef=$1 out=$2
+    local lef=$1 out=$2 work=$3 status=0
+    mkdir -p "$work"
     CHECK_VIEWS_PART=lef CHECK_DB="$VIEWS_DB" CHECK_TECH_LEF="$VIEWS_TECH_LEF" CHECK_LEF="$lef" \
-        $OPENROAD tests/check_views.tcl > "$out" 2>&1
+        $OPENROAD tests/check_views.tcl > "$out" 2>&1 || status=1
+    $OPENROAD -python tests/check_views_antennas.py --db "$VIEWS_DB" --tech-lef "$VIEWS_TECH_LEF" --lef "$lef" \
+        --pins "$work/chip_pins.tsv" >> "$out" 2>&1 || status=1
+    if [[ -f $work/chip_pins.tsv ]]; then
+        CHECK_VIEWS_PART=chip CHIP_TECH_LEF="$VIEWS_TECH_LEF" CHIP_CELL_LEF="$VIEWS_CELL_LEF" CHIP_ABSTRACT="$lef" \
+            CHIP_PLATFORM_DIR="$VIEWS_PLATFORM_DIR" CHIP_PINS="$work/chip_pins.tsv" CHIP_WORK="$work" \
+            CHIP_RUN_UM="$VIEWS_CHIP_RUN_UM" $OPENROAD tests/check_views.tcl >> "$out" 2>&1 || status=1
+    else
+        echo "FAIL: no pins for the chip top" >> "$out"
+        status=1
+    fi
+    return $status
 }
 
 conditions || { echo "FAIL: the mode's clocks were not read, see $VIEWS_CHECK/conditions.out"; exit 1; }
@@ -72,8 +87,9 @@ conditions || { echo "FAIL: the mode's clocks were not read, see $VIEWS_CHECK/co
 # ----------------------------------------------------------------------------
 if [[ $part == check ]]; then
     status=0
-    if abstract "$VIEWS_DIR/$VIEWS_LEVEL.lef" "$VIEWS_CHECK/abstract.log"; then
-        grep '^abstract:' "$VIEWS_CHECK/abstract.log"
+    rm -f "$VIEWS_CHECK/chip/chip_pins.tsv"
+    if abstract "$VIEWS_DIR/$VIEWS_LEVEL.lef" "$VIEWS_CHECK/abstract.log" "$VIEWS_CHECK/chip"; then
+        grep -E '^(abstract|chip):' "$VIEWS_CHECK/abstract.log"
     else
         grep '^FAIL' "$VIEWS_CHECK/abstract.log" || echo "FAIL: the abstract check did not run, see $VIEWS_CHECK/abstract.log"
         status=1
@@ -126,7 +142,8 @@ for expect in $cases; do
         compare_model "$slow" "$bad" "$out" && { echo "$case: the check passed a bad model"; exit 1; }
         report=$out.txt
     else
-        abstract "$bad" "$out.log" && { echo "$case: the check passed a bad abstract"; exit 1; }
+        rm -f "$out.chip/chip_pins.tsv"
+        abstract "$bad" "$out.log" "$out.chip" && { echo "$case: the check passed a bad abstract"; exit 1; }
         report=$out.log
     fi
     while read -r expected; do

@@ -249,6 +249,44 @@ switch $part {
         puts "abstract: [llength [$master getMTerms]] pins, obstructions on [lsort [dict keys $obstructed]]"
     }
 
+    chip {
+        # ------------------------------------------------------------------
+        # Abstract at a chip top
+        # ------------------------------------------------------------------
+        # The chip top routes a long wire into some of the block's pins, and
+        # check_antennas must find what the abstract's figures imply: a
+        # violation on a plain input, none on an input with the chip's diode
+        # or the block's own, and none on a wire that the block drives.
+        need_files $::env(CHIP_TECH_LEF) $::env(CHIP_CELL_LEF) $::env(CHIP_ABSTRACT) $::env(CHIP_PINS)
+        source tests/cases/views_chip_top.tcl
+        set handle [open $::env(CHIP_WORK)/chip_antennas.tsv w]
+        puts $handle "net\tpin\texpected\tviolations\troute_um"
+        foreach {name pin expected} $chip_nets {
+            set report $::env(CHIP_WORK)/wire_$name.txt
+            file delete $report
+            report_wire_length -net $name -detailed_route -file $report
+            set length 0
+            set report_handle [open $report]
+            set lines [split [string trim [read $report_handle]] \n]
+            close $report_handle
+            if {[llength $lines] != 2 || ![regexp {^drt:\s+\S+\s+([0-9.]+)\s} [lindex $lines 1] -> length]} {
+                fail "net $name: unparsed wire length report $report"
+            }
+            if {$length < 0.9 * $::env(CHIP_RUN_UM)} {
+                fail "net $name: routed $length um, short of the chip's run of $::env(CHIP_RUN_UM) um"
+            }
+            set violations [check_antennas -net $name]
+            puts $handle "$name\t$pin\t$expected\t$violations\t$length"
+            if {$expected eq "violation" && $violations == 0} {
+                fail "chip net $name into pin $pin: check_antennas found no violation, the abstract's gate area implies one"
+            } elseif {$expected eq "none" && $violations > 0} {
+                fail "chip net $name at pin $pin: check_antennas found $violations violations, the abstract's diffusion implies none"
+            }
+            puts "chip: net $name, pin $pin, $length um, $violations violations, $expected expected"
+        }
+        close $handle
+    }
+
     default {
         puts "FAIL: unknown part $part"
         exit 1

@@ -20,8 +20,9 @@ if {[$block getName] ne $design_top} {
 # Abstract
 # ----------------------------------------------------------------------------
 # Every layer that the block uses is obstructed whole, since the chip routes
-# over the block on TopMetal2 alone.
-write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
+# over the block on TopMetal2 alone. The antenna figures are added to this
+# copy in a stage of their own.
+write_abstract_lef -bloat_occupied_layers $work_dir/abstract.lef
 
 # ----------------------------------------------------------------------------
 # Netlists
