@@ -146,8 +146,10 @@ of them is committed.
    file                             content
    ===============================  ==============================================================
    ``LEVEL.gds``                    the streamed layout
-   ``LEVEL.lef``                    abstract with pins, obstructions on Metal1 to TopMetal1, and
-                                    VDD and VSS pins on the TopMetal1 stripes
+   ``LEVEL.lef``                    abstract with pins and their antenna figures, obstructions on
+                                    Metal1 to TopMetal1, and VDD and VSS pins on the TopMetal1
+                                    stripes
+   ``LEVEL_antennas.csv``           antenna figures of every signal pin, as in the abstract
    ``LEVEL.v``                      netlist without physical cells
    ``LEVEL_physical.v``             netlist with fill, antenna diodes and supplies
    ``LEVEL_CORNER.spef``            parasitics at the slow, typical and fast corners
@@ -166,6 +168,62 @@ frozen database of release run R3 it passes at every corner, the models
 lying within 2.41 ps of the block (run V6). ``make views-eco`` and ``make
 views-check-eco`` do the same for the ECO level, whose models lie within
 2.22 ps of the block on the ECO database of release run R3 (run V7).
+
+Every signal pin of the abstract carries the LEF 5.8 antenna figures that a
+chip's antenna check reads behind a macro pin. They are taken from the final
+database of the level when the views are written, and are counted as the
+table below gives.
+
+.. table:: Antenna figures of a signal pin
+
+   ===========  ==============================  ==================================================
+   figure       LEF statement                   counted as
+   ===========  ==============================  ==================================================
+   gate         ``ANTENNAMODEL OXIDE1``,        sum of the OXIDE1 gate areas of the cell inputs on
+                ``ANTENNAGATEAREA``             the pin's net, from the cells' own LEF, on no
+                                                layer, so that the chip counts it from Metal1 up
+   diffusion    ``ANTENNADIFFAREA ... LAYER``   sum of the diffusion areas of the drivers and
+                                                antenna diodes on the net, given on the net's
+                                                highest routing layer, since a diode may join the
+                                                pin only once that layer is made
+   metal        ``ANTENNAPARTIALMETALAREA``     union of the net's wires, via enclosures and the
+                ``... LAYER``                   pin's own shapes on each routing layer
+   cut          ``ANTENNAPARTIALCUTAREA``       sum of the net's via cuts on each cut layer
+                ``... LAYER``
+   ===========  ==============================  ==================================================
+
+The metal and cut areas cover the whole net on each layer, including pieces
+that join the pin only through a higher layer, so they are an upper bound.
+Both levels have 242 signal pins. Of these, 133 inputs drive the gates of
+buffers alone, 5 inputs also hold one of the block's antenna diodes, 97
+outputs have one driver each, and 7 inputs are not used and carry only the
+metal of their own pin.
+
+``make views-check`` places the abstract in a small chip top, routes a 1 mm
+wire from the die edge into four pins of the north edge, and requires
+``check_antennas`` to give the result that the figures imply. The table
+below gives the result on the databases of release run R3.
+
+.. table:: Antenna check at the chip top
+
+   ==========================  ==================  ==================  ==========
+   chip net                    block pin           expected            found
+   ==========================  ==================  ==================  ==========
+   into a plain input          ``ahbc_haddr[4]``   violation           1
+   same, with a chip diode     ``ahbc_haddr[5]``   none                0
+   into an input with a diode  ``ahbc_haddr[2]``   none                0
+   from an output to a buffer  ``ahbc_hrdata[0]``  none                0
+   ==========================  ==================  ==================  ==========
+
+The check also reads each pin's gate and diffusion area back against the
+database, and requires a metal or cut area on every layer where the net has a
+shape, between its largest shape and the sum of its shapes. Abstracts with a
+gate area dropped, a diffusion area made too small, or the metal areas of one
+pin dropped each fail the check. Note that ``check_antennas`` in the
+installed OpenROAD reads the gate and diffusion areas of a block pin but not
+its metal and cut areas (a partial metal area raised to 500 um2 left its
+result unchanged), so a chip checked with it must add the block's own metal
+itself.
 
 7 Late kit update
 =================
@@ -188,8 +246,13 @@ the ECO level's views once the updated kit is its own.
 Both levels are signed off in release run R3 and have no known miss that
 concerns the chip. The points below are what the chip must still check:
 
-- Antenna values are not in the abstract, so nets that cross the block's
-  edge must be protected at the chip.
+- The installed ``check_antennas`` does not read the block's metal and cut
+  areas behind a pin (section 6), and the abstract gives no cumulative ratio
+  inside the block (``ANTENNAMAXAREACAR``). A chip checked with OpenROAD
+  must therefore add the block's metal itself. The largest, on the net of
+  ``ahbs_haddr[2]``, is 101.7 um2 against a gate of 0.18 um2, mostly on
+  Metal2 pieces that join through Metal3, so a chip wire into a pin without
+  a diode should have its own diode at the pin.
 - The timing models carry no derate or uncertainty and model the ``func``
   mode only.
 - The miss latency of 6 cycles is met with no margin where a PHY edge meets

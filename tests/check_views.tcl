@@ -275,7 +275,7 @@ switch $part {
             if {$length < 0.9 * $::env(CHIP_RUN_UM)} {
                 fail "net $name: routed $length um, short of the chip's run of $::env(CHIP_RUN_UM) um"
             }
-            set violations [check_antennas -net $name]
+            set violations [check_antennas -net $name -verbose]
             puts $handle "$name\t$pin\t$expected\t$violations\t$length"
             if {$expected eq "violation" && $violations == 0} {
                 fail "chip net $name into pin $pin: check_antennas found no violation, the abstract's gate area implies one"
