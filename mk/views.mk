@@ -4,18 +4,24 @@
 # ============================================================================
 
 # The frozen level by default. The ECO level gives its own name, database,
-# GDS, SDCs, Liberty views and extraction rules, and the target that builds
-# them, on the command line.
+# GDS, Liberty views and extraction rules, and the target that builds them,
+# on the command line.
 VIEWS_LEVEL         ?= awasa_xip
 VIEWS_DB            ?= $(FLOW_DIR)/final/awasa_xip.odb
 VIEWS_GDS           ?= $(FLOW_DIR)/final/awasa_xip.gds
-VIEWS_SDCS          ?= constraints/awasa_xip_func.sdc constraints/awasa_xip_shift.sdc
-VIEWS_MODEL_SDC     ?= constraints/awasa_xip_func.sdc
 VIEWS_PREREQUISITES ?= stream
 VIEWS_ROOT          ?= build/views
 VIEWS_DIR           := $(VIEWS_ROOT)/$(VIEWS_LEVEL)
 VIEWS_WORK          := $(VIEWS_ROOT)/work/$(VIEWS_LEVEL)
 VIEWS_CHECK         := $(VIEWS_WORK)/check
+
+# ----------------------------------------------------------------------------
+# Modes and their SDCs
+# ----------------------------------------------------------------------------
+# Every mode gets a timing model at each corner and its own check.
+VIEWS_MODES     := func
+VIEWS_SDCS      := $(foreach mode, $(VIEWS_MODES), constraints/awasa_xip_$(mode).sdc)
+VIEWS_MODE_SDCS := $(foreach mode, $(VIEWS_MODES), $(mode) constraints/awasa_xip_$(mode).sdc)
 
 # ----------------------------------------------------------------------------
 # Corners and their Liberty views
@@ -55,9 +61,9 @@ VIEWS_TOLERANCE_PS := 10
 
 STA := taskset -c $(CORES) sta -no_init -no_splash -threads $(THREADS) -exit
 
-VIEWS_SPEFS  := $(foreach corner, $(VIEWS_CORNERS), $(VIEWS_DIR)/$(VIEWS_LEVEL)_$(corner).spef)
-VIEWS_MODELS := $(foreach corner, $(VIEWS_CORNERS), $(VIEWS_DIR)/$(VIEWS_LEVEL)_$(corner).lib)
-VIEWS_PINS   := $(VIEWS_DIR)/$(VIEWS_LEVEL)_pins.csv
+VIEWS_SPEFS      := $(foreach corner, $(VIEWS_CORNERS), $(VIEWS_DIR)/$(VIEWS_LEVEL)_$(corner).spef)
+VIEWS_MODEL_SDCS := $(foreach mode, $(VIEWS_MODES), $(VIEWS_WORK)/model_$(mode).sdc)
+VIEWS_PINS       := $(VIEWS_DIR)/$(VIEWS_LEVEL)_pins.csv
 
 .PHONY: views views-kit views-physical views-pins views-models views-copies views-check views-check-selftest
 
@@ -80,10 +86,10 @@ views-kit:
 # ----------------------------------------------------------------------------
 views-physical: $(VIEWS_PREREQUISITES)
 	$(RUN_STAGE) views_physical --dir $(VIEWS_WORK) $(TOOLS) \
-	    --outputs $(addprefix $(VIEWS_DIR)/$(VIEWS_LEVEL), .lef .v _physical.v) $(VIEWS_SPEFS) $(VIEWS_WORK)/model.sdc \
-	    --inputs $(VIEWS_DB) $(VIEWS_MODEL_SDC) $(VIEWS_RCX_RULES) flow/settings/common.tcl flow/scripts/write_views.tcl \
+	    --outputs $(addprefix $(VIEWS_DIR)/$(VIEWS_LEVEL), .lef .v _physical.v) $(VIEWS_SPEFS) $(VIEWS_MODEL_SDCS) \
+	    --inputs $(VIEWS_DB) $(VIEWS_SDCS) $(VIEWS_RCX_RULES) flow/settings/common.tcl flow/scripts/write_views.tcl \
 	    -- env VIEWS_LEVEL=$(VIEWS_LEVEL) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_DB=$(VIEWS_DB) \
-	        VIEWS_MODEL_SDC_SOURCE=$(VIEWS_MODEL_SDC) VIEWS_RCX_RULES=$(VIEWS_RCX_RULES) \
+	        "VIEWS_MODE_SDCS=$(VIEWS_MODE_SDCS)" VIEWS_RCX_RULES=$(VIEWS_RCX_RULES) \
 	        "VIEWS_CUT_OHMS=$(VIEWS_CUT_OHMS)" "VIEWS_CAP_SCALES=$(VIEWS_CAP_SCALES)" \
 	        $(OPENROAD) flow/scripts/write_views.tcl
 
@@ -93,21 +99,22 @@ views-pins: $(VIEWS_PREREQUISITES)
 	    -- env VIEWS_DB=$(VIEWS_DB) VIEWS_PINS=$(VIEWS_PINS) $(OPENROAD) flow/scripts/pin_order.tcl
 
 # ----------------------------------------------------------------------------
-# Timing models, one session for each corner
+# Timing models, one session for each mode and corner
 # ----------------------------------------------------------------------------
+# views_model(mode, corner)
 define views_model
-$(RUN_STAGE) views_model_$(1) --dir $(VIEWS_WORK) $(TOOLS) --outputs $(VIEWS_DIR)/$(VIEWS_LEVEL)_$(1).lib \
-    --inputs $(VIEWS_DB) $(VIEWS_LIBS_$(1)) $(VIEWS_WORK)/model.sdc /opt/signoff/sdc.tcl \
-             $(VIEWS_DIR)/$(VIEWS_LEVEL)_$(1).spef flow/settings/common.tcl flow/scripts/write_timing_view.tcl \
-    -- env VIEWS_LEVEL=$(VIEWS_LEVEL) VIEWS_CORNER=$(1) VIEWS_DB=$(VIEWS_DB) "VIEWS_LIBS=$(strip $(VIEWS_LIBS_$(1)))" \
-        VIEWS_MODEL_SDC=$(VIEWS_WORK)/model.sdc VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_LEVEL)_$(1).spef \
-        VIEWS_LIB=$(VIEWS_DIR)/$(VIEWS_LEVEL)_$(1).lib \
+$(RUN_STAGE) views_model_$(1)_$(2) --dir $(VIEWS_WORK) $(TOOLS) --outputs $(VIEWS_DIR)/$(VIEWS_LEVEL)_$(1)_$(2).lib \
+    --inputs $(VIEWS_DB) $(VIEWS_LIBS_$(2)) $(VIEWS_WORK)/model_$(1).sdc /opt/signoff/sdc.tcl \
+             $(VIEWS_DIR)/$(VIEWS_LEVEL)_$(2).spef flow/settings/common.tcl flow/scripts/write_timing_view.tcl \
+    -- env VIEWS_LEVEL=$(VIEWS_LEVEL) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_DB=$(VIEWS_DB) \
+        "VIEWS_LIBS=$(strip $(VIEWS_LIBS_$(2)))" VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_$(1).sdc \
+        VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_LEVEL)_$(2).spef VIEWS_LIB=$(VIEWS_DIR)/$(VIEWS_LEVEL)_$(1)_$(2).lib \
         $(OPENROAD) flow/scripts/write_timing_view.tcl
 
 endef
 
 views-models: views-kit views-physical
-	$(foreach corner, $(VIEWS_CORNERS), $(call views_model,$(corner)))
+	$(foreach mode, $(VIEWS_MODES), $(foreach corner, $(VIEWS_CORNERS), $(call views_model,$(mode),$(corner))))
 
 # ----------------------------------------------------------------------------
 # GDS and SDCs
@@ -122,12 +129,12 @@ views-copies: $(VIEWS_PREREQUISITES)
 # ----------------------------------------------------------------------------
 # Check of the views and bad cases
 # ----------------------------------------------------------------------------
-# The abstract is read back against the database, and each corner's model is
-# timed at its ports against the block with that corner's SPEF. Each bad case
-# spoils the slow model or the abstract, and the check must fail on it with
-# the faults that the case expects.
+# The abstract is read back against the database, and each model is timed at
+# its ports against the block in its own mode, with that corner's SPEF. Each
+# bad case spoils one mode's slow model or the abstract, and the check must
+# fail on it with the faults that the case expects.
 VIEWS_CHECK_ENV := VIEWS_LEVEL=$(VIEWS_LEVEL) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CHECK=$(VIEWS_CHECK) VIEWS_DB=$(VIEWS_DB) \
-                   VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC) "VIEWS_CORNERS=$(VIEWS_CORNERS)" \
+                   "VIEWS_MODES=$(VIEWS_MODES)" "VIEWS_MODE_SDCS=$(VIEWS_MODE_SDCS)" "VIEWS_CORNERS=$(VIEWS_CORNERS)" \
                    VIEWS_CHECK_LOAD=$(VIEWS_CHECK_LOAD) VIEWS_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) \
                    VIEWS_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
                    "RUN_STAGE=$(RUN_STAGE)" "OPENROAD=$(OPENROAD)" "STA=$(STA)"

@@ -40,6 +40,7 @@ def read_timing(path):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--mode", required=True)
     parser.add_argument("--corner", required=True)
     parser.add_argument("--block", required=True, help="the block's own port timing")
     parser.add_argument("--model", required=True, help="the model's port timing")
@@ -69,7 +70,8 @@ def main():
             faults.append(f"{' '.join(key)}: model {model[key]:.5f} ns, block {block[key]:.5f} ns, "
                           f"{difference:+.1f} ps over {args.tolerance_ps:g} ps")
 
-    print(f"corner {args.corner}, tolerance {args.tolerance_ps:g} ps, difference is model minus block")
+    print(f"mode {args.mode}, corner {args.corner}, tolerance {args.tolerance_ps:g} ps, "
+          "difference is model minus block")
     print(f"{'quantity':<10} {'arcs':>5} {'worst ps':>9}  port")
     for quantity in QUANTITIES:
         if quantity in worst:
@@ -83,9 +85,9 @@ def main():
         print("FAIL: no arc is common to the model and the block")
         return 1
     if faults:
-        print(f"check_views {args.corner}: {len(faults)} faults")
+        print(f"check_views {args.mode} {args.corner}: {len(faults)} faults")
         return 1
-    print(f"check_views {args.corner}: pass")
+    print(f"check_views {args.mode} {args.corner}: pass")
     return 0
 
 

@@ -12,7 +12,7 @@ case $part in
     check|selftest) ;;
     *) echo "check views: unknown part '$part' (check or selftest)"; exit 1 ;;
 esac
-for name in VIEWS_LEVEL VIEWS_DIR VIEWS_CHECK VIEWS_DB VIEWS_MODEL_SDC VIEWS_CORNERS VIEWS_CHECK_LOAD \
+for name in VIEWS_LEVEL VIEWS_DIR VIEWS_CHECK VIEWS_DB VIEWS_MODES VIEWS_MODE_SDCS VIEWS_CORNERS VIEWS_CHECK_LOAD \
             VIEWS_TOLERANCE_PS VIEWS_TECH_LEF RUN_STAGE OPENROAD STA; do
     [[ -n ${!name:-} ]] || { echo "FAIL: $name is not set"; exit 1; }
 done
@@ -23,39 +23,54 @@ mkdir -p "$VIEWS_CHECK"
 slow=$(echo $VIEWS_CORNERS | cut -d' ' -f1)
 slow_libs_name=VIEWS_LIBS_$slow
 
+# Each mode's SDC
+declare -A mode_sdc
+set -- $VIEWS_MODE_SDCS
+while (( $# >= 2 )); do
+    mode_sdc[$1]=$2
+    shift 2
+done
+for mode in $VIEWS_MODES; do
+    [[ -n ${mode_sdc[$mode]:-} ]] || { echo "FAIL: mode $mode has no SDC in VIEWS_MODE_SDCS"; exit 1; }
+done
+
 # ----------------------------------------------------------------------------
 # Common steps
 # ----------------------------------------------------------------------------
 # Clocks and case analysis of the mode, and the wrapper around the model
 conditions() {
-    $RUN_STAGE check_conditions --dir "$VIEWS_CHECK" \
-        --outputs "$VIEWS_CHECK/conditions.sdc" "$VIEWS_CHECK/wrapper.v" \
-        --inputs "$VIEWS_DB" "$VIEWS_MODEL_SDC" /opt/signoff/sdc.tcl ${!slow_libs_name} tests/check_views.tcl \
-        -- env CHECK_VIEWS_PART=conditions CHECK_DB="$VIEWS_DB" CHECK_SDC="$VIEWS_MODEL_SDC" \
-            CHECK_LIBS="${!slow_libs_name}" CHECK_WORK="$VIEWS_CHECK" $OPENROAD tests/check_views.tcl \
-        > "$VIEWS_CHECK/conditions.out" 2>&1
+    local mode=$1
+    mkdir -p "$VIEWS_CHECK/$mode"
+    $RUN_STAGE check_conditions --dir "$VIEWS_CHECK/$mode" \
+        --outputs "$VIEWS_CHECK/$mode/conditions.sdc" "$VIEWS_CHECK/$mode/wrapper.v" \
+        --inputs "$VIEWS_DB" "${mode_sdc[$mode]}" /opt/signoff/sdc.tcl ${!slow_libs_name} tests/check_views.tcl \
+        -- env CHECK_VIEWS_PART=conditions CHECK_DB="$VIEWS_DB" CHECK_SDC="${mode_sdc[$mode]}" \
+            CHECK_LIBS="${!slow_libs_name}" CHECK_WORK="$VIEWS_CHECK/$mode" $OPENROAD tests/check_views.tcl \
+        > "$VIEWS_CHECK/$mode/conditions.out" 2>&1
 }
 
-# The block's own port timing at one corner
+# The block's own port timing in one mode at one corner
 block_timing() {
-    local corner=$1 libs_name=VIEWS_LIBS_$1
+    local mode=$1 corner=$2 libs_name=VIEWS_LIBS_$2
     local spef=$VIEWS_DIR/${VIEWS_LEVEL}_$corner.spef
-    mkdir -p "$VIEWS_CHECK/$corner"
-    $RUN_STAGE check_block --dir "$VIEWS_CHECK/$corner" --outputs "$VIEWS_CHECK/$corner/block.tsv" \
-        --inputs "$VIEWS_DB" "$spef" ${!libs_name} "$VIEWS_CHECK/conditions.sdc" tests/check_views.tcl \
+    local work=$VIEWS_CHECK/$mode
+    mkdir -p "$work/$corner"
+    $RUN_STAGE check_block --dir "$work/$corner" --outputs "$work/$corner/block.tsv" \
+        --inputs "$VIEWS_DB" "$spef" ${!libs_name} "$work/conditions.sdc" tests/check_views.tcl \
         -- env CHECK_VIEWS_PART=block CHECK_DB="$VIEWS_DB" CHECK_SPEF="$spef" CHECK_LIBS="${!libs_name}" \
-            CHECK_WORK="$VIEWS_CHECK" CHECK_LOAD="$VIEWS_CHECK_LOAD" CHECK_TIMING="$VIEWS_CHECK/$corner/block.tsv" \
+            CHECK_WORK="$work" CHECK_LOAD="$VIEWS_CHECK_LOAD" CHECK_TIMING="$work/$corner/block.tsv" \
             $OPENROAD tests/check_views.tcl \
-        > "$VIEWS_CHECK/$corner/block.out" 2>&1
+        > "$work/$corner/block.out" 2>&1
 }
 
 # A model's port timing, and its comparison with the block's
 compare_model() {
-    local corner=$1 model=$2 out=$3
-    CHECK_VIEWS_PART=model CHECK_MODEL="$model" CHECK_WORK="$VIEWS_CHECK" CHECK_LOAD="$VIEWS_CHECK_LOAD" \
+    local mode=$1 corner=$2 model=$3 out=$4
+    local work=$VIEWS_CHECK/$mode
+    CHECK_VIEWS_PART=model CHECK_MODEL="$model" CHECK_WORK="$work" CHECK_LOAD="$VIEWS_CHECK_LOAD" \
         CHECK_TIMING="$out.tsv" $STA tests/check_views.tcl > "$out.log" 2>&1 \
         || { echo "FAIL: the model side did not run, see $out.log"; return 1; }
-    python3 tests/check_views.py --corner "$corner" --block "$VIEWS_CHECK/$corner/block.tsv" \
+    python3 tests/check_views.py --mode "$mode" --corner "$corner" --block "$work/$corner/block.tsv" \
         --model "$out.tsv" --tolerance-ps "$VIEWS_TOLERANCE_PS" > "$out.txt" 2>&1
 }
 
@@ -65,7 +80,9 @@ abstract() {
         $OPENROAD tests/check_views.tcl > "$out" 2>&1
 }
 
-conditions || { echo "FAIL: the mode's clocks were not read, see $VIEWS_CHECK/conditions.out"; exit 1; }
+for mode in $VIEWS_MODES; do
+    conditions "$mode" || { echo "FAIL: the clocks of mode $mode were not read, see $VIEWS_CHECK/$mode/conditions.out"; exit 1; }
+done
 
 # ----------------------------------------------------------------------------
 # Check
@@ -78,15 +95,37 @@ if [[ $part == check ]]; then
         grep '^FAIL' "$VIEWS_CHECK/abstract.log" || echo "FAIL: the abstract check did not run, see $VIEWS_CHECK/abstract.log"
         status=1
     fi
-    for corner in $VIEWS_CORNERS; do
-        if ! block_timing "$corner"; then
-            echo "FAIL: the block's port timing at $corner did not run, see $VIEWS_CHECK/$corner/block.out"
-            status=1
-            continue
-        fi
-        compare_model "$corner" "$VIEWS_DIR/${VIEWS_LEVEL}_$corner.lib" "$VIEWS_CHECK/$corner/model" || status=1
-        [[ -f $VIEWS_CHECK/$corner/model.txt ]] && cat "$VIEWS_CHECK/$corner/model.txt"
+
+    checked=()
+    for mode in $VIEWS_MODES; do
+        for corner in $VIEWS_CORNERS; do
+            model=$VIEWS_DIR/${VIEWS_LEVEL}_${mode}_$corner.lib
+            checked+=("$model")
+            if ! block_timing "$mode" "$corner"; then
+                echo "FAIL: the block's port timing of mode $mode at $corner did not run," \
+                     "see $VIEWS_CHECK/$mode/$corner/block.out"
+                status=1
+                continue
+            fi
+            out=$VIEWS_CHECK/$mode/$corner/model
+            rm -f "$out.txt"
+            compare_model "$mode" "$corner" "$model" "$out" || status=1
+            if [[ -f $out.txt ]]; then
+                cat "$out.txt"
+            else
+                echo "FAIL: no comparison of mode $mode at $corner"
+                status=1
+            fi
+        done
     done
+
+    # A model left in the views folder from another mode or corner would go
+    # to the chip unchecked, so it fails the check until it is removed.
+    for model in "$VIEWS_DIR"/*.lib; do
+        [[ -e $model ]] || continue
+        [[ " ${checked[*]} " == *" $model "* ]] || { echo "FAIL: $model is no model of a checked mode and corner"; status=1; }
+    done
+
     (( status )) && echo "views check: FAIL" || echo "views check: pass"
     exit $status
 fi
@@ -94,19 +133,30 @@ fi
 # ----------------------------------------------------------------------------
 # Bad cases
 # ----------------------------------------------------------------------------
-# A model case writes a spoiled copy of the slow model, an abstract case a
-# spoiled copy of the abstract.
+# A model case views_model_MODE_* writes a spoiled copy of that mode's slow
+# model, an abstract case a spoiled copy of the abstract. Every mode needs a
+# case of its own.
 mkdir -p "$VIEWS_CHECK/cases"
-block_timing "$slow" || { echo "FAIL: the block's port timing at $slow did not run"; exit 1; }
+for mode in $VIEWS_MODES; do
+    block_timing "$mode" "$slow" || { echo "FAIL: the block's port timing of mode $mode at $slow did not run"; exit 1; }
+    ls tests/cases/views_model_${mode}_*.expect > /dev/null 2>&1 \
+        || { echo "FAIL: no bad case of mode $mode in tests/cases"; exit 1; }
+done
 cases=$(ls tests/cases/views_*.expect 2> /dev/null)
 [[ -n $cases ]] || { echo "FAIL: no bad case in tests/cases"; exit 1; }
 for expect in $cases; do
     case=$(basename "$expect" .expect)
     out=$VIEWS_CHECK/cases/$case
-    good_model=$VIEWS_DIR/${VIEWS_LEVEL}_$slow.lib
+    mode=
+    for name in $VIEWS_MODES; do
+        [[ $case == views_model_${name}_* ]] && mode=$name
+    done
     case $case in
-        views_model_*) good=$good_model; bad=$out.lib ;;
-        views_lef_*)   good=$VIEWS_DIR/$VIEWS_LEVEL.lef; bad=$out.lef ;;
+        views_model_*)
+            [[ -n $mode ]] || { echo "$case: names no mode of '$VIEWS_MODES'"; exit 1; }
+            good=$VIEWS_DIR/${VIEWS_LEVEL}_${mode}_$slow.lib; bad=$out.lib ;;
+        views_lef_*)
+            good=$VIEWS_DIR/$VIEWS_LEVEL.lef; bad=$out.lef ;;
         *) echo "$case: neither a model nor an abstract case"; exit 1 ;;
     esac
     rm -f "$bad"
@@ -114,8 +164,8 @@ for expect in $cases; do
     if [[ -f tests/cases/$case.py ]]; then
         python3 "tests/cases/$case.py" "$good" "$bad" > "$out.build.log" 2>&1 || built=0
     elif [[ -f tests/cases/$case.tcl ]]; then
-        VIEWS_LEVEL=$VIEWS_LEVEL VIEWS_CORNER=$slow VIEWS_DB=$VIEWS_DB VIEWS_LIBS="${!slow_libs_name}" \
-            VIEWS_MODEL_SDC_SOURCE=$VIEWS_MODEL_SDC VIEWS_SPEF=$VIEWS_DIR/${VIEWS_LEVEL}_$slow.spef CASE_OUT=$bad \
+        VIEWS_LEVEL=$VIEWS_LEVEL VIEWS_MODE=$mode VIEWS_CORNER=$slow VIEWS_DB=$VIEWS_DB VIEWS_LIBS="${!slow_libs_name}" \
+            VIEWS_MODEL_SDC_SOURCE=${mode_sdc[$mode]:-} VIEWS_SPEF=$VIEWS_DIR/${VIEWS_LEVEL}_$slow.spef CASE_OUT=$bad \
             $OPENROAD "tests/cases/$case.tcl" > "$out.build.log" 2>&1 || built=0
     else
         echo "$case: no script"; exit 1
@@ -123,7 +173,7 @@ for expect in $cases; do
     (( built )) && [[ -f $bad ]] || { echo "$case: the bad view was not built, see $out.build.log"; exit 1; }
 
     if [[ $case == views_model_* ]]; then
-        compare_model "$slow" "$bad" "$out" && { echo "$case: the check passed a bad model"; exit 1; }
+        compare_model "$mode" "$slow" "$bad" "$out" && { echo "$case: the check passed a bad model"; exit 1; }
         report=$out.txt
     else
         abstract "$bad" "$out.log" && { echo "$case: the check passed a bad abstract"; exit 1; }

@@ -1,6 +1,6 @@
 # ============================================================================
 # write_timing_view.tcl
-# Liberty timing model of a level at one corner
+# Liberty timing model of a level in one mode and corner
 # ============================================================================
 
 source flow/settings/common.tcl
@@ -21,4 +21,5 @@ read_sdc $::env(VIEWS_MODEL_SDC)
 set_load 0 [all_outputs]
 read_spef $::env(VIEWS_SPEF)
 
-write_timing_model -library_name $::env(VIEWS_LEVEL)_$::env(VIEWS_CORNER) -cell_name $design_top $::env(VIEWS_LIB)
+set library $::env(VIEWS_LEVEL)_$::env(VIEWS_MODE)_$::env(VIEWS_CORNER)
+write_timing_model -library_name $library -cell_name $design_top $::env(VIEWS_LIB)

@@ -43,17 +43,19 @@ write_verilog -include_pwr_gnd $views_dir/${level}_physical.v
 # Model constraints
 # ----------------------------------------------------------------------------
 # write_timing_model counts the clock port's driving cell into every arc, so
-# the models are written from a copy of the mode's SDC without it.
-set handle [open $::env(VIEWS_MODEL_SDC_SOURCE)]
-set lines [split [read $handle] \n]
-close $handle
-set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
-if {[lsearch -regexp $kept {^[^#]*set_driving_cell}] >= 0} {
-    error "$::env(VIEWS_MODEL_SDC_SOURCE): a set_driving_cell is not on a line of its own"
+# each mode's models are written from a copy of its SDC without it.
+foreach {mode source} $::env(VIEWS_MODE_SDCS) {
+    set handle [open $source]
+    set lines [split [read $handle] \n]
+    close $handle
+    set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+    if {[lsearch -regexp $kept {^[^#]*set_driving_cell}] >= 0} {
+        error "$source: a set_driving_cell is not on a line of its own"
+    }
+    set handle [open $work_dir/model_$mode.sdc w]
+    puts -nonewline $handle [join $kept \n]
+    close $handle
 }
-set handle [open $work_dir/model.sdc w]
-puts -nonewline $handle [join $kept \n]
-close $handle
 
 # ----------------------------------------------------------------------------
 # Parasitics

@@ -1,6 +1,6 @@
 # ============================================================================
-# views_model_driven_clock.tcl
-# Bad model case: written from the SDC with its driving cells
+# views_model_func_driven_clock.tcl
+# Bad func model case: written from the SDC with its driving cells
 # ============================================================================
 
 set ::env(VIEWS_MODEL_SDC) $::env(VIEWS_MODEL_SDC_SOURCE)
