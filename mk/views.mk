@@ -19,7 +19,7 @@ VIEWS_CHECK         := $(VIEWS_WORK)/check
 # Modes and their SDCs
 # ----------------------------------------------------------------------------
 # Every mode gets a timing model at each corner and its own check.
-VIEWS_MODES     := func
+VIEWS_MODES     := func shift
 VIEWS_SDCS      := $(foreach mode, $(VIEWS_MODES), constraints/awasa_xip_$(mode).sdc)
 VIEWS_MODE_SDCS := $(foreach mode, $(VIEWS_MODES), $(mode) constraints/awasa_xip_$(mode).sdc)
 
