@@ -217,10 +217,78 @@ gives the figures of V2 within 0.02 ps, and V7 (ECO level) those of V5:
 
 Setup and hold arcs lie within 0.01 ps in both.
 
-6 Not checked
+6 Shift mode, runs V8 and V9
+============================
+
+Runs V8 and V9 added timing models of the shift mode to both levels, on the
+databases of V6 and V7 (``make views views-check views-check-selftest
+VIEWS_PREREQUISITES=`` and ``make views-eco views-check-eco
+ECO_VIEWS_PREREQUISITES=``, on 4 threads). Every model is now named by level,
+mode and corner (``awasa_xip_func_slow_1p08V_125C.lib``), and each mode's
+models are written from a copy of that mode's SDC without
+``set_driving_cell``. The check reads each mode's own clocks and case
+analysis, which in shift hold ``test_mode``, ``scan_en`` and ``rst_n`` high
+with both clocks at 40 ns. The func models and their figures equal those of
+V6 and V7 exactly, apart from the library name.
+
+The shift models pass at every corner of both levels. Their worst
+differences are given below, as model minus block.
+
+.. table:: Shift models against block at 20 fF, runs V8 and V9
+
+   ================  ======================  ======================
+   corner            frozen (V8): setup,     ECO (V9): setup,
+                     hold, clock-to-output   hold, clock-to-output
+                     (ps)                    (ps)
+   ================  ======================  ======================
+   slow_1p08V_125C   -0.01, +0.01, -2.20     +0.01, +0.01, -2.22
+   typ_1p20V_25C     -0.01, +0.00, -2.41     +0.01, +0.01, -2.01
+   fast_1p32V_m40C   +0.01, +0.00, -2.17     +0.01, +0.00, -1.98
+   ================  ======================  ======================
+
+Each corner of the shift mode has 268 setup and 268 hold figures and 194 of
+each clock-to-output, against 271, 271 and 194 in func. The ports that each
+mode times are the same on both levels and are listed in the table below.
+
+.. table:: Arcs by port and mode
+
+   ==============================================  =======================  =======================
+   ports                                           func                     shift
+   ==============================================  =======================  =======================
+   AHB inputs, ``cfg_valid``, ``cfg_data``,        setup and hold to        the same
+   ``scan_in[7:0]``                                ``clk``
+   ``phy_rx_data``, ``phy_rx_valid``,              setup and hold to        the same
+   ``phy_rst_n``, ``scan_in[8]``                   ``phy_clk``
+   ``rst_n``                                       setup and hold to both   none, held high
+                                                   clocks
+   AHB outputs, ``cfg_ready``, ``cfg_error``,      clock-to-output from     the same
+   ``scan_out[7:0]``                               ``clk``
+   ``phy_cs_n``, ``phy_tx_data``, ``phy_tx_oe``,   clock-to-output from     the same
+   ``scan_out[8]``                                 ``phy_clk``
+   ``scan_en``, ``test_mode``                      none, held low           none, held high
+   ``haddr[1:0]`` and ``htrans[0]`` of both ports  none, not read           none, not read
+   ==============================================  =======================  =======================
+
+The modes therefore differ only at ``rst_n``. The scan flop
+``sg13g2_sdfrbpq_1`` checks setup and hold on both D and SCD without a
+condition on SCE, so the timer keeps the functional input checks with
+``scan_en`` high and the scan input checks with it low. Figures common to
+both modes differ by at most 0.29 ps. A func model given as the shift model
+passes the shift check, because the shift case analysis disables its
+``rst_n`` arcs on the model side as on the block side. The shift bad case
+``views_model_shift_spoiled_scan_out`` lengthens the rising delay of
+``scan_out[8]`` by 50 ps instead, and fails with +49.5 ps on its latest and
+earliest rising clock-to-output. The func bad cases are renamed
+``views_model_func_*`` and fail as before.
+
+7 Not checked
 =============
 
-- No timing model is written for the shift mode.
+- No mode times ``scan_en`` or ``test_mode``, since both are held in both
+  modes, so the chip gets no arc for the change of ``scan_en`` between
+  shift and capture.
+- The shift SDC holds ``rst_n`` but leaves ``phy_rst_n`` free, so the shift
+  models carry its recovery and removal against ``phy_clk``.
 - The models carry no OCV derate and no clock uncertainty, and their setup
   and hold arcs are scalars, so the chip's input transition does not reach
   them.

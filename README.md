@@ -68,7 +68,7 @@ extraction within 2 ps in this run.
 | DRC, LVS | clean, no waiver | DRC (kit deck, 1,531 s) and LVS pass | met |
 | estimate against extraction | within 0.2 ns at the slow corner | +0.015 ns at global route, +0.073 ns routed | met |
 | SRAM clock advance (review finding DR10) | about 0.7 ns at the slow corner | 0.627 to 0.655 ns after the tree | met |
-| timing models against the block | within 10 ps at the ports | within 2.41 ps at every corner (run V6, on R3's database) | met |
+| timing models against the block | within 10 ps at the ports | within 2.41 ps at every corner in both modes (runs V6 and V8, on R3's database) | met |
 
 ### ECO level `awasa_xip_eco`
 
@@ -86,7 +86,7 @@ extraction within 2 ps in this run.
 | slew, capacitance, fanout | Liberty and SDC | met | met |
 | static IR drop | 2% per rail | 0.05% (0.62 mV) at 21.7 mW | met |
 | DRC, LVS | clean, no waiver | DRC (kit deck, 1,709 s) and LVS pass | met |
-| timing models against the block | within 10 ps at the ports | within 2.22 ps at every corner (run V7, on R3's database) | met |
+| timing models against the block | within 10 ps at the ports | within 2.22 ps at every corner in both modes (runs V7 and V9, on R3's database) | met |
 
 ## Layout of the repository
 
@@ -125,8 +125,8 @@ flow's own stop checks with their bad cases, and the scan shift simulation.
 | `make stream` | the whole flow to the routed, repaired, filled database and its GDS, about 70 minutes on 8 cores |
 | `make signoff` | both levels: `make stream`, the feed points, the frozen level's `signoff run` and own checks, beside them the ECO rounds on `ECO_CORES`, then the ECO level's `signoff run` and own checks; 114 minutes on 15 cores in run R3; `RECORD=1` writes runs/signoff.csv |
 | `make signoff-frozen`, `make signoff-eco` | one level's sign-off and own checks |
-| `make views` | the hand-off views of a level (GDS, LEF, netlists, SPEF and Liberty models by corner, SDCs, pin order) |
-| `make views-check` | each timing model against the block's own port timing, and its bad cases (`views-check-selftest`) |
+| `make views` | the hand-off views of a level (GDS, LEF, netlists, SPEF by corner, Liberty models by mode and corner, SDCs, pin order) |
+| `make views-check` | each timing model against the block's own port timing in its mode, and the bad cases (`views-check-selftest`) |
 | `make views-eco`, `make views-check-eco` | the same for the ECO level |
 | `make picture` | the README's picture from the streamed GDS |
 | `make model` | the Murphi protocol models, outside CI |
