@@ -153,21 +153,53 @@ of them is committed.
    ``LEVEL.v``                      netlist without physical cells
    ``LEVEL_physical.v``             netlist with fill, antenna diodes and supplies
    ``LEVEL_CORNER.spef``            parasitics at the slow, typical and fast corners
-   ``LEVEL_CORNER.lib``             timing model of mode ``func`` at each corner
-   ``LEVEL_func.sdc``, ``_shift``   the constraints of both modes
+   ``LEVEL_MODE_CORNER.lib``        timing model of mode ``func`` and of mode ``shift`` at each
+                                    corner, six in all
+   ``awasa_xip_func.sdc``,          the constraints of both modes, as sign-off reads them
+   ``awasa_xip_shift.sdc``
    ``LEVEL_pins.csv``               pin order: pin, direction, side, layer and centre in um
    ===============================  ==============================================================
 
 The corners are slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C)
-and fast (1.32 V, -40 C, minimum RC), as sign-off times them. Each timing
-model is written in a session of its own from an SDC without driving cells,
-and carries no derate or uncertainty, which the chip's own constraints add.
+and fast (1.32 V, -40 C, minimum RC), as sign-off times them; a model is
+named by level, mode and corner, such as
+``awasa_xip_shift_fast_1p32V_m40C.lib``. Each timing model is written in a
+session of its own, with one corner loaded, from a copy of its mode's SDC
+without driving cells, and carries no derate or uncertainty, which the
+chip's own constraints add. The chip times functional paths with the
+``func`` models and its scan connections with the ``shift`` models. The
+ports that each mode times are given in the table below.
+
+.. table:: Ports timed by each mode's models
+
+   ==============================================  =======================  =======================
+   ports                                           ``func``                 ``shift``
+   ==============================================  =======================  =======================
+   AHB inputs, ``cfg_valid``, ``cfg_data``,        setup and hold to        the same
+   ``scan_in[7:0]``                                ``clk``
+   ``phy_rx_data``, ``phy_rx_valid``,              setup and hold to        the same
+   ``phy_rst_n``, ``scan_in[8]``                   ``phy_clk``
+   ``rst_n``                                       setup and hold to both   none, held high
+                                                   clocks
+   AHB outputs, ``cfg_ready``, ``cfg_error``,      clock-to-output from     the same
+   ``scan_out[7:0]``                               ``clk``
+   ``phy_cs_n``, ``phy_tx_data``, ``phy_tx_oe``,   clock-to-output from     the same
+   ``scan_out[8]``                                 ``phy_clk``
+   ``scan_en``, ``test_mode``                      none, held low           none, held high
+   ``haddr[1:0]`` and ``htrans[0]`` of both ports  none, not read           none, not read
+   ==============================================  =======================  =======================
+
+The scan flop checks its functional and its scan input whatever ``scan_en``
+holds, so the ``func`` models already carry the arcs of ``scan_in`` and
+``scan_out``, and the two modes' models differ only at ``rst_n``. The
+``shift`` models time them with both clocks at 40 ns.
+
 ``make views-check`` compares each model with the block's own timing at its
-ports under the specification's 20 fF port load and fails over 10 ps. On the
-frozen database of release run R3 it passes at every corner, the models
-lying within 2.41 ps of the block (run V6). ``make views-eco`` and ``make
-views-check-eco`` do the same for the ECO level, whose models lie within
-2.22 ps of the block on the ECO database of release run R3 (run V7).
+ports in the model's mode, under the specification's 20 fF port load, and
+fails over 10 ps. On the databases of release run R3 the models of both
+modes lay within 2.41 ps of the block on the frozen level (runs V6 and V8)
+and within 2.22 ps on the ECO level (runs V7 and V9). ``make views-eco`` and
+``make views-check-eco`` write and check the ECO level's views.
 
 Every signal pin of the abstract carries the LEF 5.8 antenna figures that a
 chip's antenna check reads behind a macro pin. They are taken from the final
@@ -253,8 +285,17 @@ concerns the chip. The points below are what the chip must still check:
   ``ahbs_haddr[2]``, is 101.7 um2 against a gate of 0.18 um2, mostly on
   Metal2 pieces that join through Metal3, so a chip wire into a pin without
   a diode should have its own diode at the pin.
-- The timing models carry no derate or uncertainty and model the ``func``
-  mode only.
+- The timing models carry no derate or uncertainty, and their setup and
+  hold arcs are scalars, so the chip's input transition does not reach
+  them.
+- Neither mode's models time ``scan_en`` or ``test_mode``, since both modes
+  hold them by case analysis. The chip gets no arc for the change of
+  ``scan_en`` between shift and capture, and must settle it well ahead of
+  the capture edge by its own test procedure.
+- The ``shift`` SDC holds ``rst_n`` high but leaves ``phy_rst_n`` free, so
+  the ``shift`` models carry the recovery and removal of ``phy_rst_n``
+  against ``phy_clk``, although section 4 asks the chip to hold both resets
+  high during shift.
 - The miss latency of 6 cycles is met with no margin where a PHY edge meets
   a core edge.
 - A stricter copy of the kit's antenna deck, which counts no diode that only

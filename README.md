@@ -201,5 +201,10 @@ instances changed, no banned cell, hold cells at 0.196%).
   in shift.
 - The chip grid's strap pitch and width in doc/integration.rst are an
   assumption of this block.
-- The timing models carry no derate or uncertainty and model the `func` mode
-  only. VDD and VSS appear in them as plain input pins.
+- The timing models carry no derate or uncertainty. VDD and VSS appear in
+  them as plain input pins. No mode times `scan_en` or `test_mode`, which
+  both modes hold by case analysis, and the `shift` SDC leaves `phy_rst_n`
+  free, so the `shift` models carry its recovery and removal although the
+  chip holds both resets high in shift. A `func` model given as a `shift`
+  model passes the `shift` check, since the two differ only at `rst_n`,
+  whose arcs the `shift` case analysis disables on both sides.
