@@ -123,7 +123,7 @@ The block holds nine scan chains of ``sg13g2_sdfrbpq_1`` flops, stitched by
 location after global placement. Each ``scan_in`` and ``scan_out`` has its
 own buffer at the pin. Shift runs at 25 MHz (40 ns) on both clocks with
 ``scan_en`` high, which opens every clock gate. The chains of release run
-R3 (the same database as R2's) are given in the table below.
+R4 (the same database as R3's and R2's) are given in the table below.
 
 .. table:: Scan chains
 
@@ -196,9 +196,9 @@ holds, so the ``func`` models already carry the arcs of ``scan_in`` and
 
 ``make views-check`` compares each model with the block's own timing at its
 ports in the model's mode, under the specification's 20 fF port load, and
-fails over 10 ps. On the databases of release run R3 the models of both
-modes lay within 2.41 ps of the block on the frozen level (runs V6 and V8)
-and within 2.22 ps on the ECO level (runs V7 and V9). ``make views-eco`` and
+fails over 10 ps. On the databases of release run R4 the models of both
+modes lie within 2.41 ps of the block on the frozen level (run V10) and
+within 2.22 ps on the ECO level (run V11), as on those of R3. ``make views-eco`` and
 ``make views-check-eco`` write and check the ECO level's views.
 
 Every signal pin of the abstract carries the LEF 5.8 antenna figures that a
@@ -234,7 +234,8 @@ metal of their own pin.
 ``make views-check`` places the abstract in a small chip top, routes a 1 mm
 wire from the die edge into four pins of the north edge, and requires
 ``check_antennas`` to give the result that the figures imply. The table
-below gives the result on the databases of release run R3.
+below gives the result on the databases of release run R4 (runs V10 and
+V11; the same on both levels, and as on R3's).
 
 .. table:: Antenna check at the chip top
 
@@ -267,7 +268,7 @@ delay gate, so none is replaced. The ECO adds repair buffers (among them a
 buffer at each weak driver on a long route and buffers at SRAM input pins),
 resizes cells and one clock buffer, and keeps the macros, pins and pin
 order; it needs no hold cell. Its method and figures are in plan section
-14. In release run R3 it changed 288 instances (0.635%), met setup by
+14. In release runs R3 and R4 it changed 288 instances (0.635%), met setup by
 +0.248 ns and hold by +0.064 ns on the updated kit, and is signed off. Its
 views carry the same pins and outline as the frozen level's; the chip takes
 the ECO level's views once the updated kit is its own.
@@ -275,7 +276,7 @@ the ECO level's views once the updated kit is its own.
 8 Known misses
 ==============
 
-Both levels are signed off in release run R3 and have no known miss that
+Both levels are signed off in release run R4 and have no known miss that
 concerns the chip. The points below are what the chip must still check:
 
 - The installed ``check_antennas`` does not read the block's metal and cut
@@ -298,8 +299,10 @@ concerns the chip. The points below are what the chip must still check:
   high during shift.
 - The miss latency of 6 cycles is met with no margin where a PHY edge meets
   a core edge.
-- A stricter copy of the kit's antenna deck, which counts no diode that only
-  a higher metal joins, flags gates inside three SRAM macros of the frozen
-  level (one of the ECO level) at cumulative ratios of 200.24 to 200.76
-  against 200; the kit's own deck passes them (run record of the release
-  runs, section 7).
+- A stricter copy of the kit's antenna deck, which counts a diode only from
+  the layer where it joins the gate, flags gates inside three SRAM macros
+  of the frozen level (one of the ECO level) at cumulative ratios of 200.24
+  to 200.76 against 200, on nets without a diode, in release runs R3 and
+  R4; the kit's own deck and the sign-off command pass them (run record of
+  the release runs, section 7). A chip that runs such a deck on its own GDS
+  will see them.

@@ -691,6 +691,11 @@ four-state reset run, the kit test, and the census checks (288 changes,
 0.635%; no banned cell; 194 hold cells, 0.196%; 57.53% utilization; no pin
 or macro changed).
 
+Release run R4 (commit e5a8e96, release 1.2) builds both levels again from
+a clean checkout, with the same databases as a rebuild at R3's commit, file
+for file, and the same sign-off figures as R3; both levels are signed off
+(run record of the release runs, section 8).
+
 In the earlier runs, apart from the open and failed items in the table, the
 sign-off command passed every other check that it ran on the ECO level in
 R2 and E4 (DRC in 1,825 s in R2 and 1,820 s in E4). E4 left four SRAM input

@@ -281,7 +281,48 @@ passes the shift check, because the shift case analysis disables its
 earliest rising clock-to-output. The func bad cases are renamed
 ``views_model_func_*`` and fail as before.
 
-7 Not checked
+7 Release run R4, runs V10 and V11
+==================================
+
+Runs V10 and V11 built and checked the views of both levels on the build
+of release run R4 (commit e5a8e96), whose databases equal those of a
+rebuild at R3's commit file for file: ``make views views-check
+VIEWS_PREREQUISITES=`` (V10) and ``make views-eco views-check-eco
+ECO_VIEWS_PREREQUISITES=`` (V11), each on 4 threads, at the same commit.
+``views-check`` runs the model check of both modes, the abstract's antenna
+check and its chip top, and every bad case. Both passed, and all seven bad
+cases of each level failed as expected (the three antenna cases, the
+missing supply, the two func model cases and the shift model case).
+
+.. table:: Models against block at 20 fF, runs V10 and V11 (worst setup,
+   hold and latest clock-to-output, model minus block, ps)
+
+   ================  =======================  =======================  =======================  =======================
+   corner            frozen, func             frozen, shift            ECO, func                ECO, shift
+   ================  =======================  =======================  =======================  =======================
+   slow_1p08V_125C   +0.01, +0.01, -2.21      -0.01, +0.01, -2.20      +0.01, +0.01, -2.22      +0.01, +0.01, -2.22
+   typ_1p20V_25C     +0.01, +0.00, -2.41      -0.01, +0.00, -2.41      +0.01, +0.01, -2.01      +0.01, +0.01, -2.01
+   fast_1p32V_m40C   +0.01, +0.00, -2.18      +0.01, +0.00, -2.17      -0.01, +0.00, -1.99      +0.01, +0.00, -1.98
+   ================  =======================  =======================  =======================  =======================
+
+Each corner has 271 setup, 271 hold and 194 of each clock-to-output figure
+in ``func``, and 268, 268 and 194 in ``shift``, as in V6 to V9, and the
+figures equal those runs'. The abstracts carry antenna figures on all 242
+signal pins (138 with a gate area, 102 with a diffusion area), and the chip
+top gives on both levels:
+
+.. table:: Antenna check at the chip top, runs V10 and V11
+
+   ===========================  ==================  ==========  ==========  ============
+   chip net                     block pin           expected    found       route (um)
+   ===========================  ==================  ==========  ==========  ============
+   into a plain input           ``ahbc_haddr[4]``   violation   1           1,049.88
+   same, with a chip diode      ``ahbc_haddr[5]``   none        0           1,051.10
+   into an input with a diode   ``ahbc_haddr[2]``   none        0           1,049.88
+   from an output to a buffer   ``ahbc_hrdata[0]``  none        0           1,004.76
+   ===========================  ==================  ==========  ==========  ============
+
+8 Not checked
 =============
 
 - No mode times ``scan_en`` or ``test_mode``, since both are held in both
@@ -293,8 +334,13 @@ earliest rising clock-to-output. The func bad cases are renamed
   and hold arcs are scalars, so the chip's input transition does not reach
   them.
 - VDD and VSS stand in the models as plain input pins without arcs.
-- The abstract carries no antenna values, so nets that cross the block's
-  edge must be protected at the chip.
+- The abstract gives no cumulative ratio inside the block
+  (``ANTENNAMAXAREACAR``), and its metal and cut areas are upper bounds
+  that cover the whole net on each layer. The installed ``check_antennas``
+  reads a block pin's gate and diffusion areas but not its metal and cut
+  areas, so the chip top shows the gate and diffusion figures at work and
+  not the metal ones; the bad case with the metal dropped fails on the
+  read-back against the database.
 - The abstract's obstructions cover the pins and span x = 0.64 um to
   2,309.64 um of the 2,317.5 um outline, as ``write_abstract_lef
   -bloat_occupied_layers`` writes them. Pin access by a chip router was not

@@ -1,10 +1,10 @@
 .. ============================================================================
 .. release_run.rst
-.. Run record: release runs R1 to R3 of both levels
+.. Run record: release runs R1 to R4 of both levels
 .. ============================================================================
 
 ==================================================
-Run record: release runs R1 to R3 of both levels
+Run record: release runs R1 to R4 of both levels
 ==================================================
 
 1 Changes since clean run C1
@@ -318,14 +318,93 @@ The kit's own deck, run by the sign-off command's DRC, and the sign-off
 command's antenna check pass both levels. The probe is not part of ``make
 signoff``, has no bad case, and its findings were not traced to the nets.
 
-8 Not run or not checked
+The probe was run again on both GDS files of release run R4 (section 8) with
+a corrected copy of the deck: the kit's ``antenna.drc`` with its diode flag
+set to zero and, on each layer, a gate's ratio counted as zero once a diode
+of over 0.16 um2 joins it through the layers up to that one, so that a diode
+counts from the layer where it is joined. The copy is written by ``sed``
+under the build folder and not committed. It took 16.2 and 15.9 minutes on
+one core each and flags the same gates at the same ratios as the table
+above: 200.27 at (994.3, 183) from Metal3 up, 200.24 at (1683.2, 957) from
+Metal4 up and 200.76 at (645.4, 1070) from Metal5 up on the frozen level,
+and the first of them on the ECO level. Each flagged net has no diode
+(``has_diode`` 0) and most of its area on Metal3, or on Metal2 and Metal3 for
+the third.
+
+8 Release run R4 (release 1.2)
+==============================
+
+Release 1.2 adds antenna figures to both levels' abstracts, timing models
+of the ``shift`` mode and a corrected comment in the ``func`` SDC. The
+comment is an input of every stage, so release run R4 rebuilt both levels.
+It ran ``make signoff RECORD=1 CORES=7-14 THREADS=8 ECO_CORES=0-7
+ECO_THREADS=8`` at commit e5a8e96 on a fresh clone, the locked limits beside
+it, on an empty build folder, and then ``make views views-check
+VIEWS_PREREQUISITES=`` and ``make views-eco views-check-eco
+ECO_VIEWS_PREREQUISITES=`` on its build with 4 threads (runs V10 and V11 of
+the hand-off views' record).
+
+- Frozen level: **SIGNOFF PASS** (30 passed; frozen, levels, faults not
+  applicable; record written), with DRC in 2,707 s. Setup +0.1315 ns at
+  the slow corner in ``func``, +2.897 ns in ``shift``, hold +0.0765 ns at
+  the fast corner, 0.594 mV of static drop at 21.29 mW. The own checks
+  passed, each with its bad cases: floorplan (57.47%, 9 macros, 242
+  ports, chains of 8 x 581 and 242 flops), scan shift of all nine chains,
+  194 hold cells (0.196%), and the four-state reset run (88 output bits).
+- ECO level: **SIGNOFF PASS** (31 passed; levels, faults not applicable;
+  record written), with DRC in 2,183 s. Setup +0.2477 ns at the slow
+  corner in ``func``, +2.917 ns in ``shift``, hold +0.0636 ns, 0.618 mV at
+  21.69 mW. The own checks passed, each with its bad cases: floorplan
+  (57.53%), scan shift, reset run, the kit test with its four bad kits and
+  the census checks with their five (288 instances changed, 0.635%; no
+  banned cell; 194 hold cells; no pin or macro changed). The ECO rounds ran
+  once, beside the frozen sign-off.
+- Views: both levels' views and their checks passed, with all seven bad
+  cases failing as expected on each level.
+
+``make signoff`` ended with status 0 after 176 minutes (R3: 114). The run
+was slower because a second build, described below, ran beside it on cores
+0 to 6 until the ECO rounds: detailed routing took 2,009 s against R1's
+1,380 s, and DRC 2,707 s against R3's 1,531 s.
+
+R3's build folder was no longer at hand, since the machine's cache had been
+emptied. Two comparisons stand in for it:
+
+- Run R3b: ``make eco CORES=0-6 THREADS=8`` at R3's commit 657e678 on a
+  fresh clone and an empty build folder, beside R4. Its final database,
+  DEF, netlist and power netlist of the frozen level are the same files as
+  R4's, byte for byte, and so are the ECO level's final database, DEF,
+  netlist and power netlist. All 92 stage reports of the frozen level that
+  R3b wrote equal R4's (R4 has one more, the final picture, since R3b did
+  not stream), and so do all 85 report, table and manifest files of the
+  ECO rounds. The SPEF of the frozen finish stage differs only in its date
+  line. R3b did not run the sign-off command or the stream step.
+- Against R3's committed record: runs/signoff.csv written by R4 is the same
+  file as R3's (17 figures of each level), every figure that this record
+  gives for the frozen level of R1 and R2 (sections 2 and 3) and for both
+  levels of R3 (section 6), run times aside, equals R4's, and the README's
+  picture, drawn again from R4's final picture with the same command, has
+  no pixel that differs from the committed one (ImageMagick ``compare
+  -metric AE`` gives 0; the files differ in their time stamps).
+
+R3's own stage reports, GDS and sign-off report were not compared, since
+they were not at hand. R3b was built at R3's commit but is not R3's build;
+that R3b equals R3 rests on the repeatable flow (R1, R2 and R3 gave the
+same frozen database). Both levels' databases of R4 are therefore those of
+R3b, stage for stage, and every sign-off figure recorded for R3 is R4's.
+
+9 Not run or not checked
 ========================
 
 - R1's ECO sign-off was stopped while it ran the rounds again; R1 has no ECO
   verdict.
 - R2's ECO views were not built. Those of trial E3 (run V4), of E5 (run
-  V5) and of both levels of R3 (runs V6 and V7, after the run, on its build
-  folder) were.
+  V5), of both levels of R3 (runs V6 to V9, after the run, on its build
+  folder or copies of its databases) and of R4 (runs V10 and V11) were.
+- R4 was not run with ``signoff run --release``; ``signoff/pending`` holds
+  no row, so no open item could have changed the verdicts.
+- Whether other thread counts give the same databases was not tried; R3b
+  ran 8 threads on seven cores (0 to 6) and gave R4's databases.
 - E3 and E4 are ECO-only runs on R1's database; run R3 covers their
   commits (73b8b67, 707e327, b35f8fc) together with E5's.
 - E4's frozen check was run again alone at commit b35f8fc (``--only

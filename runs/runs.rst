@@ -107,6 +107,13 @@ Areas are standard-cell areas without macros (1,294,000 um2).
    R3    657e678   GDS, both levels,  +0.132     0.000      +0.077     0         0      717,029     57.5%   release run: frozen stages equal to
                    whole sign-off     (extr.)    (extr.)    (extr.)                                         R2's; ECO database equal to E5's
                                                                                                             (+0.248 ns, hold +0.064 ns)
+   R3b   657e678   final database,    .          .          .          0         .      .           .       rebuild at R3's commit beside R4 (make
+                   both levels                                                                              eco, 8 threads on cores 0-6); final
+                                                                                                            databases, DEFs and netlists the same
+                                                                                                            files as R4's; no sign-off run
+   R4    e5a8e96   GDS, both levels,  +0.132     0.000      +0.077     0         0      717,029     57.5%   release 1.2: every stage report and both
+                   whole sign-off     (extr.)    (extr.)    (extr.)                                         final databases equal to R3b's; ECO
+                                                                                                            level +0.248 ns, hold +0.064 ns
    ====  ========  =================  =========  =========  =========  ========  =====  ==========  ======  =========================================
 
 2 Function runs
@@ -178,6 +185,10 @@ this folder.
    R3    657e678   R3, frozen level      PASS      none; 30 checks passed, record written (RECORD=1)
    R3    657e678   R3, ECO level         PASS      none; 31 checks passed, setup +0.248 ns, hold +0.064 ns,
                                                    record written (RECORD=1); DRC 1,709 s; own checks pass
+   R4    e5a8e96   R4, frozen level      PASS      none; 30 checks passed, record written (RECORD=1), the
+                                                   same runs/signoff.csv as R3's; DRC 2,707 s
+   R4    e5a8e96   R4, ECO level         PASS      none; 31 checks passed, setup +0.248 ns, hold +0.064 ns;
+                                                   DRC 2,183 s; own checks pass
    ====  ========  ====================  ========  ==========================================================
 
 4 Records
@@ -190,5 +201,5 @@ the SRAM columns" (R1, R2, P11 to P13), "Run record: first whole sign-off"
 (S1), "Global-route estimate against extraction" (P12, S1), "Run record:
 repair on extracted parasitics after routing" (T1 to T5, C1, S2), "Read-data
 path after routing" (G1 to G3), "Run record: hand-off views and their
-timing check" (V1 to V9) and "Run record: release runs R1 to R3 of both
-levels" (G4, G5, E2, R1, R2, E3 to E5, R3). The ECO run E1 is described in plan section 14.
+timing check" (V1 to V11) and "Run record: release runs R1 to R4 of both
+levels" (G4, G5, E2, R1, R2, E3 to E5, R3, R3b, R4). The ECO run E1 is described in plan section 14.

@@ -11,44 +11,58 @@ commands arrive as packets on a 32-bit configuration stream.
 ![Routed design](doc/images/awasa_xip_final.png)
 
 The picture shows the streamed GDS of the frozen level from release run R3
-(commit 657e678), the same layout as run R2's: eight data macros in two
+(commit 657e678), the same layout as runs R2's and R4's (R4's picture, drawn
+again, differs from it in no pixel): eight data macros in two
 columns, the tag macro at the south end of the spine, the logic in the
 spine and the north band below the AHB and configuration pins, and the
 TopMetal1 and Metal5 supply stripes over everything.
 
-**Status.** Release run R3 rebuilt both levels from a clean checkout on an
-empty build folder in one `make signoff RECORD=1` at commit 657e678, with
-the locked limits beside it, and ran both sign-offs and every own check.
+**Status.** Release run R4 rebuilt both levels from a clean checkout on an
+empty build folder in one `make signoff RECORD=1` at commit e5a8e96, with
+the locked limits beside it, ran both sign-offs and every own check, and
+then built and checked both levels' hand-off views (runs V10 and V11).
 
-- The frozen level `awasa_xip` is **signed off: SIGNOFF PASS** in run R3,
+- The frozen level `awasa_xip` is **signed off: SIGNOFF PASS** in run R4,
   and every own check passes. Setup is met at the slow corner in `func` by
   +0.132 ns, hold at the fast corner by +0.077 ns, and `shift` at every
-  corner. Its database is the same as release run R2's, stage for stage.
+  corner.
 - The ECO level `awasa_xip_eco` (the late kit update) is **signed off:
-  SIGNOFF PASS** in run R3, and every own check passes. Setup is met at the
+  SIGNOFF PASS** in run R4, and every own check passes. Setup is met at the
   slow corner in `func` by +0.248 ns on the updated kit, hold at the fast
   corner by +0.064 ns, and `shift` at every corner. The ECO changed 288
   instances (0.635%) and added no hold cell.
+- Both levels' databases are those of release run R3: a rebuild at R3's
+  commit (run R3b) gave R4's final databases, DEFs and netlists byte for
+  byte and the same stage reports, and R4 wrote the same runs/signoff.csv
+  as R3 (runs/release_run.rst, section 8). R3's own build folder was no
+  longer at hand to compare.
+- Release 1.2 adds antenna figures to both abstracts, checked in a chip top
+  with `check_antennas`, and timing models of the `shift` mode at every
+  corner of both levels, checked against the block as the `func` models
+  are.
 
-Release 1.1 is the commit that first records run R3 in this README; the
-commits after 657e678 change only documents and the run table. Release 1.0
-(commit 2d2f416) recorded run R2, whose ECO level was not signed off.
+Release 1.2 is the commit that first records run R4 in this README; the
+commits after e5a8e96 change only documents and the run tables. Release 1.1
+recorded run R3 (commit 657e678), and release 1.0 (commit 2d2f416) run R2,
+whose ECO level was not signed off.
 
 The RTL is frozen at commit 739994a. Runs R1 (commit 36d6c3f) and R2
 (commit 9acdc63) built the same frozen database; R2 signed the frozen level
-off and failed the ECO level, which trial E5 and then run R3 close.
-runs/release_run.rst records all three runs.
+off and failed the ECO level, which trial E5 and then run R3 close; R4
+rebuilt R3's databases at the commit of release 1.2. runs/release_run.rst
+records all four runs.
 
 ## Targets and results
 
 The tables give each target of the specification against the figure of
-release run R3 (runs/runs.rst lists every run and its commit). Setup and
+release run R4 (runs/runs.rst lists every run and its commit); every figure
+equals R3's. Setup and
 hold figures are those of the sign-off command, which equal the flow's own
 extraction within 2 ps in this run.
 
 ### Frozen level `awasa_xip`
 
-| target | specification | measured (run R3) | status |
+| target | specification | measured (run R4) | status |
 |---|---|---|---|
 | core clock, slow corner, 5% OCV | 120 MHz (8.333 ns), WNS >= 0 | +0.132 ns | met |
 | PHY clock | 50 MHz | met | met |
@@ -65,14 +79,14 @@ extraction within 2 ps in this run.
 | hold buffers | under 8% of cell area | 194 hold cells, 0.196% of cell area | met |
 | antennas | clean | no fault | met |
 | slew, capacitance, fanout | Liberty and SDC | met | met |
-| DRC, LVS | clean, no waiver | DRC (kit deck, 1,531 s) and LVS pass | met |
+| DRC, LVS | clean, no waiver | DRC (kit deck, 2,707 s) and LVS pass | met |
 | estimate against extraction | within 0.2 ns at the slow corner | +0.015 ns at global route, +0.073 ns routed | met |
 | SRAM clock advance (review finding DR10) | about 0.7 ns at the slow corner | 0.627 to 0.655 ns after the tree | met |
-| timing models against the block | within 10 ps at the ports | within 2.41 ps at every corner in both modes (runs V6 and V8, on R3's database) | met |
+| timing models against the block | within 10 ps at the ports | within 2.41 ps at every corner in both modes (run V10, on R4's database) | met |
 
 ### ECO level `awasa_xip_eco`
 
-| target | specification | measured (run R3) | status |
+| target | specification | measured (run R4) | status |
 |---|---|---|---|
 | core clock, slow corner, 5% OCV, updated kit | WNS >= 0 | +0.248 ns (start on the frozen database -0.273 ns) | met |
 | hold, every corner and mode | >= 0 | +0.064 ns at the fast corner | met |
@@ -85,8 +99,8 @@ extraction within 2 ps in this run.
 | clock edges | 150 ps at the typical corner | met | met |
 | slew, capacitance, fanout | Liberty and SDC | met | met |
 | static IR drop | 2% per rail | 0.05% (0.62 mV) at 21.7 mW | met |
-| DRC, LVS | clean, no waiver | DRC (kit deck, 1,709 s) and LVS pass | met |
-| timing models against the block | within 10 ps at the ports | within 2.22 ps at every corner in both modes (runs V7 and V9, on R3's database) | met |
+| DRC, LVS | clean, no waiver | DRC (kit deck, 2,183 s) and LVS pass | met |
+| timing models against the block | within 10 ps at the ports | within 2.22 ps at every corner in both modes (run V11, on R4's database) | met |
 
 ## Layout of the repository
 
@@ -123,7 +137,7 @@ flow's own stop checks with their bad cases, and the scan shift simulation.
 | `make ci` | everything that runs on each landing, about 15 minutes on 8 cores |
 | `make place` | synthesis to detailed placement |
 | `make stream` | the whole flow to the routed, repaired, filled database and its GDS, about 70 minutes on 8 cores |
-| `make signoff` | both levels: `make stream`, the feed points, the frozen level's `signoff run` and own checks, beside them the ECO rounds on `ECO_CORES`, then the ECO level's `signoff run` and own checks; 114 minutes on 15 cores in run R3; `RECORD=1` writes runs/signoff.csv |
+| `make signoff` | both levels: `make stream`, the feed points, the frozen level's `signoff run` and own checks, beside them the ECO rounds on `ECO_CORES`, then the ECO level's `signoff run` and own checks; 114 minutes on 15 cores in run R3, 176 in R4 beside another build; `RECORD=1` writes runs/signoff.csv |
 | `make signoff-frozen`, `make signoff-eco` | one level's sign-off and own checks |
 | `make views` | the hand-off views of a level (GDS, LEF, netlists, SPEF by corner, Liberty models by mode and corner, SDCs, pin order) |
 | `make views-check` | each timing model against the block's own port timing in its mode, and the bad cases (`views-check-selftest`) |
@@ -140,7 +154,7 @@ output may stay unknown. On the ECO level it runs the same floorplan, scan
 and reset checks, and its own: instance changes against 6% of the frozen
 cells, no banned cell, hold cells under 8% of cell area, and utilization.
 Each check is seen to fail on its bad cases in the same target. The SDC sets
-no clock-path transition limit, so no clock slew script is needed. In run R3
+no clock-path transition limit, so no clock slew script is needed. In run R4
 all of them passed on both levels, each with its bad cases: on the ECO level
 the floorplan check (57.53%), the scan shift of all nine chains, the
 four-state reset run, the kit test and the census checks (0.635% of the
@@ -158,19 +172,21 @@ instances changed, no banned cell, hold cells at 0.196%).
   was 0.101 pF against 0.167 pF routed. Nets that the ECO changes are still
   judged by their estimate until the next round extracts them, so a third
   kit update on this database could meet the same effect on another net.
-- A stricter copy of the kit's antenna deck, which counts no diode that
-  only a higher metal joins, run by hand on R3's GDS (runs/release_run.rst,
-  section 7), flags gates inside three SRAM macros at cumulative ratios of
-  200.24 to 200.76 against 200 on the frozen level, and one (200.27) on the
-  ECO level. The kit's deck and the sign-off command pass both levels. The
-  probe is not part of `make signoff`.
+- A stricter copy of the kit's antenna deck, which counts a diode only
+  from the layer where it joins, run by hand on the GDS of R3 and of R4
+  (runs/release_run.rst, section 7), flags gates inside three SRAM macros
+  at cumulative ratios of 200.24 to 200.76 against 200 on the frozen level,
+  and one (200.27) on the ECO level, each on a net without a diode. The
+  kit's deck and the sign-off command pass both levels. The probe is not
+  part of `make signoff` and has no bad case.
 - Own flow reports count antenna diodes as fanout, so they list
   `place28124/X` (13) and the clock buffer
   `clkbuf_5_17_0_u_ahbc.g_buffer[1].u_gate.gated_clk/X` (9) over the
   Liberty fanout limit of 8; the sign-off command counts diodes as
   capacitance only, and passes both.
-- Trial E5 and run R3 ran the ECO rounds on 8 threads, and R3's frozen
-  stages on 8 threads, as R1 and R2 did. Whether other thread counts give
+- Trial E5 and runs R3 and R4 ran the ECO rounds on 8 threads, and their
+  frozen stages on 8 threads, as R1 and R2 did; run R3b ran 8 threads on
+  seven cores and gave R4's databases. Whether other thread counts give
   the same databases was not tried. R3 ran `make signoff RECORD=1
   CORES=7-14 THREADS=8 ECO_CORES=0-7 ECO_THREADS=8`; since the commit after
   the release the defaults give the same thread counts (`CORES=0-7
