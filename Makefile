@@ -12,7 +12,7 @@ SYNTH_FILES    ?= $(shell python3 flow/scripts/design_files.py files)
 SYNTH_INCLUDES ?= $(shell python3 flow/scripts/design_files.py inc)
 export FLOW_DIR THREADS SYNTH_FILES SYNTH_INCLUDES
 
-RUN_STAGE := python3 flow/scripts/run_stage.py
+RUN_STAGE := python3 flow/scripts/run_stage.py $(if $(filter 1,$(STAGE_CHECK)),--check)
 YOSYS     := taskset -c $(CORES) yosys
 OPENROAD  := env QT_QPA_PLATFORM=offscreen taskset -c $(CORES) openroad -no_init -no_splash -threads $(THREADS) -exit
 TOOLS     := --tools "yosys -V" "openroad -version"
@@ -29,6 +29,15 @@ KIT_VIEWS   := $(addprefix $(PLATFORM_DIR)/lef/, sg13g2_tech.lef sg13g2_stdcell.
                $(addprefix $(FLOW_DIR)/kit/, $(MACRO_VIEWS)) \
                $(PLATFORM_DIR)/setRC.tcl
 
+# Pictures and reports only read built databases. One of this flow folder's
+# must be up to date with its stage at this THREADS, which the stage's digest
+# holds, and the stage is checked but never run.
+stage_of = $(strip $(if $(filter $(PLACE_DB),$(1)),place) $(if $(filter $(CTS_DB),$(1)),cts) \
+                   $(if $(filter $(GRT_DB),$(1)),grt) $(if $(filter $(DRT_DB),$(1)),drt) \
+                   $(if $(filter $(FINAL_VIEWS),$(1)),finish) $(if $(filter $(FINAL_GDS),$(1)),stream))
+check_built = $(if $(call stage_of,$(1)),$(MAKE) --no-print-directory $(call stage_of,$(1)) STAGE_CHECK=1, \
+                  test -f $(1) || { echo "FAIL: no database $(1)"; exit 1; })
+
 .PHONY: all macro_views synth floorplan scan pdn global_place scan_stitch place ci-flow check-scan \
         check-floorplan check-floorplan-selftest check-flow-selftest clean
 
@@ -37,6 +46,17 @@ all: place
 # ----------------------------------------------------------------------------
 # Run-time macro views
 # ----------------------------------------------------------------------------
+# A stage check compares fresh views with the kit folder's and writes nothing there.
+ifeq ($(STAGE_CHECK),1)
+macro_views:
+	@scratch=$$(mktemp); \
+	for view in $(MACRO_VIEWS); do \
+	    python3 flow/scripts/macro_views.py $(PLATFORM_DIR)/lib/$$view $$scratch > /dev/null || { rm -f $$scratch; exit 1; }; \
+	    cmp -s $$scratch $(FLOW_DIR)/kit/$$view \
+	        || { rm -f $$scratch; echo "FAIL: run-time macro view $(FLOW_DIR)/kit/$$view is missing or out of date"; exit 1; }; \
+	done; \
+	rm -f $$scratch
+else
 macro_views:
 	@mkdir -p $(FLOW_DIR)/kit
 	@for view in $(MACRO_VIEWS); do \
@@ -44,6 +64,7 @@ macro_views:
 	    cmp -s $(FLOW_DIR)/kit/$$view.new $(FLOW_DIR)/kit/$$view && rm $(FLOW_DIR)/kit/$$view.new \
 	        || mv $(FLOW_DIR)/kit/$$view.new $(FLOW_DIR)/kit/$$view; \
 	done
+endif
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -156,17 +177,56 @@ grt: cts
 # ----------------------------------------------------------------------------
 # Clock network report
 # ----------------------------------------------------------------------------
-# Clock cells by size and role, clock capacitance and, given the activity
-# file of a sign-off run (ACTIVITY), the workload power of a stage's
-# database, all on the placement estimate at the typical corner
-CLOCK_DB     ?= $(CTS_DB)
-CLOCK_REPORT ?= $(FLOW_DIR)/reports/clock_$(basename $(notdir $(CLOCK_DB))).rpt
-ACTIVITY     ?=
+# Clock cells, clock pin slew, register clock arrivals, slack and the
+# subtree nets of a stage's database, one OpenROAD session per corner, since
+# figures of several loaded corners mix. ACTIVITY, the activity file of a
+# sign-off run, adds the workload power at the typical corner.
+CLOCK_DB      ?= $(CTS_DB)
+CLOCK_REPORT  ?= $(FLOW_DIR)/reports/clock_$(basename $(notdir $(CLOCK_DB))).rpt
+CLOCK_CORNERS := typical slow fast
+ACTIVITY      ?=
 
-.PHONY: clock-report
+.PHONY: clock-report clock-report-selftest
 clock-report:
+	$(call check_built,$(CLOCK_DB))
 	mkdir -p $(dir $(CLOCK_REPORT))
-	CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT=$(CLOCK_REPORT) ACTIVITY=$(ACTIVITY) $(OPENROAD) flow/scripts/clock_report.tcl
+	rm -f $(CLOCK_REPORT)
+	for corner in $(CLOCK_CORNERS); do \
+	    CLOCK_DB=$(CLOCK_DB) CLOCK_PART=$(CLOCK_REPORT).$$corner CLOCK_CORNER=$$corner ACTIVITY=$(ACTIVITY) \
+	        $(OPENROAD) flow/scripts/clock_report.tcl || exit 1; \
+	done
+	cat $(addprefix $(CLOCK_REPORT).,$(CLOCK_CORNERS)) > $(CLOCK_REPORT)
+	rm -f $(addprefix $(CLOCK_REPORT).,$(CLOCK_CORNERS))
+
+# Each database case spoils a copy of the clock tree database, and the
+# report must fail on it. The missing overflow case reads the global route
+# database from a folder without the stage's log and summary.
+CLOCK_REPORT_CASES := $(basename $(notdir $(wildcard tests/cases/clock_report_*.tcl)))
+CLOCK_REPORT_GRT   ?= $(GRT_DB)
+
+clock-report-selftest:
+	@mkdir -p $(CHECKS_DIR)/clock_report_no_overflow/grt
+	@for case in $(CLOCK_REPORT_CASES); do \
+	    CHECK_DB=$(CLOCK_DB) CASE_DB=$(CHECKS_DIR)/$$case.odb $(OPENROAD) tests/cases/$$case.tcl \
+	        > $(CHECKS_DIR)/$$case.build.log 2>&1 || { echo "$$case: the bad database was not built"; exit 1; }; \
+	    if CLOCK_DB=$(CHECKS_DIR)/$$case.odb CLOCK_PART=$(CHECKS_DIR)/$$case.rpt CLOCK_CORNER=typical \
+	        $(OPENROAD) flow/scripts/clock_report.tcl > $(CHECKS_DIR)/$$case.log 2>&1; then \
+	        echo "$$case: the report passed a bad database"; exit 1; \
+	    fi; \
+	    grep -qF -- "FAIL: $$(cat tests/cases/$$case.expect)" $(CHECKS_DIR)/$$case.log \
+	        || { echo "$$case: stopped without 'FAIL: $$(cat tests/cases/$$case.expect)'"; exit 1; }; \
+	    rm -f $(CHECKS_DIR)/$$case.odb; \
+	    echo "$$case: failed as expected"; \
+	done
+	@ln -sf $(abspath $(CLOCK_REPORT_GRT)) $(CHECKS_DIR)/clock_report_no_overflow/grt/awasa_xip_grt.odb
+	@if CLOCK_DB=$(CHECKS_DIR)/clock_report_no_overflow/grt/awasa_xip_grt.odb \
+	    CLOCK_PART=$(CHECKS_DIR)/clock_report_no_overflow.rpt CLOCK_CORNER=slow \
+	    $(OPENROAD) flow/scripts/clock_report.tcl > $(CHECKS_DIR)/clock_report_no_overflow.log 2>&1; then \
+	    echo "clock_report_no_overflow: the report passed a global route database without its overflow"; exit 1; \
+	fi
+	@grep -qF -- "FAIL: no global route overflow" $(CHECKS_DIR)/clock_report_no_overflow.log \
+	    || { echo "clock_report_no_overflow: stopped without 'FAIL: no global route overflow'"; exit 1; }
+	@echo "clock_report_no_overflow: failed as expected"
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -248,8 +308,39 @@ stream: finish
 README_PICTURE := doc/images/awasa_xip_final.png
 
 .PHONY: picture
-picture: stream
+picture:
+	$(call check_built,$(FINAL_GDS))
 	convert $(FINAL_PICTURE) -filter Box -resize 900x600 -colors 64 PNG8:$(README_PICTURE)
+
+# A stage check must fail on a flow folder without the SRAM views, and on one
+# with the views alone at the first stage, and must write nothing in either.
+STAGE_CHECK_DIR = $(CHECKS_DIR)/stage_check
+
+.PHONY: stage-check-selftest
+stage-check-selftest:
+	@rm -rf $(STAGE_CHECK_DIR) && mkdir -p $(STAGE_CHECK_DIR)/empty $(STAGE_CHECK_DIR)/views
+	@$(MAKE) --no-print-directory macro_views FLOW_DIR=$(STAGE_CHECK_DIR)/views
+	@for case in empty views; do \
+	    find $(STAGE_CHECK_DIR)/$$case -printf '%p %s %T@\n' | sort > $(STAGE_CHECK_DIR)/$$case.before; \
+	done
+	@if $(MAKE) --no-print-directory stream STAGE_CHECK=1 FLOW_DIR=$(STAGE_CHECK_DIR)/empty \
+	    > $(STAGE_CHECK_DIR)/empty.log 2>&1; then \
+	    echo "stage check: passed a flow folder without SRAM views"; exit 1; \
+	fi
+	@grep -qF "FAIL: run-time macro view" $(STAGE_CHECK_DIR)/empty.log \
+	    || { echo "stage check: stopped without 'FAIL: run-time macro view'"; exit 1; }
+	@if $(MAKE) --no-print-directory stream STAGE_CHECK=1 FLOW_DIR=$(STAGE_CHECK_DIR)/views \
+	    > $(STAGE_CHECK_DIR)/views.log 2>&1; then \
+	    echo "stage check: passed a flow folder without stages"; exit 1; \
+	fi
+	@grep -qF "FAIL: stage synth output missing" $(STAGE_CHECK_DIR)/views.log \
+	    || { echo "stage check: stopped without 'FAIL: stage synth output missing'"; exit 1; }
+	@for case in empty views; do \
+	    find $(STAGE_CHECK_DIR)/$$case -printf '%p %s %T@\n' | sort \
+	        | cmp -s - $(STAGE_CHECK_DIR)/$$case.before \
+	        || { echo "stage check: wrote into the $$case flow folder"; exit 1; }; \
+	done
+	@echo "stage check: failed as expected on both folders and wrote nothing"
 
 # ----------------------------------------------------------------------------
 # Clock tree picture
@@ -263,7 +354,9 @@ CLOCK_PICTURE        ?= $(FLOW_DIR)/reports/awasa_xip_clock_tree.png
 README_CLOCK_PICTURE ?= doc/images/awasa_xip_clock_tree.png
 
 .PHONY: clock-picture clock-picture-selftest
-clock-picture: stream
+clock-picture:
+	$(call check_built,$(FINAL_GDS))
+	$(call check_built,$(CLOCK_PICTURE_DB))
 	mkdir -p $(dir $(CLOCK_LINES)) $(dir $(CLOCK_PICTURE))
 	CLOCK_DB=$(CLOCK_PICTURE_DB) CLOCK_LINES=$(CLOCK_LINES) $(OPENROAD) flow/scripts/clock_tree_lines.tcl
 	taskset -c $(CORES) $(STREAM_PYTHON) flow/scripts/clock_picture.py \

@@ -446,6 +446,11 @@ below, on the placement estimate at the typical corner after the clock tree
 stage, with the workload activity of release run R4 (``make
 clock-report``). Clock power is that of the clock buffers and gates, as the
 sign-off power check counts it. The README gives the signed-off figures.
+The same report gives the five longest leaf, middle and driver nets of the
+register subtrees, and at the typical, slow and fast corners, each read in
+an OpenROAD session of its own, the worst clock pin slew, the register
+clock arrivals and skew, and the setup and hold slack. On a global route
+database it times the routes and reads the stage's overflow from its log.
 
 .. table:: Clock network after the clock tree stage
 

@@ -45,6 +45,7 @@ def main():
     parser.add_argument("--outputs", nargs="*", default=[])
     parser.add_argument("--variables", nargs="*", default=[])
     parser.add_argument("--tools", nargs="*", default=[])
+    parser.add_argument("--check", action="store_true", help="fail if the stage would run, and run nothing")
     if "--" not in sys.argv:
         sys.exit("run_stage.py: give the stage's command after --")
     split = sys.argv.index("--")
@@ -53,18 +54,33 @@ def main():
 
     missing = [path for path in args.inputs if not os.path.isfile(path)]
     if missing:
+        if args.check:
+            print(f"FAIL: stage {args.stage} input missing: {' '.join(missing)}")
+            return 1
         sys.exit(f"stage {args.stage}: missing input {' '.join(missing)}")
 
-    os.makedirs(args.dir, exist_ok=True)
     stamp = os.path.join(args.dir, f"{args.stage}.stamp")
     digest = input_digest(args.inputs, command, args.variables, args.tools)
-    outputs_present = all(os.path.isfile(path) for path in args.outputs)
-    if outputs_present and os.path.isfile(stamp):
+    missing = [path for path in args.outputs if not os.path.isfile(path)]
+    recorded = ""
+    if os.path.isfile(stamp):
         with open(stamp) as handle:
-            if handle.read().strip() == digest:
-                print(f"stage {args.stage}: up to date")
-                return 0
+            recorded = handle.read().strip()
+    if not missing and recorded == digest:
+        print(f"stage {args.stage}: up to date")
+        return 0
 
+    # A check reads the stage's folder and writes nothing. The digest holds
+    # the thread count, so another THREADS also reads as out of date.
+    if args.check:
+        if missing:
+            print(f"FAIL: stage {args.stage} output missing: {' '.join(missing)}")
+        else:
+            print(f"FAIL: stage {args.stage} is out of date (inputs, command or "
+                  f"THREADS={os.environ.get('THREADS', '')} differ from its build)")
+        return 1
+
+    os.makedirs(args.dir, exist_ok=True)
     if os.path.exists(stamp):
         os.remove(stamp)
     log_path = os.path.join(args.dir, f"{args.stage}.log")

@@ -190,7 +190,7 @@ flow's own stop checks with their bad cases, and the scan shift simulation.
 | `make views-check` | each timing model against the block's own port timing in its mode, and the bad cases (`views-check-selftest`) |
 | `make views-eco`, `make views-check-eco` | the same for the ECO level |
 | `make picture` | the README's picture from the streamed GDS |
-| `make clock-report` | clock cells by size and role, clock pin and wire capacitance and, with `ACTIVITY=` a sign-off run's activity file, the workload power estimate of a database (`CLOCK_DB=`, the clock tree stage's by default), on the placement estimate at the typical corner |
+| `make clock-report` | for a stage's database (`CLOCK_DB=`, the clock tree stage's by default, or the global route's): clock cells by size and role, clock pin and wire capacitance, the five longest leaf, middle and driver nets of the register subtrees, and at the typical, slow and fast corners the worst clock pin slew, register clock arrivals and skew of `clk` and `phy_clk`, and setup and hold slack; on global routes for a global route database, with its overflow, else on the placement estimate; with `ACTIVITY=` a sign-off run's activity file, the workload power estimate at the typical corner; `make clock-report-selftest` runs its bad cases |
 | `make clock-picture` | the built clock network over the streamed GDS, a line from each clock driver to each of its loads coloured by the driver's role, in doc/images/awasa_xip_clock_tree.png; `make clock-picture-selftest` runs its bad cases |
 | `make model` | the Murphi protocol models, outside CI |
 | `make workload-report` | clock gate enables and SRAM accesses of the workload run, with the flops behind each gate from a final netlist (`WORKLOAD_NETLIST`), in build/reports/workload.rpt; `make workload-report-selftest` runs its bad cases |
@@ -209,6 +209,14 @@ R9 and R10 all of them passed on both levels, each with its bad cases: on
 the ECO level the floorplan check (56.21%), the scan shift of all nine
 chains, the four-state reset run, the kit test and the census checks
 (0.685% of the instances changed, no banned cell, hold cells at 0.153%).
+
+The picture and report targets read built databases and never run a
+stage. A database of the flow folder must be up to date with its stage at
+the given `THREADS`, since a stage's digest holds the thread count, or the
+target stops with `FAIL: stage ... is out of date` or `FAIL: stage ...
+output missing`. `STAGE_CHECK=1` gives this check for any stage target
+(`make stream STAGE_CHECK=1`), and `make stage-check-selftest` shows it
+failing on an empty flow folder without writing there.
 
 `build/` is a link to a folder under /var/cache and is not committed.
 
