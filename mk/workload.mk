@@ -12,6 +12,7 @@ WORKLOAD_REPORT  ?= build/reports/workload.rpt
 
 # Measurement only: it fails when a probe or an input is missing, never on a figure
 workload-report:
+	$(call check_built,$(WORKLOAD_NETLIST))
 	CORES=$(CORES) THREADS=$(THREADS) WORKLOAD_NETLIST=$(WORKLOAD_NETLIST) WORKLOAD_REPORT=$(WORKLOAD_REPORT) \
 	    bash tests/workload/run.sh report
 

@@ -177,7 +177,8 @@ The test command is `make ci`. It runs the sign-off command's function checks
 (lock, design, bench, coverage, mutants), the reference model's tests, the
 unit tests, the flow through global placement and scan stitching, the early
 sign-off of the placed database, the floorplan check with its bad cases, the
-flow's own stop checks with their bad cases, and the scan shift simulation.
+flow's own stop checks with their bad cases, the stage check on an empty
+flow folder, and the scan shift simulation.
 
 | command | what it does |
 |---|---|
