@@ -498,14 +498,100 @@ level, with the same pins, and all eight bad cases failed as expected. The
 ECO level's abstract has the same 242 pins, 138 with gate area and 103
 with diffusion area.
 
-10 Not checked
+10 One test clock in shift, run S3
+==================================
+
+In scan test the chip drives one test clock onto both clock pins
+(integration notes, section 3), so a fourth form of the shift SDC times the
+two domains together. ``scan_en`` then reaches the scan enables of the PHY
+domain against the same edge as those of the core domain, and the disabled
+checks of section 8 go. Run S3 ran the sign-off command's timing and
+crossing groups (``signoff run signoff/awasa_xip.toml --only
+timing,crossings``) on release run R9's frozen level, at commit f2c90b4 on
+three cores. The committed SDC was run first as the baseline, and then two
+variants of the fourth form, neither of which was committed:
+
+- A: one clock, ``test_clk``, created on both clock pins with the larger
+  setup uncertainty of the two (0.6 ns), every port timed against it, no
+  exception between the domains and no disabled arc.
+- B: ``clk`` and ``phy_clk`` as before, both 40 ns with the same waveform,
+  with no exception between them and no disabled arc.
+
+Both variants pass the crossings, electrical, parasitics, corners, clocks,
+constrained, sdc and exceptions checks, and the crossing check counts the
+baseline's 8,720 crossings. Both fail slack on hold in ``shift``. Variant B fails on hold
+alone:
+
+.. code-block:: text
+
+   FAIL  slack        39 of 42 items passed, 114 s
+           fail hold/shift/slow_1p08V_125C: -0.14249 ns (at least 0), phy_alive_reg/Q to u_phy_rst_status.u_sync.stage[1]_reg/D; 7 of 15616 endpoints miss, by 0.4719 ns in all
+           fail hold/shift/typ_1p20V_25C: -0.11795 ns (at least 0), phy_alive_reg/Q to u_phy_rst_status.u_sync.stage[1]_reg/D; 7 of 15616 endpoints miss, by 0.5338 ns in all
+           fail hold/shift/fast_1p32V_m40C: -0.11149 ns (at least 0), u_cmd_fifo.rd_ptr_gray[0]_reg/Q to u_cmd_fifo.u_rd_ptr_sync.stage[6]_reg/D; 8 of 15616 endpoints miss, by 0.6002 ns in all
+
+Variant A has the same misses, and in addition the PHY outputs miss their
+output hold, 17 to 18 of 97 endpoints, worst -0.206 ns at
+``phy_tx_data[13]`` at the slow corner. With one clock the PHY ports count
+from the mean arrival of all its registers (1.902 ns at the slow corner),
+which lies 0.69 ns after the mean of the ``phy_clk`` tree (1.207 ns). The
+shift figures of the three runs are given below.
+
+.. table:: Shift mode of run S3 on R9's frozen level (ns)
+
+   ================  ================  ================  ================
+   corner            baseline:         A: setup, hold    B: setup, hold
+                     setup, hold
+   ================  ================  ================  ================
+   slow_1p08V_125C   +3.120, +0.243    +24.827, -0.206   +25.139, -0.142
+   typ_1p20V_25C     +5.212, +0.143    +26.620, -0.163   +26.926, -0.118
+   fast_1p32V_m40C   +6.382, +0.080    +27.615, -0.130   +27.742, -0.111
+   ================  ================  ================  ================
+
+Both variants time 28,788 endpoints against 28,537 in the baseline, the 251
+scan enables of the PHY domain among them, with 9 exceptions against 14.
+Setup rises by about 22 ns because the 8.333 ns crossing bound is gone.
+
+The hold misses of variant B are all first stages of synchronizers in the
+``clk`` domain that take a ``phy_clk`` register directly: the PHY reset
+status (``u_phy_rst_status.u_sync.stage[1]_reg``), the command FIFO's read
+pointer (``u_cmd_fifo.u_rd_ptr_sync.stage[8:6]``) and the data FIFO's write
+pointer (``u_data_fifo.u_wr_ptr_sync.stage[11:8]``, stage 9 only at the fast
+corner). The ``phy_clk`` tree reaches its registers 0.73 ns (slow) to
+0.31 ns (fast) before the ``clk`` tree, which these short paths do not
+cover. An OpenROAD session of its own, with variant B and the views'
+parasitics, timed each direction apart. From ``phy_clk`` into ``clk`` it
+gave 7, 8 and 8 misses, worst -0.177, -0.144 and -0.132 ns at the slow,
+typical and fast corners, 0.02 to 0.035 ns below the sign-off command's
+figures. From ``clk`` into ``phy_clk`` the least hold slack is +1.077,
++0.654 and +0.412 ns, at ``u_data_fifo.u_rd_ptr_sync.stage[10]_reg``.
+``scan_en`` reaches the scan enables of the PHY flops with at least
++25.59 ns of setup and +0.906 ns of hold.
+
+A hold repair would mend the misses, since each lies under 0.18 ns on a
+path with over 25 ns of setup slack in ``shift`` and a crossing bound in
+``func``. The flow, however, repairs hold with the functional SDC and the
+test controls left free, in which these paths are false for hold, and the
+ECO repairs in the same way. The fourth form therefore needs a hold repair
+in ``shift`` in both flows and a new release run of both levels, and the
+committed SDC keeps the third form.
+
+With the fourth form, hold between the domains rests on the skew between
+the chip's test clock at the two pins. A ``phy_clk`` edge later than the
+``clk`` edge by a given skew adds it to the hold slack from ``phy_clk``
+into ``clk`` and takes it from the other direction. On R9's database every
+hold would be met for ``phy_clk`` 0.18 ns to 0.41 ns after ``clk`` at every
+corner (the own session's figures). After a hold repair to zero slack the
+window becomes 0 to 0.41 ns, and a repair margin widens it on the early side
+by the margin.
+
+11 Not checked
 ==============
 
 - The shift mode times ``scan_en`` into the ``clk`` domain only. The
   checks of its 251 loads in the PHY domain are disabled, so the chip gets
   no arc for them. Inside the frozen level they are reached about 2.1 ns
   after the port at the slow corner (section 8). The ECO level was not
-  measured.
+  measured, and run S3 (section 10) ran on the frozen level alone.
 - No whole sign-off run has used the new shift SDC, only its timing and
   crossing groups. Its timed endpoints (28,537) differ from those in
   runs/signoff.csv (23,798) by 19.9%, so the next whole run is expected to

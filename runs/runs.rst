@@ -206,8 +206,8 @@ The runs of the sign-off command's function checks are listed below.
 3 Sign-off runs
 ===============
 
-Whole runs of the sign-off command are listed below. Each has a record in
-this folder.
+Runs of the sign-off command are listed below, whole unless the database
+column says otherwise. Each has a record in this folder.
 
 .. table:: Sign-off runs
 
@@ -260,6 +260,10 @@ this folder.
    R10   21348b6   R10, ECO level        FAIL      clocks (156.16 ps at 2 of 4,890 pins), listed in
                                                    signoff/pending since; 30 passed, record written; DRC
                                                    2,088 s; own checks pass
+   S3    f2c90b4   R9, frozen level,     FAIL      slack (shift hold -0.142 ns slow, -0.111 ns fast, 7 to 8
+                   timing and crossing             synchronizer inputs from phy_clk into clk) with both
+                   groups only                     clocks timed as one test clock; not committed, the third
+                                                   form of the shift SDC stays
    ====  ========  ====================  ========  ==========================================================
 
 4 Records
@@ -272,7 +276,7 @@ the SRAM columns" (R1, R2, P11 to P13), "Run record: first whole sign-off"
 (S1), "Global-route estimate against extraction" (P12, S1), "Run record:
 repair on extracted parasitics after routing" (T1 to T5, C1, S2), "Read-data
 path after routing" (G1 to G3), "Run record: hand-off views and their
-timing check" (V1 to V13), "Run record: release runs R1 to R4 of both
+timing check" (V1 to V15, S3), "Run record: release runs R1 to R4 of both
 levels" (G4, G5, E2, R1, R2, E3 to E5, R3, R3b, R4), "Run record: clock
 gate and SRAM activity in the workload" (W1) and "Run record: clock trees
 planned for power" (K1 to K18). The ECO run E1 is described in plan section 14.
