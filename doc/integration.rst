@@ -336,6 +336,14 @@ check:
   ``phy_clk`` domain by its own test procedure. Inside the frozen level,
   ``scan_en`` reaches those pins about 2.1 ns after the port at the slow
   corner. ``test_mode`` is not read and has no arc in either mode.
+  Timing both clock pins as one test clock would give those arcs, but on
+  release run R9's database it misses hold at 7 to 8 synchronizer first
+  stages of the ``clk`` domain that take ``phy_clk`` registers, by up to
+  0.142 ns at the slow corner and 0.111 ns at the fast corner, and the flow
+  does not repair hold between the domains. Once those paths are repaired,
+  the chip would also have to deliver the test clock to ``phy_clk`` no
+  earlier than to ``clk`` and at most 0.41 ns later (run record of the
+  hand-off views, section 10).
 - The ``shift`` SDC holds ``rst_n`` high but leaves ``phy_rst_n`` free, so
   the ``shift`` models carry the recovery and removal of ``phy_rst_n``
   against ``phy_clk``, although section 4 asks the chip to hold both resets

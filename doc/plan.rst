@@ -506,7 +506,10 @@ The checks of its loads in the ``phy_clk`` domain (242 flops of chain 8 and
 nine clock gates) are disabled, because an arrival at that budget cannot
 meet the 8.333 ns crossing bound of section 6. Only the checks are
 disabled and not the logic, so the sign-off command's crossing check
-searches this mode as it searches ``func``.
+searches this mode as it searches ``func``. Timing both clock pins as one
+test clock instead would check those pins too, but it leaves hold misses
+where synchronizers of the ``clk`` domain take ``phy_clk`` registers, and
+the flow repairs hold only with the functional constraints.
 
 10.7 Clock gates in the workload
 --------------------------------
