@@ -342,7 +342,7 @@ check:
   0.142 ns at the slow corner and 0.111 ns at the fast corner, and the flow
   does not repair hold between the domains. Once those paths are repaired,
   the chip would also have to deliver the test clock to ``phy_clk`` no
-  earlier than to ``clk`` and at most 0.41 ns later (run record of the
+  earlier than to ``clk`` and at most 0.43 ns later (run record of the
   hand-off views, section 10).
 - The ``shift`` SDC holds ``rst_n`` high but leaves ``phy_rst_n`` free, so
   the ``shift`` models carry the recovery and removal of ``phy_rst_n``

@@ -558,18 +558,22 @@ pointer (``u_cmd_fifo.u_rd_ptr_sync.stage[8:6]``) and the data FIFO's write
 pointer (``u_data_fifo.u_wr_ptr_sync.stage[11:8]``, stage 9 only at the fast
 corner). The ``phy_clk`` tree reaches its registers 0.73 ns (slow) to
 0.31 ns (fast) before the ``clk`` tree, which these short paths do not
-cover. An OpenROAD session of its own, with variant B and the views'
-parasitics, timed each direction apart. From ``phy_clk`` into ``clk`` it
-gave 7, 8 and 8 misses, worst -0.177, -0.144 and -0.132 ns at the slow,
-typical and fast corners, 0.02 to 0.035 ns below the sign-off command's
-figures. From ``clk`` into ``phy_clk`` the least hold slack is +1.077,
-+0.654 and +0.412 ns, at ``u_data_fifo.u_rd_ptr_sync.stage[10]_reg``.
-``scan_en`` reaches the scan enables of the PHY flops with at least
-+25.59 ns of setup and +0.906 ns of hold.
+cover. An OpenROAD session of its own, with variant B, the flow's slow and
+fast libraries and the views' parasitics, timed each direction apart. From
+``phy_clk`` into ``clk`` it gives the sign-off command's worst slacks
+within 1 ps. From ``clk`` into ``phy_clk`` the least hold slack is
++1.120 ns (slow) and +0.437 ns (fast), at
+``u_data_fifo.u_rd_ptr_sync.stage[10]_reg``. A first session of its own,
+with the kit's libraries, gave figures 0.02 to 0.035 ns lower at every
+corner. It also found that ``scan_en`` reaches the scan enables of the PHY
+flops with at least +25.59 ns of setup and +0.906 ns of hold.
 
-A hold repair would mend the misses, since each lies under 0.18 ns on a
-path with over 25 ns of setup slack in ``shift`` and a crossing bound in
-``func``. The flow, however, repairs hold with the functional SDC and the
+A hold repair mends the misses. In the second session, ``repair_timing
+-hold`` with no margin on variant B found 8 endpoints and inserted 8 hold
+buffers, after which the worst hold slack over both corners was +0.080 ns
+(the baseline's, elsewhere) and the worst setup slack stayed +25.139 ns.
+The buffers were neither placed legally nor routed, and nothing was
+written. The flow, however, repairs hold with the functional SDC and the
 test controls left free, in which these paths are false for hold, and the
 ECO repairs in the same way. The fourth form therefore needs a hold repair
 in ``shift`` in both flows and a new release run of both levels, and the
@@ -579,10 +583,10 @@ With the fourth form, hold between the domains rests on the skew between
 the chip's test clock at the two pins. A ``phy_clk`` edge later than the
 ``clk`` edge by a given skew adds it to the hold slack from ``phy_clk``
 into ``clk`` and takes it from the other direction. On R9's database every
-hold would be met for ``phy_clk`` 0.18 ns to 0.41 ns after ``clk`` at every
-corner (the own session's figures). After a hold repair to zero slack the
-window becomes 0 to 0.41 ns, and a repair margin widens it on the early side
-by the margin.
+hold would be met for ``phy_clk`` 0.15 ns to 0.43 ns after ``clk`` at the
+slow and fast corners. After a hold repair to zero slack the window becomes
+0 to 0.43 ns, and a repair margin widens it on the early side by the
+margin.
 
 11 Not checked
 ==============
