@@ -501,9 +501,9 @@ with diffusion area.
 10 One test clock in shift, run S3
 ==================================
 
-In scan test the chip drives one test clock onto both clock pins
-(integration notes, section 3), so a fourth form of the shift SDC times the
-two domains together. ``scan_en`` then reaches the scan enables of the PHY
+In scan test both clock pins run at 25 MHz (integration notes, section 3).
+If the chip drives one test clock onto both, a fourth form of the shift SDC
+can time the two domains together. ``scan_en`` then reaches the scan enables of the PHY
 domain against the same edge as those of the core domain, and the disabled
 checks of section 8 go. Run S3 ran the sign-off command's timing and
 crossing groups (``signoff run signoff/awasa_xip.toml --only
@@ -519,8 +519,8 @@ variants of the fourth form, neither of which was committed:
 
 Both variants pass the crossings, electrical, parasitics, corners, clocks,
 constrained, sdc and exceptions checks, and the crossing check counts the
-baseline's 8,720 crossings. Both fail slack on hold in ``shift``. Variant B fails on hold
-alone:
+baseline's 8,720 crossings. Both fail slack on hold in ``shift``, variant B
+on hold alone:
 
 .. code-block:: text
 
@@ -564,8 +564,7 @@ fast libraries and the views' parasitics, timed each direction apart. From
 within 1 ps. From ``clk`` into ``phy_clk`` the least hold slack is
 +1.120 ns (slow) and +0.437 ns (fast), at
 ``u_data_fifo.u_rd_ptr_sync.stage[10]_reg``. A first session of its own,
-with the kit's libraries, gave figures 0.02 to 0.035 ns lower at every
-corner. It also found that ``scan_en`` reaches the scan enables of the PHY
+with the kit's libraries, gave figures 0.02 to 0.045 ns lower. It also found that ``scan_en`` reaches the scan enables of the PHY
 flops with at least +25.59 ns of setup and +0.906 ns of hold.
 
 A hold repair mends the misses. In the second session, ``repair_timing
