@@ -6,6 +6,10 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
+# The chip's test controller drives one test clock onto both clock pins, so
+# the two clocks share a waveform and are timed together in this mode. Hold
+# between them rests on the skew between the two pins that the integration
+# notes allow.
 create_clock -name clk     -period 40.0 [get_ports clk]
 create_clock -name phy_clk -period 40.0 [get_ports phy_clk]
 
@@ -75,32 +79,5 @@ set_output_delay {*}$phy_edge -min 0.0  $phy_outputs
 # ----------------------------------------------------------------------------
 # Scan enable
 # ----------------------------------------------------------------------------
-# scan_en is timed against clk into the core domain, in shift (high, scan
-# inputs taken and clock gates open) and in capture (low, functional inputs
-# taken at the test clock). Its checks in the PHY domain are left out,
-# because an arrival against clk would cross to phy_clk there, and a
-# crossing's bound of one core period is shorter than the port budget. The
-# logic is left alone, so that crossing checks see the functional inputs.
-set phy_scan_cells [all_registers -clock phy_clk]
-foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
-    set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
-    if {"phy_clk" in [lmap clock [get_property $clock_pin clocks] {get_name $clock}]} {
-        lappend phy_scan_cells $gate
-    }
-}
-# Scan enable checks of the PHY domain left out, as explained above
-set_disable_timing -from CLK -to SCE $phy_scan_cells
-
-# ----------------------------------------------------------------------------
-# Clock domain crossings
-# ----------------------------------------------------------------------------
-# The chains never cross between the clocks. The functional crossings keep
-# their one-period bound at the shift clock, and their hold check has no
-# meaning between unrelated edges.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks phy_clk]
-# Same bound from the PHY side.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks phy_clk] -to [get_clocks clk]
-# Hold between the asynchronous clocks is cut, the bound above stays.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks phy_clk]
-# Hold between the asynchronous clocks is cut, the bound above stays.
-set_false_path -hold -from [get_clocks phy_clk] -to [get_clocks clk]
+# scan_en is timed against clk at every scan flop and clock gate of both
+# domains, in shift (high) and in capture (low).
