@@ -93,8 +93,10 @@ ports: 3.3 ns for the AHB ports and ``rst_n``, 4.2 ns for the configuration
 stream, and 9.0 ns for the flash PHY ports, each as input and output delay
 against the port's clock. Scan test runs at 25 MHz on both clocks with
 ``test_mode`` high, and ``scan_en`` is high in shift and low in capture. In
-the ``shift`` mode every port has a budget of 10 ns against its clock, and
-``scan_en`` is timed against ``clk``.
+test both clock pins must take one test clock, and the test clock must
+reach ``phy_clk`` 0 to 0.43 ns after ``clk`` at the pins, so that hold is
+met between the domains. In the ``shift`` mode every port has a budget of
+10 ns against its clock, and ``scan_en`` is timed against ``clk``.
 
 The block's clock network adds its own delay from each clock pin to the
 registers. The port budgets count from the mean register arrival, and the
@@ -207,8 +209,7 @@ ports that each mode times are given in the table below.
    ``phy_cs_n``, ``phy_tx_data``, ``phy_tx_oe``,   clock-to-output from     the same
    ``scan_out[8]``                                 ``phy_clk``
    ``scan_en``                                     none, held low           setup and hold to
-                                                                            ``clk``, core domain
-                                                                            only (section 8)
+                                                                            ``clk``
    ``test_mode``                                   none, held low           none, held high
    ``haddr[1:0]`` and ``htrans[0]`` of both ports  none, not read           none, not read
    ==============================================  =======================  =======================
@@ -217,7 +218,7 @@ The scan flop checks its functional and its scan input whatever ``scan_en``
 holds, so the ``func`` models already carry the arcs of ``scan_in`` and
 ``scan_out``. The ``shift`` models time them with both clocks at 40 ns, and
 also carry the arcs of ``scan_en``, which reach the scan enable of every flop
-and clock gate in the ``clk`` domain. They cover the change of ``scan_en``
+and clock gate in both domains. They cover the change of ``scan_en``
 between shift and capture. The two modes' models therefore differ at
 ``rst_n`` and at ``scan_en``, and a ``func`` model given as a ``shift`` model
 fails the check below on the missing ``scan_en`` arcs.
@@ -327,23 +328,11 @@ check:
 - The timing models carry no derate or uncertainty, and their setup and
   hold arcs are scalars, so the chip's input transition does not reach
   them.
-- The ``shift`` models time ``scan_en`` against ``clk`` only. The checks of
-  its 251 loads in the ``phy_clk`` domain, the scan enables of the 242 flops
-  of chain 8 and of nine clock gates, are disabled. An arrival at the 10 ns
-  port budget against ``clk`` cannot meet the 8.333 ns bound of a crossing
-  into ``phy_clk``, and the sign-off command accepts no crossing without
-  that bound. The chip must therefore settle ``scan_en`` at the
-  ``phy_clk`` domain by its own test procedure. Inside the frozen level,
-  ``scan_en`` reaches those pins about 2.1 ns after the port at the slow
-  corner. ``test_mode`` is not read and has no arc in either mode.
-  Timing both clock pins as one test clock would give those arcs, but on
-  release run R9's database it misses hold at 7 to 8 synchronizer first
-  stages of the ``clk`` domain that take ``phy_clk`` registers, by up to
-  0.142 ns at the slow corner and 0.111 ns at the fast corner, and the flow
-  does not repair hold between the domains. Once those paths are repaired,
-  the chip would also have to deliver the test clock to ``phy_clk`` no
-  earlier than to ``clk`` and at most 0.43 ns later (run record of the
-  hand-off views, section 10).
+- Hold between the two domains in test rests on the skew between the test
+  clock at the two pins (section 3). The window was derived on release run
+  R9's frozen level before the flow repaired hold in ``shift``, and the
+  release run of the adopted ``shift`` SDC has not been made yet.
+  ``test_mode`` is not read and has no arc in either mode.
 - The ``shift`` SDC holds ``rst_n`` high but leaves ``phy_rst_n`` free, so
   the ``shift`` models carry the recovery and removal of ``phy_rst_n``
   against ``phy_clk``, although section 4 asks the chip to hold both resets

@@ -497,19 +497,25 @@ swapped for scan flops before the power grid is built and stitched by
 location after global placement. No chain ends on the first stage of a
 synchronizer.
 
-The ``shift`` mode times both clocks at 40 ns with ``test_mode`` and
-``rst_n`` held high. ``scan_en`` is left free and timed as an input against
-``clk`` at the mode's 10 ns port budget, so that its change between shift
-and capture is checked at every scan flop and clock gate of the ``clk``
-domain, and the functional inputs are timed at the test clock in capture.
-The checks of its loads in the ``phy_clk`` domain (242 flops of chain 8 and
-nine clock gates) are disabled, because an arrival at that budget cannot
-meet the 8.333 ns crossing bound of section 6. Only the checks are
-disabled and not the logic, so the sign-off command's crossing check
-searches this mode as it searches ``func``. Timing both clock pins as one
-test clock instead would check those pins too, but it leaves hold misses
-where synchronizers of the ``clk`` domain take ``phy_clk`` registers, and
-the flow repairs hold only with the functional constraints.
+In scan test the chip drives one test clock onto both clock pins. The
+``shift`` mode therefore times both clocks at 40 ns with the same waveform
+and no exception between them, with ``test_mode`` and ``rst_n`` held high.
+``scan_en`` is left free and timed as an input against ``clk`` at the
+mode's 10 ns port budget, so that its change between shift and capture is
+checked at every scan flop and clock gate of both domains, and the
+functional inputs are timed at the test clock in capture.
+
+In this mode the first stages of the synchronizers of the ``clk`` domain
+that take a ``phy_clk`` register directly are timed for hold, while the
+functional SDC leaves them false. The ``phy_clk`` tree reaches its
+registers 0.3 to 0.7 ns before the ``clk`` tree, so these short paths need
+hold buffers. The clock tree stage, each post-route round and the ECO
+repair therefore follow their hold repair with one in ``shift``
+(``repair_shift_hold``), with the same margins. It reads the shift SDC
+after unsetting the functional exceptions, and afterwards reads the
+functional constraints back from their written copy and stops if they
+differ. The chip must deliver the test clock to ``phy_clk`` no earlier
+than to ``clk`` and at most 0.43 ns later (integration notes, section 3).
 
 10.7 Clock gates in the workload
 --------------------------------

@@ -575,8 +575,7 @@ The buffers were neither placed legally nor routed, and nothing was
 written. The flow, however, repairs hold with the functional SDC and the
 test controls left free, in which these paths are false for hold, and the
 ECO repairs in the same way. The fourth form therefore needs a hold repair
-in ``shift`` in both flows and a new release run of both levels, and the
-committed SDC keeps the third form.
+in ``shift`` in both flows and a new release run of both levels.
 
 With the fourth form, hold between the domains rests on the skew between
 the chip's test clock at the two pins. A ``phy_clk`` edge later than the
@@ -587,14 +586,60 @@ slow and fast corners. After a hold repair to zero slack the window becomes
 0 to 0.43 ns, and a repair margin widens it on the early side by the
 margin.
 
+Variant B is adopted as the committed shift SDC, pending the release run
+of both levels. The hold repair in ``shift`` (``repair_shift_hold`` in
+``flow/scripts/shift_hold.tcl``) unsets the exceptions and case analysis of
+the functional SDC, since ``read_sdc`` only adds to them, reads the shift
+SDC, checks that both directions between the clocks are timed for hold,
+and repairs hold with the stage's margins. It then reads the functional
+constraints back from a written copy and stops if the written form
+differs from the one before. The third form, read in the same
+way, stops it with ``shift: no hold path from clk to phy_clk is timed``.
+
+The repair was tried in OpenROAD sessions of their own, on two clock tree
+databases with the clock tree stage's settings and margins (hold 0.03 ns,
+setup 0), and on release run R9's post-route database with its extraction
+and the post-route margins (hold 0.08 ns, setup 0.05 ns). The new buffers
+were neither legalized nor routed, and nothing was written. The results
+are given below, with the worst hold slack over both corners.
+
+.. table:: Hold repair in ``shift`` (ns)
+
+   ==================================  ============  ===========  ===========  ===========
+   database                            misses,       buffers      phy_clk to   clk to
+                                       worst slack   inserted     clk after    phy_clk
+   ==================================  ============  ===========  ===========  ===========
+   R9, clock tree stage                7, -0.049     11           +0.042       +0.386
+   trial T25, clock tree stage         8, -0.284     34           +0.034       +0.486
+   R9, post-route                      8, -0.142     31           +0.080       +0.437
+   ==================================  ============  ===========  ===========  ===========
+
+The functional constraints read back were identical to those before in all
+three sessions. The functional setup slack at the slow corner and the hold
+slack at both corners did not move. Only paths into the synchronizers lost
+setup slack against their functional bounds, as the table below shows.
+
+.. table:: Functional slack before and after the repair in ``shift`` (ns)
+
+   ==================================  ==================  ==================  ==================
+   database                            setup, slow         setup, fast         setup into the
+                                                                               synchronizers, slow
+   ==================================  ==================  ==================  ==================
+   R9, clock tree stage                +0.013, +0.013      +2.554, +2.536      +1.850, +1.822
+   trial T25, clock tree stage         +0.098, +0.098      +2.557, +2.420      +1.855, +1.525
+   R9, post-route                      +0.073, +0.073      +2.568, +2.421      +1.887, +1.533
+   ==================================  ==================  ==================  ==================
+
+Trial T25's clock tree stage stopped on a subtree slew check after it had
+written its database, which was used as written.
+
 11 Not checked
 ==============
 
-- The shift mode times ``scan_en`` into the ``clk`` domain only. The
-  checks of its 251 loads in the PHY domain are disabled, so the chip gets
-  no arc for them. Inside the frozen level they are reached about 2.1 ns
-  after the port at the slow corner (section 8). The ECO level was not
-  measured, and run S3 (section 10) ran on the frozen level alone.
+- Neither level has been built or signed off with the adopted shift SDC
+  and its hold repair. Run S3 (section 10) ran on the frozen level alone,
+  and the ECO level's misses in ``shift`` were not measured. The hold
+  repair in ``shift`` was tried without legalizing or routing its buffers.
 - No whole sign-off run has used the new shift SDC, only its timing and
   crossing groups. Its timed endpoints (28,537) differ from those in
   runs/signoff.csv (23,798) by 19.9%, so the next whole run is expected to
