@@ -498,14 +498,148 @@ level, with the same pins, and all eight bad cases failed as expected. The
 ECO level's abstract has the same 242 pins, 138 with gate area and 103
 with diffusion area.
 
-10 Not checked
+10 One test clock in shift, run S3
+==================================
+
+In scan test both clock pins run at 25 MHz (integration notes, section 3).
+If the chip drives one test clock onto both, a fourth form of the shift SDC
+can time the two domains together. ``scan_en`` then reaches the scan enables of the PHY
+domain against the same edge as those of the core domain, and the disabled
+checks of section 8 go. Run S3 ran the sign-off command's timing and
+crossing groups (``signoff run signoff/awasa_xip.toml --only
+timing,crossings``) on release run R9's frozen level, at commit f2c90b4 on
+three cores. The committed SDC was run first as the baseline, and then two
+variants of the fourth form, neither of which was committed:
+
+- A: one clock, ``test_clk``, created on both clock pins with the larger
+  setup uncertainty of the two (0.6 ns), every port timed against it, no
+  exception between the domains and no disabled arc.
+- B: ``clk`` and ``phy_clk`` as before, both 40 ns with the same waveform,
+  with no exception between them and no disabled arc.
+
+Both variants pass the crossings, electrical, parasitics, corners, clocks,
+constrained, sdc and exceptions checks, and the crossing check counts the
+baseline's 8,720 crossings. Both fail slack on hold in ``shift``, variant B
+on hold alone:
+
+.. code-block:: text
+
+   FAIL  slack        39 of 42 items passed, 114 s
+           fail hold/shift/slow_1p08V_125C: -0.14249 ns (at least 0), phy_alive_reg/Q to u_phy_rst_status.u_sync.stage[1]_reg/D; 7 of 15616 endpoints miss, by 0.4719 ns in all
+           fail hold/shift/typ_1p20V_25C: -0.11795 ns (at least 0), phy_alive_reg/Q to u_phy_rst_status.u_sync.stage[1]_reg/D; 7 of 15616 endpoints miss, by 0.5338 ns in all
+           fail hold/shift/fast_1p32V_m40C: -0.11149 ns (at least 0), u_cmd_fifo.rd_ptr_gray[0]_reg/Q to u_cmd_fifo.u_rd_ptr_sync.stage[6]_reg/D; 8 of 15616 endpoints miss, by 0.6002 ns in all
+
+Variant A has the same misses, and in addition the PHY outputs miss their
+output hold, 17 to 18 of 97 endpoints, worst -0.206 ns at
+``phy_tx_data[13]`` at the slow corner. With one clock the PHY ports count
+from the mean arrival of all its registers (1.902 ns at the slow corner),
+which lies 0.69 ns after the mean of the ``phy_clk`` tree (1.207 ns). The
+shift figures of the three runs are given below.
+
+.. table:: Shift mode of run S3 on R9's frozen level (ns)
+
+   ================  ================  ================  ================
+   corner            baseline:         A: setup, hold    B: setup, hold
+                     setup, hold
+   ================  ================  ================  ================
+   slow_1p08V_125C   +3.120, +0.243    +24.827, -0.206   +25.139, -0.142
+   typ_1p20V_25C     +5.212, +0.143    +26.620, -0.163   +26.926, -0.118
+   fast_1p32V_m40C   +6.382, +0.080    +27.615, -0.130   +27.742, -0.111
+   ================  ================  ================  ================
+
+Both variants time 28,788 endpoints against 28,537 in the baseline, the 251
+scan enables of the PHY domain among them, with 9 exceptions against 14.
+Setup rises by about 22 ns because the 8.333 ns crossing bound is gone.
+
+The hold misses of variant B are all first stages of synchronizers in the
+``clk`` domain that take a ``phy_clk`` register directly: the PHY reset
+status (``u_phy_rst_status.u_sync.stage[1]_reg``), the command FIFO's read
+pointer (``u_cmd_fifo.u_rd_ptr_sync.stage[8:6]``) and the data FIFO's write
+pointer (``u_data_fifo.u_wr_ptr_sync.stage[11:8]``, stage 9 only at the fast
+corner). The ``phy_clk`` tree reaches its registers 0.73 ns (slow) to
+0.31 ns (fast) before the ``clk`` tree, which these short paths do not
+cover. An OpenROAD session of its own, with variant B, the flow's slow and
+fast libraries and the views' parasitics, timed each direction apart. From
+``phy_clk`` into ``clk`` it gives the sign-off command's worst slacks
+within 1 ps. From ``clk`` into ``phy_clk`` the least hold slack is
++1.120 ns (slow) and +0.437 ns (fast), at
+``u_data_fifo.u_rd_ptr_sync.stage[10]_reg``. A first session of its own,
+with the kit's libraries, gave figures 0.02 to 0.045 ns lower. It also found that ``scan_en`` reaches the scan enables of the PHY
+flops with at least +25.59 ns of setup and +0.906 ns of hold.
+
+A hold repair mends the misses. In the second session, ``repair_timing
+-hold`` with no margin on variant B found 8 endpoints and inserted 8 hold
+buffers, after which the worst hold slack over both corners was +0.080 ns
+(the baseline's, elsewhere) and the worst setup slack stayed +25.139 ns.
+The buffers were neither placed legally nor routed, and nothing was
+written. The flow, however, repairs hold with the functional SDC and the
+test controls left free, in which these paths are false for hold, and the
+ECO repairs in the same way. The fourth form therefore needs a hold repair
+in ``shift`` in both flows and a new release run of both levels.
+
+With the fourth form, hold between the domains rests on the skew between
+the chip's test clock at the two pins. A ``phy_clk`` edge later than the
+``clk`` edge by a given skew adds it to the hold slack from ``phy_clk``
+into ``clk`` and takes it from the other direction. On R9's database every
+hold would be met for ``phy_clk`` 0.15 ns to 0.43 ns after ``clk`` at the
+slow and fast corners. After a hold repair to zero slack the window becomes
+0 to 0.43 ns, and a repair margin widens it on the early side by the
+margin.
+
+Variant B is adopted as the committed shift SDC, pending the release run
+of both levels. The hold repair in ``shift`` (``repair_shift_hold`` in
+``flow/scripts/shift_hold.tcl``) unsets the exceptions and case analysis of
+the functional SDC, since ``read_sdc`` only adds to them, reads the shift
+SDC, checks that both directions between the clocks are timed for hold,
+and repairs hold with the stage's margins. It then reads the functional
+constraints back from a written copy and stops if the written form
+differs from the one before. The third form, read in the same
+way, stops it with ``shift: no hold path from clk to phy_clk is timed``.
+
+The repair was tried in OpenROAD sessions of their own, on two clock tree
+databases with the clock tree stage's settings and margins (hold 0.03 ns,
+setup 0), and on release run R9's post-route database with its extraction
+and the post-route margins (hold 0.08 ns, setup 0.05 ns). The new buffers
+were neither legalized nor routed, and nothing was written. The results
+are given below, with the worst hold slack over both corners.
+
+.. table:: Hold repair in ``shift`` (ns)
+
+   ==================================  ============  ===========  ===========  ===========
+   database                            misses,       buffers      phy_clk to   clk to
+                                       worst slack   inserted     clk after    phy_clk
+   ==================================  ============  ===========  ===========  ===========
+   R9, clock tree stage                7, -0.049     11           +0.042       +0.386
+   trial T25, clock tree stage         8, -0.284     34           +0.034       +0.486
+   R9, post-route                      8, -0.142     31           +0.080       +0.437
+   ==================================  ============  ===========  ===========  ===========
+
+The functional constraints read back were identical to those before in all
+three sessions. The functional setup slack at the slow corner and the hold
+slack at both corners did not move. Only paths into the synchronizers lost
+setup slack against their functional bounds, as the table below shows.
+
+.. table:: Functional slack before and after the repair in ``shift`` (ns)
+
+   ==================================  ==================  ==================  ==================
+   database                            setup, slow         setup, fast         setup into the
+                                                                               synchronizers, slow
+   ==================================  ==================  ==================  ==================
+   R9, clock tree stage                +0.013, +0.013      +2.554, +2.536      +1.850, +1.822
+   trial T25, clock tree stage         +0.098, +0.098      +2.557, +2.420      +1.855, +1.525
+   R9, post-route                      +0.073, +0.073      +2.568, +2.421      +1.887, +1.533
+   ==================================  ==================  ==================  ==================
+
+Trial T25's clock tree stage stopped on a subtree slew check after it had
+written its database, which was used as written.
+
+11 Not checked
 ==============
 
-- The shift mode times ``scan_en`` into the ``clk`` domain only. The
-  checks of its 251 loads in the PHY domain are disabled, so the chip gets
-  no arc for them. Inside the frozen level they are reached about 2.1 ns
-  after the port at the slow corner (section 8). The ECO level was not
-  measured.
+- Neither level has been built or signed off with the adopted shift SDC
+  and its hold repair. Run S3 (section 10) ran on the frozen level alone,
+  and the ECO level's misses in ``shift`` were not measured. The hold
+  repair in ``shift`` was tried without legalizing or routing its buffers.
 - No whole sign-off run has used the new shift SDC, only its timing and
   crossing groups. Its timed endpoints (28,537) differ from those in
   runs/signoff.csv (23,798) by 19.9%, so the next whole run is expected to
