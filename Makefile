@@ -161,6 +161,7 @@ cts: place
 	    --inputs $(PLACE_DB) $(COMMON) $(CONSTRAINTS) $(KIT_VIEWS) \
 	             flow/settings/place.tcl flow/settings/route.tcl flow/settings/cts.tcl \
 	             flow/scripts/cts.tcl flow/scripts/sram_clock_branch.tcl flow/scripts/gated_clock_trees.tcl \
+	             constraints/awasa_xip_shift.sdc flow/scripts/shift_hold.tcl \
 	    -- $(OPENROAD) flow/scripts/cts.tcl
 
 # ----------------------------------------------------------------------------
@@ -245,7 +246,7 @@ drt: grt
 REPAIR_ROUNDS := 1 2 3
 REPAIR_DB     := $(FLOW_DIR)/repair/awasa_xip_repair.odb
 REPAIR_INPUTS := $(COMMON) $(CONSTRAINTS) $(KIT_VIEWS) flow/settings/place.tcl flow/settings/route.tcl \
-                 flow/scripts/reroute.tcl flow/scripts/extract.tcl
+                 flow/scripts/reroute.tcl flow/scripts/extract.tcl constraints/awasa_xip_shift.sdc flow/scripts/shift_hold.tcl
 
 # Each round reads the previous round's database, the first the routed one.
 round_db = $(if $(filter 0,$(1)),$(DRT_DB),$(FLOW_DIR)/repair/awasa_xip_round$(1).odb)

@@ -373,46 +373,84 @@ edges for all but the AES state and round key (section 10.7).
 A subtree is built by script before the top tree. The registers of a root
 are split by location into leaf clusters of at most 8, within each region
 that the macros bound (the spine, and each channel of a macro column), so
-that no leaf or middle net crosses a macro. A leaf buffer stands at the
-centre of its cluster. The leaves are split the same way into groups of at
-most 8 under middle buffers, and a driver beside the root feeds the middle
-buffers. Every subtree therefore has four stages from its root's input
-(root, driver, middle, leaf), so the top tree alone balances the registers.
-A clock gate keeps the place that global placement gave it, with all its
-registers on its output net. The ungated registers of each clock are split
-into groups of at most 64, and each group hangs below an ``sg13g2_buf_4``
-stand-in at its centre, whose delay takes the place of a gate's.
+that no leaf or middle net crosses a macro. A cluster whose registers span
+more than the leaf bound is halved again along its longer side, so a
+cluster may hold fewer than 8 registers but never spreads beyond the bound.
+A leaf buffer stands at the centre of its cluster. The leaves are split the
+same way into groups of at most 8 under middle buffers, within the middle
+bound, and a driver near the root feeds the middle buffers. Every subtree
+therefore has four stages from its root's input (root, driver, middle,
+leaf), so the top tree alone balances the registers. The ungated registers
+of each clock are split into groups of at most 64 within the driver bound,
+and each group hangs below an ``sg13g2_buf_4`` stand-in at its centre,
+whose delay takes the place of a gate's.
 
-The leaf buffer is the smallest that keeps a cluster's clock pins within
-the slew limit at the slow corner with the updated kit's capacitance, so
-that the kit-update ECO sizes no clock buffer. Eight scan-flop clock pins
-load a leaf with 22 fF. On the placement estimate at the slow corner, a
-leaf net averages 19.5 fF of pins and 41.4 fF of wire, about 61 fF, and
-64 fF with Metal2 to Metal5 10% higher. At 70 fF the Liberty gives an
-``sg13g2_buf_2`` a slew of 233 ps and an ``sg13g2_buf_4`` 132 ps at the slow
-corner (86 ps typical). Every subtree buffer therefore starts as an
-``sg13g2_buf_4`` and is sized up, one size at a time, until no load sees
-more than 120 ps at the slow corner on the estimate. The limit leaves
-about 30% for routes that go round the macros: with 150 ps, three drivers
-routed so came out at 140 ps at the typical corner on the updated kit,
-over the ECO's own limit of 135 ps, and the ECO sized them (run R5). A
-buffer that meets the limit only as an ``sg13g2_buf_16`` is left at that
-size, which the ECO cannot raise.
+A clock gate whose registers spread beyond the driver bound is cloned, one
+clone for each group of its registers within the bound, all on the gate's
+enable and test enable. Each gate and clone then moves to the centre of its
+registers, and the enable nets are repaired for the new places. The gate's
+own clock passes neither the driver, middle nor leaf stage, so after the
+tree its enable is launched about 0.8 ns later at the slow corner than
+before it. A gate whose enable keeps less than 1.0 ns of setup slack before
+the tree therefore moves half way, then a quarter of the way, and else
+stays at its placed location and takes back its clones' registers. The
+driver of a gate stands toward the centre of its middle buffers, at most
+200 um of wire from the gate, which has a single drive strength.
 
-.. table:: Subtree buffers after the clock tree stage (trial K18)
+The bounds follow from the slew limit of 120 ps at the slow corner on the
+placement estimate and the capacitance at which each buffer size reaches
+it, read from release 2.0's tree (trial K18) and given below, together with
+the wire capacitance per um of a net's half perimeter. Eight scan-flop
+clock pins load a leaf with 22 fF, and eight leaf inputs load a middle
+buffer with 36 to 68 fF (``sg13g2_buf_8`` to ``sg13g2_buf_16``). The
+kit-update ECO raises the Metal2 to Metal5 capacitance by 10% and may size
+no clock buffer, so a net must meet the limit as an ``sg13g2_buf_16`` with
+its wire 10% higher.
 
-   =========  =====  =============  =============  ==============
-   stage      count  ``buf_4``      ``buf_8``      ``buf_16``
-   =========  =====  =============  =============  ==============
-   leaf       697    403            280            14
-   middle     211    121            63             27
-   driver     107    44             44             19
-   stand-in   7      7              .              .
-   =========  =====  =============  =============  ==============
+.. table:: Subtree net capacitance at 120 ps, slow corner (trial K18)
 
-At the fanout limit the registers need at least 613 leaves (4,890 registers
-in groups of 8 per root). The regions add 84 leaves, and the middle level
-211 buffers, most of them idle behind their gates.
+   =================  ===========  ======  =============  ===============
+   buffer             capacitance  net     wire per um    90th percentile
+   =================  ===========  ======  =============  ===============
+   ``sg13g2_buf_4``   62 fF        leaf    0.26 fF        0.31 fF
+   ``sg13g2_buf_8``   125 fF       middle  0.18 fF        0.23 fF
+   ``sg13g2_buf_16``  225 fF       driver  0.17 fF        0.18 fF
+   =================  ===========  ======  =============  ===============
+
+.. table:: Span bounds
+
+   ======  =======  =========================================================
+   net     bound    derivation
+   ======  =======  =========================================================
+   leaf    400 um   typical wire 104 fF plus 22 fF of pins fits an
+                    ``sg13g2_buf_8``; the densest, 125 fF of wire, is
+                    160 fF with the ECO's 10%, 71% of the ``sg13g2_buf_16``
+                    limit
+   middle  600 um   the densest, 135 fF of wire plus 68 fF of pins, is
+                    217 fF with the ECO's 10%, within the ``sg13g2_buf_16``
+                    limit
+   driver  1200 um  on the registers' spread; a driver has 2 to 8 loads and
+                    the stage's slew check at the largest size binds
+   ======  =======  =========================================================
+
+Every subtree buffer starts as an ``sg13g2_buf_4`` and is sized up, one
+size at a time, until no load sees more than 120 ps at the slow corner on
+the estimate and no buffer changes. The limit leaves about 30% for routes
+that go round the macros: with 150 ps, three drivers routed so came out at
+140 ps at the typical corner on the updated kit, over the ECO's own limit of
+135 ps, and the ECO sized them (run R5). The clock tree stage fails, naming
+the net, where a leaf, middle or driver net exceeds its bound or a subtree
+buffer exceeds 120 ps as an ``sg13g2_buf_16``, and it reports the longest
+nets of each stage.
+
+In release 2.0 the count-based halving bounded no cluster's span. A leaf of
+the code port's second stream buffer gate, ``clktree_4_leaf_19``, drove two
+registers at the north-west of the spine and six 700 um away (1,382 um of
+half perimeter), as an ``sg13g2_buf_16`` at 0.177 ns on the estimate. It
+read 143.0 ps at the typical corner on the frozen level (run R9) and
+156.2 ps on the ECO level (run R10), 9.2% more, against the limit of
+150 ps. The frozen level therefore needs its worst clock-pin slew at the
+typical corner under 137 ps (150 / 1.092) to leave the ECO its room.
 
 10.3 Top tree and SRAM branch
 -----------------------------

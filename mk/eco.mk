@@ -64,7 +64,8 @@ eco-kit-test: eco-kit
 # with extracted parasitics. Every stage restarts from the checkpoint of the
 # stage before it.
 ECO_INPUTS    := $(ECO_KIT_MANIFEST) $(COMMON) flow/scripts/eco_lib.tcl flow/settings/eco.tcl \
-                 constraints/awasa_xip_func.sdc constraints/awasa_xip_shift.sdc /opt/signoff/sdc.tcl
+                 constraints/awasa_xip_func.sdc constraints/awasa_xip_shift.sdc /opt/signoff/sdc.tcl \
+                 flow/scripts/shift_hold.tcl
 ECO_CORNERS   := slow typ fast
 ECO_FINAL_DIR := $(ECO_DIR)/final
 ECO_FINAL_DB  := $(ECO_FINAL_DIR)/awasa_xip.odb

@@ -8,6 +8,7 @@ source flow/settings/place.tcl
 source flow/settings/cts.tcl
 source flow/scripts/sram_clock_branch.tcl
 source flow/scripts/gated_clock_trees.tcl
+source flow/scripts/shift_hold.tcl
 
 set stage_dir $flow_dir/cts
 file mkdir $stage_dir $report_dir
@@ -180,6 +181,7 @@ set useful_skew_buffers [add_useful_skew]
 set before_hold [dict create]
 foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin
+set shift_hold_buffers [repair_shift_hold $cts_hold_margin $cts_setup_margin]
 detailed_placement
 optimize_mirroring
 
@@ -238,7 +240,7 @@ foreach inst [$block getInsts] {
 }
 set summary [concat [design_summary] [timing_summary] $clock_figures $sram_figures]
 set hold_pct [expr {100.0 * $hold_area / [dict get $summary cell_area_um2]}]
-lappend summary useful_skew_buffers $useful_skew_buffers hold_buffers $hold_count hold_area_um2 [format %.0f $hold_area] hold_area_pct [format %.2f $hold_pct]
+lappend summary useful_skew_buffers $useful_skew_buffers shift_hold_buffers $shift_hold_buffers hold_buffers $hold_count hold_area_um2 [format %.0f $hold_area] hold_area_pct [format %.2f $hold_pct]
 
 # ----------------------------------------------------------------------------
 # Checks and checkpoint
@@ -256,6 +258,10 @@ report_clock_latency -clocks clk -scenes slow > $report_dir/cts_latency_slow.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $report_dir/cts_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $report_dir/cts_hold.rpt
 write_summary $report_dir/cts.rpt $summary
+set subtree_failures [gated_trees::check $report_dir/cts_subtrees.rpt]
+if {[llength $subtree_failures]} {
+    error "register subtrees: [join $subtree_failures {; }]"
+}
 if {$hold_pct >= $hold_area_limit_pct} {
     error [format "hold buffers take %.2f%% of the cell area, the limit is %.1f%%" $hold_pct $hold_area_limit_pct]
 }

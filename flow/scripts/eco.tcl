@@ -5,6 +5,7 @@
 
 source flow/scripts/eco_lib.tcl
 source flow/settings/route.tcl
+source flow/scripts/shift_hold.tcl
 
 set stage_dir $round_dir/repair
 file mkdir $stage_dir $eco_report_dir
@@ -78,6 +79,9 @@ repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $eco_max_u
     -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
     -max_utilization $eco_max_utilization -skip_buffer_removal -skip_pin_swap
+set report_dir $eco_report_dir
+lappend summary shift_hold_buffers [repair_shift_hold $eco_hold_margin $eco_setup_margin \
+    -max_utilization $eco_max_utilization -skip_buffer_removal -skip_pin_swap]
 
 # ----------------------------------------------------------------------------
 # Legalization and routes

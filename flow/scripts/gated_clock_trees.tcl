@@ -8,6 +8,10 @@ namespace eval gated_trees {
     variable buffers {}
     variable nets {}
     variable taps {}
+    variable gates_moved 0
+    variable gates_part 0
+    variable gate_clones 0
+    variable gates_kept 0
 }
 
 # ----------------------------------------------------------------------------
@@ -50,16 +54,38 @@ proc gated_trees::region {x y} {
     return "$column:$band"
 }
 
-# Clusters at the fanout limit within each region. Where that gives more
-# clusters than the fanout limit over all regions, the regions are merged.
-proc gated_trees::cluster {items} {
+# Half perimeter of the items' bounding box, in um
+proc gated_trees::span {items} {
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+}
+
+# Count-based halving gives every cluster its share of the items but bounds
+# no cluster's span, so a cluster over the bound is halved again.
+proc gated_trees::split_bounded {items groups bound} {
+    set clusters {}
+    foreach part [split $items $groups] {
+        if {[llength $part] > 1 && [span $part] > $bound} {
+            lappend clusters {*}[split_bounded $part 2 $bound]
+        } else {
+            lappend clusters $part
+        }
+    }
+    return $clusters
+}
+
+# Clusters at the fanout limit and within the span bound, in each region
+proc gated_trees::cluster {items bound} {
     set by_region [dict create]
     foreach item $items {
         dict lappend by_region [region {*}[lrange $item 0 1]] $item
     }
     set clusters {}
     dict for {key members} $by_region {
-        lappend clusters {*}[split $members [groups_for $members]]
+        lappend clusters {*}[split_bounded $members [groups_for $members] $bound]
     }
     return $clusters
 }
@@ -78,6 +104,106 @@ proc gated_trees::pin_location {iterm} {
     lassign [$iterm getAvgXY] found x y
     if {!$found} { lassign [[$iterm getInst] getLocation] x y }
     return [list $x $y]
+}
+
+# A point inside a macro goes to the nearest edge of that macro
+proc gated_trees::outside_macros {x y} {
+    variable macro_boxes
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set clearance [expr {int(5 * $dbu)}]
+    foreach box $macro_boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} continue
+        set moves [list [list [expr {$x1 - $clearance}] $y] [list [expr {$x2 + $clearance}] $y] \
+                        [list $x [expr {$y1 - $clearance}]] [list $x [expr {$y2 + $clearance}]]]
+        set moves [lsort -integer -index 0 [lmap move $moves {
+            list [expr {abs([lindex $move 0] - $x) + abs([lindex $move 1] - $y)}] {*}$move
+        }]]
+        return [lrange [lindex $moves 0] 1 2]
+    }
+    return [list $x $y]
+}
+
+# Each clock gate and clone goes to the centre of its registers, and the
+# enable nets are repaired for the new places. Where an enable then keeps
+# less than the margin at the slow corner before the tree, the gate and its
+# clones go half way back to the gate's placed location, and so on. A gate
+# that keeps the margin only there takes back the registers of its clones.
+# The list returned holds the gates and their nets and registers.
+proc gated_trees::place_gates {gates} {
+    variable gates_moved
+    variable gates_part
+    variable gates_kept
+    variable gate_clones
+    set placed {}
+    set open {}
+    foreach {gate net group} $gates {
+        lassign $gate original inst
+        if {![dict exists $placed $original]} {
+            dict set placed $original [$original getLocation]
+        }
+        dict lappend open $original $inst [outside_macros {*}[centre $group]]
+    }
+    foreach share $::gate_move_shares {
+        dict for {original moves} $open {
+            lassign [dict get $placed $original] x0 y0
+            foreach {inst target} $moves {
+                lassign $target x y
+                $inst setLocation [expr {round($x0 + $share * ($x - $x0))}] [expr {round($y0 + $share * ($y - $y0))}]
+            }
+        }
+        estimate_parasitics -placement
+        repair_design
+        estimate_parasitics -placement
+        set failed {}
+        dict for {original moves} $open {
+            set worst Inf
+            foreach {inst target} $moves {
+                set slack [get_property [get_pins [$inst getName]/GATE] slack_max]
+                if {$slack ne "INF" && $slack < $worst} { set worst $slack }
+            }
+            if {$worst < $::gate_move_slack} {
+                dict set failed $original $moves
+                puts [format "register subtrees: %s enable slack %.3f ns at %.0f%% of its move" \
+                          [$original getName] $worst [expr {100 * $share}]]
+            } elseif {$share == 1.0} {
+                incr gates_moved [expr {[llength $moves] / 2}]
+            } else {
+                incr gates_part [expr {[llength $moves] / 2}]
+            }
+        }
+        set open $failed
+    }
+
+    set kept {}
+    set back {}
+    foreach {gate net group} $gates {
+        lassign $gate original inst
+        if {![dict exists $open $original]} {
+            lappend kept $gate $net $group
+        } elseif {$inst eq $original} {
+            $original setLocation {*}[dict get $placed $original]
+            dict set back $original [list $net $group]
+            incr gates_kept
+        } else {
+            foreach item $group {
+                set load [lindex $item 2]
+                $load disconnect
+                $load connect [lindex [dict get $back $original] 0]
+            }
+            dict lappend back $original $group
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr gate_clones -1
+        }
+    }
+    dict for {original entry} $back {
+        set net [lindex $entry 0]
+        lappend kept [list $original $original] $net [concat {*}[lrange $entry 1 end]]
+    }
+    estimate_parasitics -placement
+    repair_design
+    return $kept
 }
 
 # A buffer at a point, driving the given input pins from a new net
@@ -110,7 +236,7 @@ proc gated_trees::subtree {id root root_net sinks} {
     variable taps
     set leaves {}
     set index 0
-    foreach cluster [cluster $sinks] {
+    foreach cluster [cluster $sinks [expr {$::gated_leaf_span - $::gated_span_allowance}]] {
         lassign [centre $cluster] x y
         set leaf [add_buffer clktree_${id}_leaf_$index $::gated_leaf_buffer $x $y \
                       [lmap item $cluster {lindex $item 2}]]
@@ -118,7 +244,12 @@ proc gated_trees::subtree {id root root_net sinks} {
         incr index
     }
 
-    set clusters [cluster $leaves]
+    # Where the regions give more middle buffers than the fanout limit, the
+    # regions are merged, and then the bound is given up.
+    set clusters [cluster $leaves [expr {$::gated_middle_span - $::gated_span_allowance}]]
+    if {[llength $clusters] > $::cts_max_fanout} {
+        set clusters [split_bounded $leaves [groups_for $leaves] [expr {$::gated_middle_span - $::gated_span_allowance}]]
+    }
     if {[llength $clusters] > $::cts_max_fanout} {
         set clusters [split $leaves [groups_for $leaves]]
     }
@@ -132,12 +263,18 @@ proc gated_trees::subtree {id root root_net sinks} {
         incr index
     }
 
-    # A clock gate keeps the place that global placement gave it with all
-    # its registers on its output. A stand-in goes to its middle buffers.
+    # A clock gate is placed before its subtree is built, and its driver
+    # stands toward the centre of the middle buffers, as far as the gate's
+    # own output may reach. A stand-in goes to that centre, with its driver.
+    lassign [centre $middles] cx cy
     if {[[$root getMaster] getName] eq $::clock_gate_cell} {
         lassign [$root getLocation] x y
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        set distance [expr {double(abs($cx - $x) + abs($cy - $y)) / $dbu}]
+        set share [expr {$distance > $::gate_output_reach ? $::gate_output_reach / $distance : 1.0}]
+        lassign [outside_macros [expr {round($x + $share * ($cx - $x))}] [expr {round($y + $share * ($cy - $y))}]] x y
     } else {
-        lassign [centre $middles] x y
+        lassign [outside_macros $cx $cy] x y
         $root setLocation $x $y
         $root setPlacementStatus PLACED
     }
@@ -156,6 +293,39 @@ proc gated_trees::subtree {id root root_net sinks} {
     return [list [llength $leaves] [llength $middles]]
 }
 
+# A gate whose registers spread beyond the driver bound is cloned, a clone
+# for each group of its registers within the bound, all on its enables.
+# Sign-off's equivalence proves clock gates as enables, so clones pass it.
+proc gated_trees::clone_gate {gate groups} {
+    variable gate_clones
+    set block [ord::get_db_block]
+    set output [[$gate findITerm GCLK] getNet]
+    set roots [list $gate $output [lindex $groups 0]]
+    set index 1
+    foreach group [lrange $groups 1 end] {
+        set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_split$index]
+        lassign [$gate getLocation] x y
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        foreach iterm [$gate getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+            [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+        set net [odb::dbNet_create $block [$output getName]_split$index]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach item $group {
+            set load [lindex $item 2]
+            $load disconnect
+            $load connect $net
+        }
+        lappend roots $clone $net $group
+        incr index
+        incr gate_clones
+    }
+    return $roots
+}
+
 # A subtree below every clock gate, and below stand-in buffers for the
 # registers that no gate serves. A stand-in takes the place of a gate's
 # delay, so that the ungated registers arrive with the gated ones.
@@ -172,6 +342,7 @@ proc gated_trees::build {} {
     set id 0
     set leaves 0
     set middles 0
+    set gates {}
     foreach gate [$block getInsts] {
         if {[[$gate getMaster] getName] ne $::clock_gate_cell} continue
         set output [[$gate findITerm GCLK] getNet]
@@ -182,8 +353,14 @@ proc gated_trees::build {} {
             lappend sinks [concat [pin_location $iterm] [list $iterm]]
         }
         if {![llength $sinks]} continue
-        lassign [subtree $id $gate $output $sinks] leaf_count middle_count
-        lappend roots [$output getName]
+        set groups [split_bounded $sinks 1 [expr {$::gated_driver_span - $::gated_span_allowance}]]
+        foreach {root net group} [clone_gate $gate $groups] {
+            lappend gates [list $gate $root] $net $group
+        }
+    }
+    foreach {gate net group} [place_gates $gates] {
+        lassign [subtree $id [lindex $gate 1] $net $group] leaf_count middle_count
+        lappend roots [$net getName]
         incr leaves $leaf_count
         incr middles $middle_count
         incr id
@@ -200,7 +377,8 @@ proc gated_trees::build {} {
         }
         if {![llength $sinks]} continue
         set index 0
-        foreach group [split $sinks [expr {int(ceil(double([llength $sinks]) / $group_size))}]] {
+        foreach group [split_bounded $sinks [expr {int(ceil(double([llength $sinks]) / $group_size))}] \
+                           [expr {$::gated_driver_span - $::gated_span_allowance}]] {
             lassign [centre $group] x y
             set stand_in [add_buffer clkroot_${clock}_$index $::stand_in_buffer $x $y {}]
             [$stand_in findITerm A] connect $port_net
@@ -213,7 +391,12 @@ proc gated_trees::build {} {
             incr id
         }
     }
-    puts "register subtrees: $gates gates, [expr {$id - $gates}] stand-ins, $leaves leaves, $middles middle buffers"
+    variable gates_moved
+    variable gates_kept
+    variable gate_clones
+    puts "register subtrees: $gates gates ($gate_clones of them clones), [expr {$id - $gates}] stand-ins, $leaves leaves, $middles middle buffers"
+    variable gates_part
+    puts "register subtrees: $gates_moved gates moved to their registers, $gates_part part of the way, $gates_kept kept for their enables"
     return $roots
 }
 
@@ -283,4 +466,45 @@ proc gated_trees::size {} {
     set counts [dict create]
     foreach inst $buffers { dict incr counts [[$inst getMaster] getName] }
     puts "register subtrees: $resized size steps, buffers by size: $counts"
+}
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# Leaf and middle nets over their span bound, and subtree buffers over the
+# slew limit at the largest size, each named. The longest nets of each role
+# go to the report.
+proc gated_trees::check {report} {
+    variable buffers
+    set largest [lindex $::gated_buffer_sizes end]
+    set failures {}
+    set rows {}
+    foreach inst $buffers {
+        if {![regexp {_(leaf|mid|drv)(_\d+)?$} [$inst getName] -> role]} continue
+        set net [[$inst findITerm X] getNet]
+        set pins [lmap iterm [$net getITerms] {concat [pin_location $iterm] [list $iterm]}]
+        set length [span $pins]
+        set slew [load_slew $net]
+        lappend rows [list $role [$net getName] [[$inst getMaster] getName] [expr {[llength $pins] - 1}] $length $slew]
+        set bound [dict get [list leaf $::gated_leaf_span mid $::gated_middle_span drv $::gated_driver_span] $role]
+        if {$length > $bound} {
+            lappend failures [format "%s: span %.0f um over the %s bound of %.0f um" [$net getName] $length $role $bound]
+        }
+        if {[[$inst getMaster] getName] eq $largest && $slew > $::gated_slew_limit} {
+            lappend failures [format "%s: slew %.3f ns at the slow corner as %s, over %.3f ns" \
+                                  [$net getName] $slew $largest $::gated_slew_limit]
+        }
+    }
+    set handle [open $report w]
+    foreach role {leaf mid drv} {
+        set longest [lsort -real -decreasing -index 4 [lsearch -all -inline -index 0 $rows $role]]
+        puts $handle "$role nets: [llength $longest], longest:"
+        foreach row [lrange $longest 0 4] {
+            lassign $row role name master loads length slew
+            puts $handle [format "  %-28s %-14s %2d loads  %6.0f um  %.3f ns" $name $master $loads $length $slew]
+        }
+    }
+    foreach failure $failures { puts $handle "FAIL: $failure" }
+    close $handle
+    return $failures
 }

@@ -7,6 +7,7 @@ source flow/scripts/lib.tcl
 source flow/settings/place.tcl
 source flow/settings/route.tcl
 source flow/scripts/reroute.tcl
+source flow/scripts/shift_hold.tcl
 
 set stage_dir $flow_dir/repair
 file mkdir $stage_dir $report_dir
@@ -80,6 +81,7 @@ set driver_buffers [buffer_overloaded_drivers $report_dir/repair_electrical_left
 set setup_moves [expr {$round == 1 ? {} : {-skip_buffering}}]
 repair_timing -setup -setup_margin $post_setup_margin {*}$setup_moves
 repair_timing -hold -hold_margin $post_hold_margin -setup_margin $post_setup_margin
+lappend summary shift_hold_buffers [repair_shift_hold $post_hold_margin $post_setup_margin]
 legalize_changed
 lassign [route_changed $before] cells_changed nets_rerouted
 lappend summary repaired 1 buffers_sized $sized pin_buffers $pin_buffers driver_buffers $driver_buffers \

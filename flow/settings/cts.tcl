@@ -34,6 +34,25 @@ set gated_buffer_sizes      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set gated_slew_limit        0.120
 set stand_in_buffer         sg13g2_buf_4
 
+# Span bounds, as half perimeters, for a leaf net of 8 clock pins and a
+# middle net of 8 leaf inputs, derived in the plan. Clusters are halved
+# until they keep within the bound less the room that legalization takes.
+set gated_leaf_span         400.0
+set gated_middle_span       600.0
+set gated_driver_span       1200.0
+set gated_span_allowance    20.0
+
+# A clock gate moves to the centre of its registers, or the share of the
+# way there at which its enable keeps the margin before the tree. The
+# margin covers the subtree below the enable's launching registers, which
+# the gate's own clock does not pass (about 0.8 ns at the slow corner).
+set gate_move_slack         1.0
+set gate_move_shares        {1.0 0.5 0.25}
+
+# A gate's output drives its subtree driver over at most this wire, since
+# the gate has a single drive strength
+set gate_output_reach       200.0
+
 # ----------------------------------------------------------------------------
 # SRAM clock branch
 # ----------------------------------------------------------------------------
