@@ -217,6 +217,11 @@ foreach net [$block getNets] {
     set wire_cap [expr {$wire_cap + [$sta_net wire_capacitance $scene max]}]
     if {$activity ne ""} {
         set source [string map {\\ {}} [tree_source $net]]
+        # A clone of a clock gate shares its enable, so it takes the gate's
+        # activity when the activity file is older than the clone.
+        if {![info exists ::so::activity($source)]} {
+            regsub {_split\d+(\.GCLK)$} $source {\1} source
+        }
         if {![info exists ::so::activity($source)]} {
             fail "no workload activity for the clock source $source"
         }

@@ -447,6 +447,42 @@ proc gated_trees::load_slew {net} {
 # a slew over the limit at the slow corner. A larger leaf loads its middle
 # buffer more, so the rounds go on until no buffer changes.
 proc gated_trees::size {} {
+    for {set pass 0} {$pass < 3} {incr pass} {
+        size_up
+        if {![split_drivers]} break
+    }
+}
+
+# A driver that misses the limit at the largest size is split in two beside
+# its root, each half taking the middle buffers on one side, so the subtree
+# keeps its depth and the root's net stays short.
+proc gated_trees::split_drivers {} {
+    variable buffers
+    set largest [lindex $::gated_buffer_sizes end]
+    set split 0
+    foreach inst $buffers {
+        if {![regexp {^(clktree_\d+_drv)(_\d+)?$} [$inst getName] -> base]} continue
+        if {[[$inst getMaster] getName] ne $largest} continue
+        set net [[$inst findITerm X] getNet]
+        if {[load_slew $net] <= $::gated_slew_limit} continue
+        set loads [lmap iterm [$net getITerms] {
+            expr {[[$iterm getMTerm] getIoType] eq "INPUT" ? [concat [pin_location $iterm] [list $iterm]] : [continue]}
+        }]
+        if {[llength $loads] < 2} continue
+        set index 1
+        while {[[ord::get_db_block] findInst ${base}_$index] ne "NULL"} { incr index }
+        lassign [$inst getLocation] x y
+        set half [lindex [split $loads 2] 1]
+        set twin [add_buffer ${base}_$index $::gated_leaf_buffer $x $y [lmap item $half {lindex $item 2}]]
+        [$twin findITerm A] connect [[$inst findITerm A] getNet]
+        $inst swapMaster [[ord::get_db] findMaster $::gated_leaf_buffer]
+        incr split
+    }
+    if {$split} { puts "register subtrees: $split drivers split in two" }
+    return $split
+}
+
+proc gated_trees::size_up {} {
     variable buffers
     set sizes $::gated_buffer_sizes
     set resized 0

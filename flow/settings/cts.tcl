@@ -39,7 +39,7 @@ set stand_in_buffer         sg13g2_buf_4
 # until they keep within the bound less the room that legalization takes.
 set gated_leaf_span         400.0
 set gated_middle_span       600.0
-set gated_driver_span       1200.0
+set gated_driver_span       1400.0
 set gated_span_allowance    20.0
 
 # A clock gate moves to the centre of its registers, or the share of the

@@ -30,10 +30,14 @@ set layer_adjustments {
 # the channels with their own leaves, and left an overflow of 2 to 4 in the
 # mouth of the east channel between the third and fourth way's odd macros
 # after 50 iterations with 0.10 held back on Metal3 (trials K8 to K13).
+# Bounded subtrees and cloned gates bring more clock nets below the SRAM
+# pin edges, and left one vertical overflow on Metal4 under the third way's
+# odd macro after 50 iterations (trial K26), with Metal4 at 13% of its
+# capacity over the core, so Metal4 holds back as little as Metal3.
 set grt_layer_adjustments {
     Metal2    0.35
     Metal3    0.05
-    Metal4    0.10
+    Metal4    0.05
     Metal5    0.05
     TopMetal1 0.10
 }
