@@ -395,7 +395,14 @@ before it. A gate whose enable keeps less than 1.0 ns of setup slack before
 the tree therefore moves half way, then a quarter of the way, and else
 stays at its placed location and takes back its clones' registers. The
 driver of a gate stands toward the centre of its middle buffers, at most
-200 um of wire from the gate, which has a single drive strength.
+200 um of wire from the gate, which has a single drive strength. A driver
+that misses the slew limit as an ``sg13g2_buf_16`` is split in two beside
+the root, each half taking the middle buffers on one side, which keeps the
+depth and adds no top-tree sink. The top tree's H-tree takes one more level,
+about 32 more ``sg13g2_buf_16`` at the full clock rate, once ``clk`` has
+more than 128 sinks: with a driver bound of 1,200 um the clones brought
+130 sinks and 4.27 mW of clock power on the estimate (trial K26), and with
+1,400 um and split drivers 109 sinks and 3.45 mW (trial K30).
 
 The bounds follow from the slew limit of 120 ps at the slow corner on the
 placement estimate and the capacitance at which each buffer size reaches
@@ -429,8 +436,9 @@ its wire 10% higher.
    middle  600 um   the densest, 135 fF of wire plus 68 fF of pins, is
                     217 fF with the ECO's 10%, within the ``sg13g2_buf_16``
                     limit
-   driver  1200 um  on the registers' spread; a driver has 2 to 8 loads and
-                    the stage's slew check at the largest size binds
+   driver  1400 um  on the registers' spread, where a gate is cloned; a
+                    driver over the limit is split, and the stage's slew
+                    check at the largest size binds
    ======  =======  =========================================================
 
 Every subtree buffer starts as an ``sg13g2_buf_4`` and is sized up, one

@@ -31,14 +31,17 @@ set layer_adjustments {
 # mouth of the east channel between the third and fourth way's odd macros
 # after 50 iterations with 0.10 held back on Metal3 (trials K8 to K13).
 # Bounded subtrees and cloned gates bring more clock nets below the SRAM
-# pin edges, and left one vertical overflow on Metal4 under the third way's
-# odd macro after 50 iterations (trial K26), with Metal4 at 13% of its
-# capacity over the core, so Metal4 holds back as little as Metal3.
+# pin edges. With 5% held back on Metal4 and Metal5, one horizontal Metal5
+# overflow stayed at x 1,584 um at the lower edge of the channel between the
+# third and fourth way's odd macros after 50 iterations, and after 79 of
+# 100 (trials K30, K31), where a gcell carries 23 tracks. Metal4 and Metal5
+# carry 12% and 7% of their capacity over the core, so Metal4 holds back as
+# little as Metal3 and Metal5 nothing, which routes in 11 iterations (K32).
 set grt_layer_adjustments {
     Metal2    0.35
     Metal3    0.05
     Metal4    0.05
-    Metal5    0.05
+    Metal5    0.00
     TopMetal1 0.10
 }
 set macro_layer_adjustment    0.5
