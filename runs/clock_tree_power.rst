@@ -150,3 +150,111 @@ K15 went into release run R5.
     with SRAM input pins alone among its electrical misses.
 
 K18 is the clock tree of release 2.0 (plan section 10).
+
+4 Bounded subtrees for release 2.1
+==================================
+
+Release 2.0's ECO level failed on two clock pins whose leaf,
+``clktree_4_leaf_19``, spanned 1,382 um (plan section 10.2). Trials K20 to
+K32 ran the clock tree stage, and the global route stage where the tree
+passed, on R5's placed database at commits 5e32469 to 0a56d1a and their
+working copies, with 4 or 8 threads (K20 to K30) and 7 or 8 (K31, K32).
+The clock figures are ``make clock-report``'s on the clock tree stage's
+database at the typical corner, on the placement estimate and with the
+activity of release run R9. The new report gives K18's figures again to
+the figure: 94, 392 and 609 buffers, 22.50 and 44.59 pF, 2.97 mW.
+
+.. table:: Trials of the bounded subtrees (clock tree stage)
+
+   =====  ============================================  ======  =====  =======  =====  =======  =====  ===========
+   trial  change                                        gates   clk    setup /  clock  longest  hold   result
+                                                        and     top    hold ns  mW     leaf /   cells
+                                                        clones  sinks                  mid um
+   =====  ============================================  ======  =====  =======  =====  =======  =====  ===========
+   K18    release 2.0                                   100     96     +0.013   2.97   1,382 /  11     ECO clock
+                                                                       +0.032          1,412           slew miss
+   K20    leaf bound 400 um, middle 600 um, gates at    100     .      +0.026   .      376 /    .      7 drivers
+          the centre of their registers                                +0.031          589             over 120 ps
+   K21    K20, gates cloned beyond 1,000 um             146     .      -0.643   .      376 /    .      enable
+                                                                       .               589             misses
+   K22    K21, enable nets repaired, a gate under       123     .      +0.135   .      376 /    131    1 driver
+          1.0 ns kept, bound 1,200 um                                  +0.030          589             of 1,699 um
+   K24    K22, enable margin 0.25 ns                    132     .      -0.324   .      .        .      enable
+                                                                       .                               misses
+   K25    K22, gates moved part of the way              132     .      +0.098   .      376 /    12     1 driver
+                                                                       +0.034          589             0.124 ns
+   K26    K25, driver at most 200 um from its gate      132     130    +0.101   4.27   371 /    103    5-level
+                                                                       +0.030          530             top tree
+   K27    K26, hold repair in ``shift``                 132     130    +0.101   4.27   371 /    137    as K26
+                                                                       +0.030          530
+   K28    K27, driver bound 1,400 um                    113     109    +0.093   3.43   371 /    116    4 drivers
+                                                                       +0.030          530             over 120 ps
+   K29    K27, top-tree cluster size 10                 132     130    as K27   .      .        .      same tree
+   K30    K28, a driver over the limit split in two     113     109    +0.093   3.45   371 /    119    passes
+                                                                       +0.030          530
+   =====  ============================================  ======  =====  =======  =====  =======  =====  ===========
+
+Setup is at the slow corner and hold at the fast corner after the stage's
+repairs. The longest nets are half perimeters from the stage's subtree
+report. Dots mark figures that were not taken.
+
+.. table:: Global route of the trials
+
+   =====  ===========================================  =========  ==========  ==============================
+   trial  clock tree and setting                       setup ns   iterations  overflow
+   =====  ===========================================  =========  ==========  ==============================
+   K22    K22                                          -0.403     10          0
+   K25    K25                                          -0.617     48          0
+   K26    K26                                          .          50          1, Metal4, x 1,591 um
+   K26b   K26, 5% on Metal4                            .          50          3, Metal5, x 1,584 um
+   K30    K30, 5% on Metal4                            .          50          1, Metal5, x 1,584 um
+   K31    K30, 100 iterations                          -0.932     79          0
+   K32    K30, nothing held back on Metal5             -0.336     11          0
+   =====  ===========================================  =========  ==========  ==============================
+
+5 What the bounded trials showed
+================================
+
+1. Halving a cluster until it keeps within the bound takes the longest leaf
+   from 1,382 um to 376 um and the longest middle net from 1,412 um to
+   589 um, for 40 more leaves and 28 more middle buffers (K20). The drivers
+   were then the long nets: up to 1,699 um below the stream buffer gates,
+   whose 156 registers each spread over the spine.
+2. Moving every gate to its registers without looking at the enable (K21)
+   left the key slot gates at -0.643 ns after the tree, because the enable
+   nets had no buffers for the new places and the gate's clock passes none
+   of the subtree's three stages that its enable's launching registers
+   pass. Repairing the enable nets after the move and keeping a gate that
+   then has less than 1.0 ns before the tree (K22) gave +0.135 ns, but a
+   kept stream buffer gate left one driver net of 1,699 um. A margin of
+   0.25 ns (K24) left -0.324 ns at the fill buffer gates, so the margin
+   stays at 1.0 ns and gates that miss it move half or a quarter of the
+   way (K25).
+3. A gate moved part of the way left its driver 0.124 ns as an
+   ``sg13g2_buf_16``; K26 stands the driver up to 200 um toward its middle
+   buffers and passes every check. Its clones, 32 at a bound of 1,200 um,
+   took ``clk`` to 130 top-tree sinks. The tool's H-tree then takes five
+   levels (67 ``sg13g2_buf_16`` at the full clock rate against K18's 30),
+   and the clock power estimate rose to 4.27 mW, over the goal of 4.0 mW.
+   A larger top-tree cluster size changed nothing (K29).
+4. A driver bound of 1,400 um (K28) took the clones to 13, the sinks to 109
+   and the clock power to 3.43 mW, but four drivers read 0.122 to 0.133 ns
+   as ``sg13g2_buf_16``. K30 splits such a driver in two beside its root,
+   which keeps the subtree's depth, and passes at 3.45 mW.
+5. More clock nets below the SRAM pin edges left one overflow at the mouth
+   of the east channel between the third and fourth way's odd macros, on
+   Metal4 and then on Metal5 (K26, K30), which 100 iterations did not clear
+   in 79 (K31). Metal5 carries 7% of its capacity over the core, and with
+   nothing held back there global route ends without overflow after 11
+   iterations (K32).
+6. Global route's worst path in K22 to K32 is the fill data from
+   ``u_miss_seq.halfword_valid[7]_reg`` through a chain of ten
+   ``sg13g2_buf_1`` and ``sg13g2_buf_2`` from placement to the ``A_DIN``
+   pins of the odd data macros, -0.336 ns in K32 against release 2.0's
+   worst of -0.034 ns. The post-route repair rounds rebuffer and size it
+   (release run R8 took -0.272 ns to +0.073 ns).
+7. The shift-mode hold repair (K27) inserted 34 buffers and took the
+   worst hold from ``phy_clk`` to ``clk`` in ``shift`` from -0.273 ns to
+   +0.039 ns, with the functional constraints read back unchanged.
+
+K30's tree with K32's global route settings went into release run R11.
