@@ -181,11 +181,13 @@ grt: cts
 # Clock cells, clock pin slew, register clock arrivals, slack and the
 # subtree nets of a stage's database, one OpenROAD session per corner, since
 # figures of several loaded corners mix. ACTIVITY, the activity file of a
-# sign-off run, adds the workload power at the typical corner.
-CLOCK_DB      ?= $(CTS_DB)
-CLOCK_REPORT  ?= $(FLOW_DIR)/reports/clock_$(basename $(notdir $(CLOCK_DB))).rpt
-CLOCK_CORNERS := typical slow fast
-ACTIVITY      ?=
+# sign-off run, adds the workload power at the typical corner, and
+# CLOCK_SPEF_DIR, a sign-off run's parasitics folder, its extraction.
+CLOCK_DB       ?= $(CTS_DB)
+CLOCK_REPORT   ?= $(FLOW_DIR)/reports/clock_$(basename $(notdir $(CLOCK_DB))).rpt
+CLOCK_CORNERS  := typical slow fast
+ACTIVITY       ?=
+CLOCK_SPEF_DIR ?=
 
 .PHONY: clock-report clock-report-selftest
 clock-report:
@@ -193,7 +195,7 @@ clock-report:
 	mkdir -p $(dir $(CLOCK_REPORT))
 	rm -f $(CLOCK_REPORT)
 	for corner in $(CLOCK_CORNERS); do \
-	    CLOCK_DB=$(CLOCK_DB) CLOCK_PART=$(CLOCK_REPORT).$$corner CLOCK_CORNER=$$corner ACTIVITY=$(ACTIVITY) \
+	    CLOCK_DB=$(CLOCK_DB) CLOCK_PART=$(CLOCK_REPORT).$$corner CLOCK_CORNER=$$corner ACTIVITY=$(ACTIVITY) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
 	        $(OPENROAD) flow/scripts/clock_report.tcl || exit 1; \
 	done
 	cat $(addprefix $(CLOCK_REPORT).,$(CLOCK_CORNERS)) > $(CLOCK_REPORT)
@@ -228,6 +230,14 @@ clock-report-selftest:
 	@grep -qF -- "FAIL: no global route overflow" $(CHECKS_DIR)/clock_report_no_overflow.log \
 	    || { echo "clock_report_no_overflow: stopped without 'FAIL: no global route overflow'"; exit 1; }
 	@echo "clock_report_no_overflow: failed as expected"
+	@if CLOCK_DB=$(CLOCK_DB) CLOCK_PART=$(CHECKS_DIR)/clock_report_no_spef.rpt CLOCK_CORNER=slow \
+	    CLOCK_SPEF_DIR=$(CHECKS_DIR)/clock_report_no_spef $(OPENROAD) flow/scripts/clock_report.tcl \
+	    > $(CHECKS_DIR)/clock_report_no_spef.log 2>&1; then \
+	    echo "clock_report_no_spef: the report passed without its extracted parasitics"; exit 1; \
+	fi
+	@grep -qF -- "FAIL: no extracted parasitics" $(CHECKS_DIR)/clock_report_no_spef.log \
+	    || { echo "clock_report_no_spef: stopped without 'FAIL: no extracted parasitics'"; exit 1; }
+	@echo "clock_report_no_spef: failed as expected"
 
 # ----------------------------------------------------------------------------
 # Detailed route

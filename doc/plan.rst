@@ -464,7 +464,8 @@ typical corner under 137 ps (150 / 1.092) to leave the ECO its room.
 -----------------------------
 
 The tool's tree builder builds the top tree from the port to the clock gates
-and stand-ins (96 sinks on ``clk``, 11 on ``phy_clk``), with ``sg13g2_buf_4``
+and stand-ins (109 sinks on ``clk`` and 11 on ``phy_clk`` in release 2.1,
+96 and 11 in release 2.0), with ``sg13g2_buf_4``
 leaves and ``sg13g2_buf_16`` for the long branches. It is told not to pad
 the branches for the delay below the gates (``-no_insertion_delay``), since
 every subtree has the same depth. The subtree nets are kept from the
@@ -482,15 +483,18 @@ while the advance lies beyond the tolerance of 0.1 ns, because one
 ``sg13g2_buf_4`` moves it by about 0.13 ns. In trial K18 the branch hangs on
 the root buffer's output with 0.798 ns, and 0.807 ns once the tree is
 repaired, which keeps the advance of review finding DR10 without any delay
-buffer. Trial K15 hung it on a first-level net (0.731 ns).
+buffer. Trial K15 hung it on a first-level net (0.731 ns). In release run
+R11 the branch again hangs on the root buffer's output, with 0.798 ns after
+the tree.
 
 10.4 Capacitance and power
 --------------------------
 
-Release 1.2's tree and that of release 2.0 (trial K18) compare as given
-below, on the placement estimate at the typical corner after the clock tree
-stage, with the workload activity of release run R4 (``make
-clock-report``). Clock power is that of the clock buffers and gates, as the
+Release 1.2's tree and those of release 2.0 (trial K18) and release 2.1
+(trial K30) compare as given below, on the placement estimate at the
+typical corner after the clock tree stage, with the workload activity of
+release run R4 (R9 for release 2.1, which gives release 2.0's 2.97 mW
+again) from ``make clock-report``. Clock power is that of the clock buffers and gates, as the
 sign-off power check counts it. The README gives the signed-off figures.
 The same report gives the five longest leaf, middle and driver nets of the
 register subtrees, and at the typical, slow and fast corners, each read in
@@ -500,18 +504,27 @@ database it times the routes and reads the stage's overflow from its log.
 
 .. table:: Clock network after the clock tree stage
 
-   ===================================  ===============  ===============
-   figure                               release 1.2      release 2.0
-   ===================================  ===============  ===============
-   clock buffers                        1,571            1,095
-   ``sg13g2_buf_16``                    1,491            94
-   ``sg13g2_buf_8``                     5                392
-   ``sg13g2_buf_4``                     75               609
-   clock pin capacitance                41.3 pF          22.5 pF
-   clock wire capacitance               48.5 pF          44.6 pF
-   clock power, estimate                6.55 mW          2.97 mW
-   block power, estimate                21.05 mW         17.46 mW
-   ===================================  ===============  ===============
+   ===================================  ===============  ===============  ===============
+   figure                               release 1.2      release 2.0      release 2.1
+   ===================================  ===============  ===============  ===============
+   clock buffers                        1,571            1,095            1,224
+   ``sg13g2_buf_16``                    1,491            94               66
+   ``sg13g2_buf_8``                     5                392              414
+   ``sg13g2_buf_4``                     75               609              744
+   clock gates and clones               100              100              113
+   clock pin capacitance                41.3 pF          22.5 pF          22.8 pF
+   clock wire capacitance               48.5 pF          44.6 pF          43.2 pF
+   clock power, estimate                6.55 mW          2.97 mW          3.45 mW
+   block power, estimate                21.05 mW         17.46 mW         17.96 mW
+   ===================================  ===============  ===============  ===============
+
+Release 2.1 (trial K30, release run R11) spends 0.48 mW more than release
+2.0 on the estimate: 0.36 mW in the top tree, whose 38 ``sg13g2_buf_16``
+against 30 serve 109 sinks on ``clk`` against 96, 0.03 mW in the 13 gate
+clones, 0.04 mW in the drivers and 0.03 mW in the useful-skew buffers. The
+bounded leaves and middle buffers take about what release 2.0's did
+(1.15 against 1.16 mW), since shorter nets make up for 40 more leaves and
+28 more middle buffers.
 
 10.5 The buffers of release 1.2
 -------------------------------

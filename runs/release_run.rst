@@ -548,7 +548,56 @@ the tree and 143.0 ps at the typical corner on the frozen level. The ECO's
 fix belongs to the frozen level, which would have to bound the span of a
 cluster, and needs a new release run; signoff/pending lists the miss.
 
-10 Not run or not checked
+10 Release run R11 (release 2.1)
+================================
+
+R11 ran ``make signoff RECORD=1 CORES=0-7 THREADS=8 ECO_CORES=7-14
+ECO_THREADS=8`` at commit 0a56d1a on a clean clone with an empty build
+folder, from 03:17 with no stop, no continued folder and no copy. It brings
+the register subtrees bounded in span, the gate moves, clones and split
+drivers (plan section 10.2, trials K20 to K32 of the clock tree record),
+the fourth form of the shift SDC with hold repair in ``shift`` (hand-off
+views record, section 10) and global route with nothing held back on
+Metal5.
+
+.. table:: Stage times of R11
+
+   ==============  ======  ==============  ======
+   stage           time    stage           time
+   ==============  ======  ==============  ======
+   synthesis       43 s    repair round 1  609 s
+   global place    193 s   repair round 2  304 s
+   detailed place  618 s   repair round 3  259 s
+   clock tree      354 s   antennas        284 s
+   global route    254 s   finish          110 s
+   detailed route  1643 s  stream          22 s
+   ==============  ======  ==============  ======
+
+The clock tree and global route stages gave trial K30's and K32's reports
+to the figure: 113 clock gates with 13 clones, 109 top-tree sinks on
+``clk``, setup +0.093 ns and hold +0.030 ns after the tree, 25 hold buffers
+in ``shift``, and global route without overflow after 11 iterations at
+-0.336 ns. Detailed routing ended with no violation. The first repair round
+started at -0.193 ns, so the extracted routes came out 0.143 ns better than
+global route's estimate, within the plan's 0.2 ns (R8: 0.238 ns). The
+rounds added 19, 2 and 0 hold buffers in ``shift`` and took setup to
++0.105 ns at the slow corner after the third round.
+
+- Frozen level: **SIGNOFF PASS** (30 passed; frozen, levels, faults not
+  applicable; record written), with DRC in 2,424 s. Setup +0.108 ns at the
+  slow corner in ``func`` (``u_aes.key_word[18]_reg`` to
+  ``aes_keystream[231]_reg``), +25.098 ns in ``shift``, hold +0.080 ns at
+  the fast corner in both modes, with the clocks' crossings timed for hold
+  in ``shift``. Power 18.20 mW, 3.60 mW of it in the clock network and
+  6.46 mW in the SRAMs, against goals of 18.6 and 4.0 mW. Clock-pin slew
+  100.3 ps at the typical corner (``ahbs_hrdata[26]_reg/CLK``), 0.93 mV of
+  static drop. The own checks passed, each with its bad cases: floorplan
+  (56.30%, 9 macros, 242 ports, chains of 8 x 581 and 242 flops), scan
+  shift of all nine chains, 537 hold cells (0.582% of the cell area), and
+  the four-state reset run (88 output bits).
+- ECO level: ECO_RESULT
+
+11 Not run or not checked
 =========================
 
 - Release 2.0 has no single run from an empty build folder to the end:

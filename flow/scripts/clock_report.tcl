@@ -83,7 +83,14 @@ source flow/settings/layer_rc.tcl
 
 set block [ord::get_db_block]
 set scene [sta::find_scene $corner]
-if {$routed} {
+set spef_dir [expr {[info exists ::env(CLOCK_SPEF_DIR)] ? $::env(CLOCK_SPEF_DIR) : ""}]
+if {$spef_dir ne ""} {
+    set spef [file join $spef_dir [dict get {typical typ_1p20V_25C slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].spef]
+    if {![file isfile $spef]} { fail "no extracted parasitics $spef" }
+    tee -quiet -variable spef_log [list read_spef $spef]
+    if {[regexp -nocase {error} $spef_log]} { fail "$spef: [string trim $spef_log]" }
+    set parasitics "extracted ($spef)"
+} elseif {$routed} {
     set guided 0
     foreach net [$block getNets] {
         if {[llength [$net getGuides]]} { set guided 1; break }
@@ -133,8 +140,28 @@ foreach net [$block getNets] {
     }
 }
 if {!$clock_pins} { fail "no register, clock gate or SRAM clock pin on a clock net" }
+
+# Register clock pins alone, as the sign-off's clock slew check counts them
+set register_slew -1.0
+set register_pin ""
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [$master getName] eq $::clock_gate_cell} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set vertex [lindex [[get_pins "[$inst getName]/CLK"] vertices] 0]
+    foreach edge {rise fall} {
+        set slew [sta::time_sta_ui [$vertex slew $edge max]]
+        if {$slew > $register_slew} {
+            set register_slew $slew
+            set register_pin "[$inst getName]/CLK"
+        }
+    }
+}
+if {$register_pin eq ""} { fail "no register clock pin" }
 figure clock_pins $clock_pins
 figure clock_pin_slew_ns [format "%.3f  %s" $worst_slew [string map {\\ {}} $worst_pin]]
+figure register_clock_pin_slew_ns [format "%.3f  %s" $register_slew [string map {\\ {}} $register_pin]]
 
 # ----------------------------------------------------------------------------
 # Register clock arrivals
