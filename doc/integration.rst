@@ -102,19 +102,20 @@ The block's clock network adds its own delay from each clock pin to the
 registers. The port budgets count from the mean register arrival, and the
 timing models carry that delay, so the chip's clock tree balances to the
 block's clock pins with the latencies below, from the sign-off of release
-run R9 (frozen level).
+run R11 (frozen level).
 
 .. table:: Mean register clock arrival after the block's clock pin
 
    ===========  ===========  ===========  ===========
    clock        slow         typical      fast
    ===========  ===========  ===========  ===========
-   ``clk``      1.938 ns     1.212 ns     0.799 ns
-   ``phy_clk``  1.207 ns     0.744 ns     0.484 ns
+   ``clk``      2.108 ns     1.305 ns     0.851 ns
+   ``phy_clk``  1.168 ns     0.721 ns     0.470 ns
    ===========  ===========  ===========  ===========
 
-Release 1.2's ``clk`` arrival was 2.089 ns at the slow corner, so a chip
-tree balanced to release 1.2 must be balanced again.
+Release 2.0's ``clk`` arrival was 1.938 ns and release 1.2's 2.089 ns at
+the slow corner, so a chip tree balanced to an earlier release must be
+balanced again.
 
 4 Resets
 ========
@@ -145,7 +146,7 @@ The block holds nine scan chains of ``sg13g2_sdfrbpq_1`` flops, stitched by
 location after global placement. Each ``scan_in`` and ``scan_out`` has its
 own buffer at the pin. Shift runs at 25 MHz (40 ns) on both clocks with
 ``scan_en`` high, which opens every clock gate. The chains are stitched
-before the clock tree, so those of release run R9 are release 1.2's, as
+before the clock tree, so those of release run R11 are release 1.2's, as
 given in the table below.
 
 .. table:: Scan chains
@@ -298,26 +299,23 @@ delay gate, so none is replaced. The ECO adds repair buffers (among them a
 buffer at each weak driver on a long route and buffers at SRAM input and
 output pins) and resizes cells. It keeps the clock tree, the macros, pins
 and pin order, and needs no hold cell. Its method and figures are in plan
-section 14. In release run R10 it changed 0.685% of the instances and met
-setup by +0.230 ns and hold by +0.066 ns on the updated kit, but two clock
-pins reach 156.16 ps at the typical corner against 150 ps, so the ECO level
-is not signed off (section 8). Its views carry the same pins and outline as
+section 14. In release run R11 it changed 0.861% of the instances (the
+sign-off's count), met setup by +0.132 ns and hold by +0.063 ns on the
+updated kit, kept the clock edges at 107.5 ps against 150 ps, and both
+levels are signed off. Its views carry the same pins and outline as
 the frozen level's; the chip takes the ECO level's views once the updated
 kit is its own.
 
 8 Known misses
 ==============
 
-The frozen level is signed off in release run R9. The ECO level of release
-run R10 misses one limit, and the points below are what the chip must still
-check:
+Both levels are signed off in release run R11. The points below are what
+the chip must still check:
 
-- On the ECO level, the clock pins of ``u_ahbc.buffer_tag[33]_reg`` and of
-  one other register of the code port's stream buffer see 156.16 ps edges
-  at the typical corner with the updated kit, against the specification's
-  150 ps. Their hold and setup are met with those edges in the block's own
-  timing, but a chip that holds every clock pin to 150 ps will see them.
-
+- The clock pins of the clock gates, which the block's clock-edge check
+  does not count, see edges of up to 213 ps (frozen level) and 225 ps (ECO
+  level) at the typical corner. A chip that holds every clock pin inside
+  the block to 150 ps will see them.
 - The installed ``check_antennas`` does not read the block's metal and cut
   areas behind a pin (section 6), and the abstract gives no cumulative ratio
   inside the block (``ANTENNAMAXAREACAR``). A chip checked with OpenROAD
@@ -329,10 +327,12 @@ check:
   hold arcs are scalars, so the chip's input transition does not reach
   them.
 - Hold between the two domains in test rests on the skew between the test
-  clock at the two pins (section 3). The window was derived on release run
-  R9's frozen level before the flow repaired hold in ``shift``, and the
-  release run of the adopted ``shift`` SDC has not been made yet.
-  ``test_mode`` is not read and has no arc in either mode.
+  clock at the two pins (section 3). The window of 0 to 0.43 ns was derived
+  on release run R9's frozen level before the flow repaired hold in
+  ``shift``. R11, built with that repair, leaves 0.081 ns of hold from
+  ``phy_clk`` into ``clk`` and 0.490 ns the other way in the flow's own
+  timing, so the window holds with room. ``test_mode`` is not read and has
+  no arc in either mode.
 - The ``shift`` SDC holds ``rst_n`` high but leaves ``phy_rst_n`` free, so
   the ``shift`` models carry the recovery and removal of ``phy_rst_n``
   against ``phy_clk``, although section 4 asks the chip to hold both resets
@@ -344,5 +344,6 @@ check:
   of the frozen level (one of the ECO level) at cumulative ratios of 200.24
   to 200.76 against 200, on nets without a diode, in release runs R3 and
   R4; the kit's own deck and the sign-off command pass them (run record of
-  the release runs, section 7). It was not run on release 2.0's GDS. A
+  the release runs, section 7). It was not run on the GDS of release 2.0 or
+  2.1. A
   chip that runs such a deck on its own GDS may see such gates.

@@ -595,7 +595,47 @@ rounds added 19, 2 and 0 hold buffers in ``shift`` and took setup to
   (56.30%, 9 macros, 242 ports, chains of 8 x 581 and 242 flops), scan
   shift of all nine chains, 537 hold cells (0.582% of the cell area), and
   the four-state reset run (88 output bits).
-- ECO level: ECO_RESULT
+- ECO level: **SIGNOFF PASS** (31 passed; levels, faults not
+  applicable; record written), with DRC in 2,512 s. The first ECO round
+  started at -0.413 ns at the slow corner on the updated kit and ended at
+  +0.143 ns, the second started at -0.022 ns; neither sized a clock buffer
+  nor found a hold miss in ``shift``. Setup +0.132 ns at the slow corner in
+  ``func`` (``ahbc_haddr[11]`` to ``ahbc_hrdata[22]_reg``), +25.099 ns in
+  ``shift``, hold +0.063 ns at the fast corner, 0.98 mV of static drop.
+  Power 18.60 mW, 3.74 mW of it in the clock network, against goals of 19.0
+  and 4.1 mW. Clock-pin slew 107.5 ps at the typical corner, 7.1% over the
+  frozen level's. The frozen check passed with no exception. The own checks
+  passed, each with its bad cases: floorplan (56.41%), scan shift, reset
+  run, the kit test with its four bad kits and the census checks with their
+  five (0.906% of the instances changed; no banned cell; 538 hold cells,
+  0.583%; no pin or macro changed). The sign-off counts 0.861% (155 added,
+  186 resized, 51 moved).
+
+``make signoff`` ended with status 0 at 06:04, 166 minutes after the
+start.
+
+.. table:: Clock-pin slew at the registers (``make clock-report`` on the sign-off's extraction)
+
+   =============  =========  =========  =========  =========
+   corner         R9         R11        R10 ECO    R11 ECO
+   =============  =========  =========  =========  =========
+   slow           194 ps     165 ps     211 ps     171 ps
+   typical        143 ps     100 ps     156 ps     107 ps
+   fast           112 ps     62 ps      122 ps     66 ps
+   =============  =========  =========  =========  =========
+
+10.1 Release bars
+-----------------
+
+``signoff run --release`` on R11's frozen level, with its own output
+folder, gave **SIGNOFF PASS** (31 passed, among them the record compared
+with R11's rows; frozen, levels, faults not applicable). A first run on the
+ECO level was started while R11's ECO sign-off still ran and had not yet
+written its rows, so it compared the ECO figures with release 2.0's and
+failed on the record alone (exceptions 9 against 14, excepted endpoints
+1,798 against 3,590, power 18.601 against 17.971 mW, changed cells 0.861%
+against 0.680%); its 31 other checks passed. RELEASE_ECO2
+
 
 11 Not run or not checked
 =========================
@@ -608,9 +648,18 @@ rounds added 19, 2 and 0 hold buffers in ``shift`` and took setup to
 - R5's DRC and ECO sign-off and R6 to R8's sign-offs did not run.
 - R9 and R10 were not run with ``signoff run --release``; signoff/pending
   holds the ECO level's two clock-slew rows.
-- The stricter antenna deck of section 7 was not run on R9's or R10's GDS.
-- The workload report (run W1) was not run again on R9's final netlist;
-  the RTL and therefore the enable rates are unchanged.
+- The stricter antenna deck of section 7 was not run on the GDS of R9,
+  R10 or R11.
+- The workload report (run W1) was not run again on R9's or R11's final
+  netlist; the RTL and therefore the enable rates are unchanged, and the
+  gate clones share their gates' enables.
+- R11's own clock slew figures at the slow and fast corners come from
+  ``make clock-report`` on the sign-off's extracted parasitics; the
+  sign-off judges the typical corner alone.
+- While R11's detailed routing ran, ``make clock-report`` read
+  R11's clock tree and global route databases with the stage check, writing
+  its reports outside the build folder. The pictures and the reports on the
+  final databases were made after ``make signoff`` had ended.
 
 - R1's ECO sign-off was stopped while it ran the rounds again; R1 has no ECO
   verdict.

@@ -172,6 +172,17 @@ Areas are standard-cell areas without macros (1,294,000 um2).
    R10   21348b6   ECO level on R9's  +0.230     0.000      +0.066     0         0      .           56.2%   release 2.0's ECO level with the SRAM
                    database, whole    (extr.)    (extr.)    (extr.)                                         output guard: 0.685% changed, 17.97 mW
                    sign-off                                                                                 (clock 3.14 mW); clock edges 156.16 ps
+   K22   5e32469   global route       -0.403     .          +0.030     0         .      .           56.2%   bounded subtrees, enable-kept gates
+                   after clock tree                                                                         (clock tree record, section 4)
+   K26   2a1d385   global route       .          .          .          1         .      .           .       driver 200 um from its gate; 130 top-tree
+                   after clock tree                                                                         sinks, 4.27 mW on the estimate
+   K30   b4b62bc   global route       .          .          .          1         .      .           56.1%   driver bound 1,400 um, split drivers;
+                   after clock tree                                                                         109 sinks, 3.45 mW; Metal5 overflow
+   K32   0a56d1a   global route       -0.336     -1.712     +0.031     0         .      .           56.2%   K30 with nothing held back on Metal5;
+                   after clock tree                                                                         11 iterations
+   R11   0a56d1a   GDS, both levels,  +0.108     0.000      +0.080     0         0      676,359     56.3%   release 2.1 from an empty folder: frozen
+                   whole sign-off     (extr.)    (extr.)    (extr.)                                         level signed off, 18.20 mW (clock
+                                                                                                            3.60 mW); ECO level ECO_ROW
    ====  ========  =================  =========  =========  =========  ========  =====  ==========  ======  =========================================
 
 2 Function runs
@@ -262,8 +273,8 @@ column says otherwise. Each has a record in this folder.
                                                    2,088 s; own checks pass
    S3    f2c90b4   R9, frozen level,     FAIL      slack (shift hold -0.142 ns slow, -0.111 ns fast, 7 to 8
                    timing and crossing             synchronizer inputs from phy_clk into clk) with both
-                   groups only                     clocks timed as one test clock; not committed, the third
-                                                   form of the shift SDC stays
+                   groups only                     clocks timed as one test clock; the fourth form of the
+                                                   shift SDC, adopted with hold repair in shift for R11
    ====  ========  ====================  ========  ==========================================================
 
 4 Records
@@ -279,4 +290,4 @@ path after routing" (G1 to G3), "Run record: hand-off views and their
 timing check" (V1 to V15, S3), "Run record: release runs R1 to R4 of both
 levels" (G4, G5, E2, R1, R2, E3 to E5, R3, R3b, R4), "Run record: clock
 gate and SRAM activity in the workload" (W1) and "Run record: clock trees
-planned for power" (K1 to K18). The ECO run E1 is described in plan section 14.
+planned for power" (K1 to K32). The ECO run E1 is described in plan section 14.

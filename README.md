@@ -10,144 +10,154 @@ commands arrive as packets on a 32-bit configuration stream.
 
 ![Routed design](doc/images/awasa_xip_final.png)
 
-The picture shows the streamed GDS of the frozen level from release run R9
-(commit 73408ca): eight data macros in two columns, the tag macro at the
+The picture shows the streamed GDS of the frozen level from release run R11
+(commit 0a56d1a): eight data macros in two columns, the tag macro at the
 south end of the spine, the logic in the spine and the north band below the
 AHB and configuration pins, and the TopMetal1 and Metal5 supply stripes over
 everything.
 
 ![Clock network](doc/images/awasa_xip_clock_tree.png)
 
-The second picture draws R9's clock network over Metal1, TopMetal1 and the
+The second picture draws R11's clock network over Metal1, TopMetal1 and the
 SRAM outlines, one straight line from each clock driver to each of its
 loads: red for the top tree from the port to the clock gates and
 stand-ins, blue for the subtree drivers and middle buffers, thin green for
 the leaves to the registers, violet for the SRAM branch and orange for the
 useful-skew buffers, with dark-red squares on the clock gates and
-stand-ins (plan section 10). The long blue lines are the drivers of gates
-whose registers spread along the spine.
+stand-ins (plan section 10). Since release 2.1 no leaf spans more than
+400 um and no middle net more than 600 um (half perimeter at the clock tree
+stage), and gates whose registers spread along the spine are cloned.
 
-**Status.** Release 2.0 rebuilds the clock network for power (plan section
-10), times `scan_en` in the `shift` mode and sets power goals in both
-levels' sign-off configurations.
+**Status.** Release 2.1 bounds the register clock subtrees in span, moves
+and clones clock gates toward their registers (plan section 10.2), times
+the PHY domain's scan enables with one test clock on both clock pins and
+repairs hold in `shift` (integration notes, section 3), and was built in one
+run from an empty build folder.
 
-- The frozen level `awasa_xip` is **signed off: SIGNOFF PASS** in release
-  run R9, and every own check passes. Setup is met at the slow corner in
-  `func` by +0.073 ns, hold at the fast corner by +0.080 ns, and `shift` at
-  every corner. Its workload power is 17.61 mW (goal 18.6 mW), 3.03 mW of
-  it in the clock network (goal 4.0 mW), against 21.29 and 6.68 mW in
-  release 1.2.
-- The ECO level `awasa_xip_eco` (the late kit update, release run R10) is
-  **not signed off: SIGNOFF FAIL** on one check. Two clock pins of the code
-  port's stream buffer reach 156.16 ps at the typical corner against 150 ps
-  (clocks). Their leaf buffer is already the largest and spans 700 um, so
-  the ECO cannot mend it; the fix belongs to the frozen level's clustering
-  and needs a new release run (signoff/pending, runs/release_run.rst
-  section 9.5). Every other check passes (30), among them setup +0.230 ns
-  at the slow corner on the updated kit, hold +0.066 ns, the frozen check
-  with no exception, DRC and LVS, and every own check. Its power is
-  17.97 mW (goal 19.0 mW), 3.14 mW in the clock network (goal 4.1 mW). The
-  ECO changed 0.685% of the instances, sized no clock buffer and added no
-  hold cell.
-- R9 ran `make signoff RECORD=1` at commit 73408ca on the build folder of
-  run R8, which had stopped in its third repair round on a fault of the
-  round's early exit. Every stage before the repair rounds is R8's, built at
-  commit 8ccf1f2 from a clean checkout on an empty build folder, and none
-  of their inputs changed; the first repair round of R9 gave R8's database
-  again, byte for byte. R10 took the ECO level at commit 21348b6, with an
-  SRAM output guard that R9's ECO level called for, on a copy of R9's build
-  folder. No single run of release 2.0 started from an empty folder and
-  reached the end (runs/release_run.rst, section 9). Since 21348b6 the
-  commits change documents, the run tables, one views bad case's expected
-  message and one comment.
+- Both levels are **signed off: SIGNOFF PASS** in release run R11, which
+  ran `make signoff RECORD=1` at commit 0a56d1a on a clean clone with an
+  empty build folder, with no stop, from 03:17 to 06:04. Every own check
+  passes on both levels.
+- Frozen level `awasa_xip`: setup +0.108 ns at the slow corner in `func`,
+  hold +0.080 ns at the fast corner in both modes, workload power 18.20 mW
+  (goal 18.6 mW), 3.60 mW of it in the clock network (goal 4.0 mW), clock
+  edges 100.3 ps at the typical corner.
+- ECO level `awasa_xip_eco` (the late kit update): setup +0.132 ns, hold
+  +0.063 ns, 18.60 mW (goal 19.0 mW), 3.74 mW in the clock network (goal
+  4.1 mW), clock edges 107.5 ps against 150 ps. It changed 0.861% of the
+  instances (the sign-off's count; 0.906% in the own census), sized no
+  clock buffer, and its frozen check passes with no exception.
+- `signoff run --release` gave **SIGNOFF PASS** on the frozen level (31
+  passed, the record compared). On the ECO level a first `--release` run
+  was started before R11 had written the ECO level's record, compared the
+  figures with release 2.0's and failed on the record alone; RELEASE_ECO
+- The hand-off views of both levels were written and checked on R11's
+  databases (runs V16 and V17): VIEWS_RESULT
+- The clock network costs 0.57 mW more than release 2.0's at the frozen
+  level (3.60 against 3.03 mW): the top tree serves 109 sinks against 96,
+  and the bounded clusters add leaves (plan section 10.4). Both levels
+  keep their power goals.
 
-Release 2.0 is the commit that first records runs R9 and R10 in this
-README; later commits change only documents and the run tables. Release
-1.2 recorded run R4 (commit 2c55e91, built at e5a8e96), release 1.1 run R3
-(commit 657e678) and release 1.0 (commit 2d2f416) run R2. An earlier
-release is rebuilt from its commit: `git checkout e5a8e96` and `make
-signoff RECORD=1` on an empty build folder give release 1.2's databases,
-which runs R3b and R4 showed to be the same files from one build to the
-next. The RTL is frozen at commit 739994a throughout.
+Release 2.1 is the commit that first records run R11 in this README. The
+commits after 0a56d1a change documents, the run tables, the pictures and
+the clock report's script and target, none of them an input of a flow or
+sign-off stage. Release 2.0 (runs R9 and R10) is rebuilt by `git checkout
+21348b6` and `make signoff RECORD=1` on an empty build folder: it signed
+off the frozen level and failed the ECO level on two clock edges (156.16
+ps), and it was never built in one run. Release 1.2 (run R4) is rebuilt
+from e5a8e96 the same way and signed off both levels; runs R3b and R4
+showed its databases to be the same files from one build to the next. The
+RTL is frozen at commit 739994a throughout.
 
-## Release 2.0 against release 1.2
+## Release 2.1 against release 2.0
 
-The table compares the release runs at both levels. Power figures are the
-sign-off command's, on the workload at the typical corner with extracted
-parasitics, and clock power counts the clock buffers and gates. Clock cells
-and capacitance come from `make clock-report` on each final database
-(placement estimate at the typical corner, the frozen kit's views at both
-levels). Insertion delay is the mean register clock arrival at the slow
-corner and skew the sign-off's spread of register arrivals, both in `func`.
+The table compares the release runs at both levels. Power, slack, clock
+edges at the typical corner, insertion delay and skew are the sign-off
+command's (skew is its spread of register clock arrivals in `func` at the
+slow corner, useful skew included). Clock cells, capacitance, the slow and
+fast clock edges and the longest leaf net (its extracted wire capacitance
+over the capacitance per um) come from `make clock-report` on each final
+database with that sign-off run's extracted parasitics (`CLOCK_SPEF_DIR`);
+for R9 and R10 the report's script was run on their databases at commit
+04a4376, since their build folders were made by older Makefiles.
 
-| figure | R4 frozen | R9 frozen | R4 ECO | R10 ECO |
+| figure | R9 frozen | R11 frozen | R10 ECO | R11 ECO |
 |---|---|---|---|---|
-| workload power | 21.29 mW | 17.61 mW | 21.69 mW | 17.97 mW |
-| clock network power | 6.68 mW | 3.03 mW | 6.82 mW | 3.14 mW |
-| SRAM macro power | 6.46 mW | 6.46 mW | 6.46 mW | 6.46 mW |
-| clock buffers `buf_16` / `buf_8` / `buf_4` | 1,490 / 6 / 75 | 94 / 392 / 609 | 1,491 / 5 / 75 | 94 / 392 / 609 |
-| clock pin / wire capacitance | 41.28 / 49.37 pF | 22.50 / 44.59 pF | 41.29 / 49.37 pF | 22.50 / 44.59 pF |
-| insertion delay, `clk`, slow | 2.089 ns | 1.938 ns | 2.152 ns | 2.011 ns |
-| skew, `clk`, slow | 0.489 ns | 0.542 ns | 0.501 ns | 0.571 ns |
-| clock pin slew, typical | 146.5 ps | 143.0 ps | 107.0 ps | 156.2 ps |
-| setup slack, slow, `func` | +0.132 ns | +0.073 ns | +0.248 ns | +0.230 ns |
-| hold slack | +0.077 ns | +0.080 ns | +0.064 ns | +0.066 ns |
-| utilization | 57.47% | 56.13% | 57.53% | 56.21% |
-| hold cells | 194 (0.196%) | 142 (0.154%) | 194 (0.196%) | 142 (0.153%) |
+| workload power | 17.61 mW | 18.20 mW | 17.97 mW | 18.60 mW |
+| clock network power | 3.03 mW | 3.60 mW | 3.14 mW | 3.74 mW |
+| clock buffers `buf_16` / `buf_8` / `buf_4` | 94 / 392 / 609 | 66 / 414 / 744 | 94 / 392 / 609 | 66 / 414 / 744 |
+| clock gates and clones | 100 | 113 | 100 | 113 |
+| clock pin / wire capacitance | 22.50 / 44.59 pF | 22.79 / 45.58 pF | 22.50 / 44.59 pF | 22.79 / 50.13 pF |
+| clock edges at register pins, typical | 143.0 ps | 100.3 ps | 156.2 ps | 107.5 ps |
+| clock edges at register pins, slow / fast | 194 / 112 ps | 165 / 62 ps | 211 / 122 ps | 171 / 66 ps |
+| longest leaf net | 1,643 um | 577 um | 1,808 um | 635 um |
+| insertion delay, `clk`, slow | 1.938 ns | 2.108 ns | 2.011 ns | 2.191 ns |
+| skew, `clk`, slow | 0.542 ns | 0.810 ns | 0.571 ns | 0.880 ns |
+| setup slack, slow, `func` | +0.073 ns | +0.108 ns | +0.230 ns | +0.132 ns |
+| hold slack, both modes | +0.080 ns | +0.080 ns | +0.066 ns | +0.063 ns |
+| hold cells | 142 (0.154%) | 537 (0.582%) | 142 (0.153%) | 538 (0.583%) |
+| utilization | 56.13% | 56.30% | 56.21% | 56.41% |
+
+R11's hold cells include 46 buffers of the hold repair in `shift`, which
+release 2.0 did not time between the clocks. The clock tree stage's
+functional hold repair added 94 against release 2.0's 11, and the repair
+rounds the rest; why the bounded subtrees call for more hold cells was not
+read path by path. The frozen level leaves
+the ECO room on its clock edges: 100.3 ps against the 137 ps that the ECO's
+9.2% rise allows (plan section 10.2).
 
 ## Targets and results
 
 The tables give each target of the specification against the figures of
-release runs R9 (frozen level) and R10 (ECO level); runs/runs.rst lists
-every run and its commit. Setup and hold figures are those of the sign-off
-command.
+release run R11 at both levels; runs/runs.rst lists every run and its
+commit. Setup and hold figures are those of the sign-off command.
 
 ### Frozen level `awasa_xip`
 
-| target | specification | measured (run R9) | status |
+| target | specification | measured (run R11) | status |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | 120 MHz (8.333 ns), WNS >= 0 | +0.073 ns | met |
+| core clock, slow corner, 5% OCV | 120 MHz (8.333 ns), WNS >= 0 | +0.108 ns | met |
 | PHY clock | 50 MHz | met | met |
 | hold, every corner and mode | >= 0 | +0.080 ns at the fast corner | met |
-| scan shift timing | 25 MHz | setup +3.120 ns, hold +0.080 ns | met |
+| scan shift timing | 25 MHz, both clocks as one test clock | setup +25.098 ns, hold +0.080 ns | met |
 | hit latency | at most 5 cycles | 5 | met |
 | miss latency | at most 6 cycles after the PHY edge | 6 (only where a PHY edge meets a clk edge) | met, no margin |
 | hit throughput, both ports | at least 0.99 words per cycle | 0.9966 | met |
-| workload power | goal 18.6 mW | 17.61 mW | met |
-| clock network power | goal 4.0 mW | 3.03 mW | met |
-| utilization | 56% at RTL freeze | 55.35% placed, 56.13% routed | met |
+| workload power | goal 18.6 mW | 18.20 mW | met |
+| clock network power | goal 4.0 mW | 3.60 mW | met |
+| utilization | 56% at RTL freeze | 55.35% placed, 56.30% routed | met |
 | outline | 3:2, at most 3,580,538 um2 | 2,317.5 x 1,545 um | met |
 | pins | AHB and configuration north, PHY south | floorplan check on the final database | met |
 | routing layers | Metal1 to TopMetal1 | routing check; no shape on TopMetal2 | met |
-| static IR drop | 2% per rail | 0.058% (0.70 mV) at 17.6 mW | met |
-| hold buffers | under 8% of cell area | 142 hold cells, 0.154% of cell area | met |
+| static IR drop | 2% per rail | 0.078% (0.93 mV) at 18.2 mW | met |
+| hold buffers | under 8% of cell area | 537 hold cells, 0.582% of cell area | met |
 | antennas | clean | no fault | met |
 | slew, capacitance, fanout | Liberty and SDC | met | met |
-| clock edges | 150 ps at the typical corner | 143.0 ps | met |
-| DRC, LVS | clean, no waiver | DRC (kit deck, 1,825 s) and LVS pass | met |
-| estimate against extraction | within 0.2 ns at the slow corner | -0.034 ns at global route, -0.272 ns routed before repair: 0.238 ns | not met |
-| SRAM clock advance (review finding DR10) | about 0.7 ns at the slow corner | 0.807 ns after the tree, no delay buffer | met |
-| timing models against the block | within 10 ps at the ports | within 2.13 ps at every corner in both modes (run V14, on R9's database) | met |
+| clock edges | 150 ps at the typical corner | 100.3 ps | met |
+| DRC, LVS | clean, no waiver | DRC (kit deck, 2,424 s) and LVS pass | met |
+| estimate against extraction | within 0.2 ns at the slow corner | -0.336 ns at global route, -0.193 ns routed before repair: 0.143 ns | met |
+| SRAM clock advance (review finding DR10) | about 0.7 ns at the slow corner | 0.798 ns after the tree, no delay buffer | met |
+| timing models against the block | within 10 ps at the ports | VIEWS_FROZEN | VIEWS_FROZEN_STATUS |
 
 ### ECO level `awasa_xip_eco`
 
-| target | specification | measured (run R10) | status |
+| target | specification | measured (run R11) | status |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, updated kit | WNS >= 0 | +0.230 ns (start on the frozen database -0.388 ns) | met |
-| hold, every corner and mode | >= 0 | +0.066 ns at the fast corner | met |
-| scan shift timing | 25 MHz | setup +2.919 ns | met |
-| workload power | goal 19.0 mW | 17.97 mW | met |
-| clock network power | goal 4.1 mW | 3.14 mW | met |
+| core clock, slow corner, 5% OCV, updated kit | WNS >= 0 | +0.132 ns | met |
+| hold, every corner and mode | >= 0 | +0.063 ns at the fast corner | met |
+| scan shift timing | 25 MHz | setup +25.099 ns, hold +0.063 ns | met |
+| workload power | goal 19.0 mW | 18.60 mW | met |
+| clock network power | goal 4.1 mW | 3.74 mW | met |
 | banned delay gates | none left | none | met |
-| instances changed | at most 6% | 0.685% (own census; the sign-off counts 108 added, 158 resized, 39 moved) | met |
-| hold buffers | under 8% of cell area | 142 hold cells, 0.153% (none added) | met |
-| utilization | 56% within 2 points | 56.21% | met |
+| instances changed | at most 6% | 0.861% (the sign-off's count of 155 added, 186 resized, 51 moved; 0.906% in the own census) | met |
+| hold buffers | under 8% of cell area | 538 hold cells, 0.583% | met |
+| utilization | 56% within 2 points | 56.41% | met |
 | macros, pins, pin order, outline, clock tree | kept | frozen check, no exception | met |
-| clock edges | 150 ps at the typical corner | 156.16 ps at 2 of 4,890 clock pins | not met (pending) |
+| clock edges | 150 ps at the typical corner | 107.5 ps | met |
 | slew, capacitance, fanout | Liberty and SDC | met | met |
-| static IR drop | 2% per rail | 0.061% (0.73 mV) at 18.0 mW | met |
-| DRC, LVS | clean, no waiver | DRC (kit deck, 2,088 s) and LVS pass | met |
-| timing models against the block | within 10 ps at the ports | within 2.36 ps at every corner in both modes (run V15, on R10's database) | met |
+| static IR drop | 2% per rail | 0.082% (0.98 mV) at 18.6 mW | met |
+| DRC, LVS | clean, no waiver | DRC (kit deck, 2,512 s) and LVS pass | met |
+| timing models against the block | within 10 ps at the ports | VIEWS_ECO | VIEWS_ECO_STATUS |
 
 ## Layout of the repository
 
@@ -205,11 +215,13 @@ output may stay unknown. On the ECO level it runs the same floorplan, scan
 and reset checks, and its own: instance changes against 6% of the frozen
 cells, no banned cell, hold cells under 8% of cell area, and utilization.
 Each check is seen to fail on its bad cases in the same target. The SDC sets
-no clock-path transition limit, so no clock slew script is needed. In runs
-R9 and R10 all of them passed on both levels, each with its bad cases: on
-the ECO level the floorplan check (56.21%), the scan shift of all nine
-chains, the four-state reset run, the kit test and the census checks
-(0.685% of the instances changed, no banned cell, hold cells at 0.153%).
+no clock-path transition limit, so no clock slew script is needed. In run
+R11 all of them passed on both levels, each with its bad cases: on the
+frozen level the floorplan check (56.30%), the scan shift of all nine
+chains, 537 hold cells (0.582%) and the four-state reset run (88 output
+bits); on the ECO level the same floorplan, scan and reset checks (56.41%),
+the kit test and the census checks (0.906% of the instances changed, no
+banned cell, no pin or macro changed, hold cells at 0.583%).
 
 The picture and report targets read built databases and never run a
 stage. A database of the flow folder must be up to date with its stage at
@@ -223,16 +235,37 @@ failing on an empty flow folder without writing there.
 
 ## Known weaknesses
 
-- The ECO level misses the clock-edge limit at two registers (156.16 ps
-  against 150 ps at the typical corner, run R10). The subtree clustering
-  halves a gate's registers by location without bounding a cluster's span,
-  and left one leaf of the code port's stream buffer with registers 700 um
-  apart, which meets the limit on the frozen level (143.0 ps) but not with
-  the updated kit's capacitance. signoff/pending lists it.
-- The global route estimate missed the routed timing by more than the
-  plan's 0.2 ns: -0.034 ns at global route against -0.272 ns routed before
-  repair in R8 (release 1.2: +0.015 and +0.073 ns). The post-route repair
-  closes the gap.
+- The clock pins of the clock gates see slower edges than the registers:
+  225 ps at the typical corner on the ECO level and 213 ps on the frozen
+  level (`u_miss_seq.g_fill_buffer[1].g_halfword[12].u_gate.u_cell/CLK`,
+  `make clock-report` on R11's extracted parasitics), on the top tree's
+  leaf nets, which the tool's tree builder sizes. The sign-off's clock-edge
+  check counts register clock pins (4,890), so it does not judge them;
+  their output edges are restored by the subtree drivers.
+- Register clock skew at the slow corner grew from 0.542 ns (R9) to
+  0.810 ns (R11), useful skew included, with the later arrivals below the
+  moved and cloned gates. Setup and hold are met at every corner and mode,
+  but the spread was not broken down by cause.
+- The clock network costs 0.57 mW more than release 2.0's (3.60 against
+  3.03 mW frozen), mostly in the top tree, which has 109 sinks on `clk`
+  against 96 and 38 `sg13g2_buf_16` against 30. A bound of 1,200 um on a
+  gate's register spread gave 130 sinks, one more H-tree level and
+  4.27 mW on the estimate (trial K26), so the bound and the driver split
+  are tuned to stay under 128 sinks; a later RTL change that adds clock
+  gates could cross that step.
+- The hold repair in `shift` rests on the chip driving one test clock on
+  both clock pins, with `phy_clk` 0 to 0.43 ns after `clk` (integration
+  notes, section 3). R11's last repair round left 0.081 ns of hold from
+  `phy_clk` into `clk` and 0.490 ns the other way in the flow's own timing.
+- The register subtrees' span bounds hold at the clock tree stage on the
+  placement estimate. After routing, the longest leaf net reads 577 um and
+  the longest middle net 897 um on the extracted wire capacitance of the
+  frozen level, since routes detour; the sign-off's clock edges (100.3 ps)
+  keep the ECO room all the same.
+- Global route holds back nothing on Metal5 (flow/settings/route.tcl): with
+  5% one overflow stayed at a single gcell of the east channel mouth.
+  Detailed routing of R11 ended with no violation, but that gcell has no
+  reserve on Metal5.
 - The ECO level's timing and electrical checks close on four rules of its
   repair stage (plan section 14.3): a strong buffer at each weak driver on
   a long extracted route, no pin swaps, a slew guard at SRAM inputs and,
@@ -252,28 +285,18 @@ failing on an empty flow folder without writing there.
 - Own flow reports count antenna diodes as fanout, so they list a few
   nets over the Liberty fanout limit of 8; the sign-off command counts
   diodes as capacitance only, and passes them.
-- Runs R1 to R9 built the frozen stages on 8 threads, and the ECO rounds
-  of R3, R4, R9 and R10 ran on 8 threads. The clock tree trials ran the clock
-  tree and global route stages on 4 threads and gave the same reports as
-  R5 and R8 on 8 threads; R3b ran 8 threads on seven cores and gave R4's
-  databases. Other thread counts for the routing and repair stages were
-  not tried.
-- Release run R9 continued R8's build folder at commit 73408ca after the
-  fix of the third repair round; it did not start from an empty folder.
-  Every stage before the repair rounds is R8's, built at 8ccf1f2 from an
-  empty folder, and their inputs did not change; the first repair round
-  gave R8's database again, byte for byte (runs/release_run.rst, section
-  9).
-- Seven subtree buffers, of the four AHB stream buffer gates and of the
-  L2 request gate, miss the 120 ps sizing limit even at the largest size
-  and stay `sg13g2_buf_16` at 0.145 to 0.197 ns at the slow corner on the
-  estimate, about 0.13 ns at the typical corner: under the sign-off's 150
-  ps for clock pins, but with less room than the rest of the tree.
+- Runs R1 to R11 built the frozen stages on 8 threads, and the ECO rounds
+  of R3, R4, R9, R10 and R11 ran on 8 threads. Trial K30's clock tree on 8
+  threads equals R11's, and K32's global route on 8 threads too; R3b ran 8
+  threads on seven cores and gave R4's databases. Other thread counts for
+  the routing and repair stages were not tried.
 - The clock report's power is an estimate: placement parasitics, the
   typical corner, the frozen kit's views at both levels, and the workload
-  activity of release run R4's sign-off, with each clock tree net given the
-  activity of its port or clock gate. It read 6.57 mW of clock power on
-  R4's final database against 6.68 mW signed off.
+  activity of a sign-off run, with each clock tree net given the activity
+  of its port or clock gate (a gate clone its gate's). It read 6.57 mW of
+  clock power on R4's final database against 6.68 mW signed off, and with
+  R11's extracted parasitics and activity (`CLOCK_SPEF_DIR`) 3.597 mW on
+  R11's frozen database, as signed off.
 - The ports' `hrdata` registers (64 flops) are not behind a clock gate
   although they hold their value at 92% to 94% of the workload's edges; a
   gate would save an estimated 0.3 mW but put an enable on the AHB input
@@ -304,10 +327,7 @@ failing on an empty flow folder without writing there.
 - The chip grid's strap pitch and width in doc/integration.rst are an
   assumption of this block.
 - The timing models carry no derate or uncertainty. VDD and VSS appear in
-  them as plain input pins. The `shift` mode times `scan_en` against `clk`
-  into the core domain only, and leaves the checks of its 251 loads in the
-  PHY domain out, since an arrival at the 10 ns port budget cannot meet the
-  8.333 ns crossing bound there. No mode times `test_mode`, which the block
+  them as plain input pins. No mode times `test_mode`, which the block
   does not read. The `shift` SDC leaves `phy_rst_n` free, so the `shift`
   models carry its recovery and removal although the chip holds both resets
   high in shift.
