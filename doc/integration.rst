@@ -226,9 +226,9 @@ fails the check below on the missing ``scan_en`` arcs.
 
 ``make views-check`` compares each model with the block's own timing at its
 ports in the model's mode, under the specification's 20 fF port load, and
-fails over 10 ps. On the databases of release 2.0 the models of both
-modes lie within 2.13 ps of the block on the frozen level (run V14, release
-run R9) and within 2.36 ps on the ECO level (run V15, release run R10). ``make views-eco`` and ``make views-check-eco`` write and check the
+fails over 10 ps. On the databases of release 2.1 the models of both
+modes lie within 2.19 ps of the block on the frozen level and within
+2.82 ps on the ECO level (runs V16 and V17, release run R11). ``make views-eco`` and ``make views-check-eco`` write and check the
 ECO level's views.
 
 Every signal pin of the abstract carries the LEF 5.8 antenna figures that a

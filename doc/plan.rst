@@ -893,7 +893,7 @@ sized moves to the nearest free site. Those moves count against the change
 budget, and the own checks hold every macro to its frozen place. No
 exception is listed: since release 2.0 the clock subtrees are sized with
 room for the updated kit (section 10.2), and the clock-slew step of
-section 14.3 sized no clock buffer in run R9. Its goals are the frozen
+section 14.3 sized no clock buffer in runs R9 and R11. Its goals are the frozen
 level's, the clock and block power goals of 4.1 and 19.0 mW, and two of its
 own: the
 change share (at most 6%) and the utilization (at most 58%).
@@ -919,7 +919,7 @@ own checks below, whatever the verdict. Each is seen to fail on a bad case in
 14.6 Results
 ------------
 
-The ECO has run on five different frozen databases. The table gives the slow-corner
+The ECO has run on six different frozen databases. The table gives the slow-corner
 setup in ``func`` as the flow extracts it with the updated rules, which
 equalled the sign-off command's figure wherever both were read (E2, E3).
 Hold is met at every corner in every run.
@@ -951,6 +951,8 @@ Hold is met at every corner in every run.
                                                                                  electrical (A_DOUT[17] 64.05 fF)
    R10     21348b6   R9, +0.073              -0.388      +0.089      +0.230      FAIL: clocks (156.16 ps at 2 of
                                                                                  4,890 pins), listed as pending
+   R11     0a56d1a   R11, +0.108             -0.413      +0.143      +0.131      **PASS** (31 passed); clock edges
+                                                                                 107.5 ps
    ======  ========  ======================  ==========  ==========  ==========  ====================================
 
 Four changes were tried against the setup miss that the update leaves,

@@ -586,8 +586,8 @@ slow and fast corners. After a hold repair to zero slack the window becomes
 0 to 0.43 ns, and a repair margin widens it on the early side by the
 margin.
 
-Variant B is adopted as the committed shift SDC, pending the release run
-of both levels. The hold repair in ``shift`` (``repair_shift_hold`` in
+Variant B is adopted as the committed shift SDC, and release run R11 built
+and signed off both levels with it (section 11). The hold repair in ``shift`` (``repair_shift_hold`` in
 ``flow/scripts/shift_hold.tcl``) unsets the exceptions and case analysis of
 the functional SDC, since ``read_sdc`` only adds to them, reads the shift
 SDC, checks that both directions between the clocks are timed for hold,
@@ -610,7 +610,7 @@ are given below, with the worst hold slack over both corners.
                                        worst slack   inserted     clk after    phy_clk
    ==================================  ============  ===========  ===========  ===========
    R9, clock tree stage                7, -0.049     11           +0.042       +0.386
-   trial T25, clock tree stage         8, -0.284     34           +0.034       +0.486
+   trial K25, clock tree stage         8, -0.284     34           +0.034       +0.486
    R9, post-route                      8, -0.142     31           +0.080       +0.437
    ==================================  ============  ===========  ===========  ===========
 
@@ -626,26 +626,38 @@ setup slack against their functional bounds, as the table below shows.
                                                                                synchronizers, slow
    ==================================  ==================  ==================  ==================
    R9, clock tree stage                +0.013, +0.013      +2.554, +2.536      +1.850, +1.822
-   trial T25, clock tree stage         +0.098, +0.098      +2.557, +2.420      +1.855, +1.525
+   trial K25, clock tree stage         +0.098, +0.098      +2.557, +2.420      +1.855, +1.525
    R9, post-route                      +0.073, +0.073      +2.568, +2.421      +1.887, +1.533
    ==================================  ==================  ==================  ==================
 
-Trial T25's clock tree stage stopped on a subtree slew check after it had
+Trial K25's clock tree stage stopped on a subtree slew check after it had
 written its database, which was used as written.
 
-11 Not checked
+11 Release 2.1, runs V16 and V17
+================================
+
+Release run R11 (release run record, section 10) built both levels with
+the fourth form and the hold repair in ``shift``: 25 hold buffers in the
+clock tree stage, 19 and 2 in the post-route rounds, none in the ECO
+rounds. The last repair round left +0.081 ns of hold from ``phy_clk`` into
+``clk`` and +0.490 ns the other way in the flow's timing, and the sign-off
+command's slack check passed both levels in ``shift`` (hold +0.080 ns
+frozen, +0.063 ns ECO, at the fast corner), with 28,827 endpoints timed.
+
+Runs V16 and V17 built and checked both levels' views on R11's build folder
+after the run, with ``make views views-eco views-check views-check-eco`` at
+commit 04a4376, whose views scripts and bad cases are those of 0a56d1a, on
+8 threads. Every model passed its check, within 2.19 ps of the block on the
+frozen level and 2.82 ps on the ECO level at every corner in both modes,
+and all eight bad cases of each level failed as expected. The chip-top
+antenna check gave the expected result on both levels: one violation on a
+plain input (``ahbc_haddr[4]``), none with a chip diode (``ahbc_haddr[5]``),
+into an input with a diode (``ahbc_haddr[2]``) or from an output
+(``ahbc_hrdata[0]``).
+
+12 Not checked
 ==============
 
-- Neither level has been built or signed off with the adopted shift SDC
-  and its hold repair. Run S3 (section 10) ran on the frozen level alone,
-  and the ECO level's misses in ``shift`` were not measured. The hold
-  repair in ``shift`` was tried without legalizing or routing its buffers.
-- No whole sign-off run has used the new shift SDC, only its timing and
-  crossing groups. Its timed endpoints (28,537) differ from those in
-  runs/signoff.csv (23,798) by 19.9%, so the next whole run is expected to
-  fail the record check unless it writes that file again (``RECORD=1``).
-  The ECO rounds list the shift SDC among their inputs, for their own
-  timing reports, so the next ``make signoff`` also runs them again.
 - The shift SDC holds ``rst_n`` but leaves ``phy_rst_n`` free, so the shift
   models carry its recovery and removal against ``phy_clk``.
 - The models carry no OCV derate and no clock uncertainty, and their setup

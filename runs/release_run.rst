@@ -634,7 +634,15 @@ ECO level was started while R11's ECO sign-off still ran and had not yet
 written its rows, so it compared the ECO figures with release 2.0's and
 failed on the record alone (exceptions 9 against 14, excepted endpoints
 1,798 against 3,590, power 18.601 against 17.971 mW, changed cells 0.861%
-against 0.680%); its 31 other checks passed. RELEASE_ECO2
+against 0.680%); its 31 other checks passed. Run again once the rows were
+written, ``--release`` on the ECO level gave **SIGNOFF PASS** (32 passed,
+the record among them; levels, faults not applicable).
+
+``make views views-eco views-check views-check-eco`` on R11's build folder
+after the run (runs V16 and V17, 31 minutes) wrote both levels' views and
+passed their checks: the models lie within 2.19 ps of the block on the
+frozen level and 2.82 ps on the ECO level, at every corner in both modes,
+and each level's eight bad cases failed as expected.
 
 
 11 Not run or not checked

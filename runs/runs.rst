@@ -182,7 +182,8 @@ Areas are standard-cell areas without macros (1,294,000 um2).
                    after clock tree                                                                         11 iterations
    R11   0a56d1a   GDS, both levels,  +0.108     0.000      +0.080     0         0      676,359     56.3%   release 2.1 from an empty folder: frozen
                    whole sign-off     (extr.)    (extr.)    (extr.)                                         level signed off, 18.20 mW (clock
-                                                                                                            3.60 mW); ECO level ECO_ROW
+                                                                                                            3.60 mW); ECO level signed off, 18.60 mW
+                                                                                                            (clock 3.74 mW), 0.861% changed
    ====  ========  =================  =========  =========  =========  ========  =====  ==========  ======  =========================================
 
 2 Function runs
@@ -271,6 +272,16 @@ column says otherwise. Each has a record in this folder.
    R10   21348b6   R10, ECO level        FAIL      clocks (156.16 ps at 2 of 4,890 pins), listed in
                                                    signoff/pending since; 30 passed, record written; DRC
                                                    2,088 s; own checks pass
+   R11   0a56d1a   R11, frozen level     PASS      none; 30 checks passed, record written (RECORD=1); DRC
+                                                   2,424 s; own checks pass
+   R11   0a56d1a   R11, ECO level        PASS      none; 31 checks passed, record written; DRC 2,512 s; own
+                                                   checks pass
+   R11   0a56d1a   R11, frozen level,    PASS      none; 31 checks passed, the record compared with R11's
+                   ``--release``                   rows
+   R11   0a56d1a   R11, ECO level,       FAIL      record alone (started before R11 had written the ECO
+                   ``--release``                   level's rows, compared with release 2.0's); 31 passed
+   R11   04a4376   R11, ECO level,       PASS      none; 32 checks passed, the record compared with R11's
+                   ``--release``, again            rows
    S3    f2c90b4   R9, frozen level,     FAIL      slack (shift hold -0.142 ns slow, -0.111 ns fast, 7 to 8
                    timing and crossing             synchronizer inputs from phy_clk into clk) with both
                    groups only                     clocks timed as one test clock; the fourth form of the
@@ -287,7 +298,7 @@ the SRAM columns" (R1, R2, P11 to P13), "Run record: first whole sign-off"
 (S1), "Global-route estimate against extraction" (P12, S1), "Run record:
 repair on extracted parasitics after routing" (T1 to T5, C1, S2), "Read-data
 path after routing" (G1 to G3), "Run record: hand-off views and their
-timing check" (V1 to V15, S3), "Run record: release runs R1 to R4 of both
+timing check" (V1 to V17, S3), "Run record: release runs R1 to R4 of both
 levels" (G4, G5, E2, R1, R2, E3 to E5, R3, R3b, R4), "Run record: clock
 gate and SRAM activity in the workload" (W1) and "Run record: clock trees
 planned for power" (K1 to K32). The ECO run E1 is described in plan section 14.

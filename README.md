@@ -50,9 +50,12 @@ run from an empty build folder.
 - `signoff run --release` gave **SIGNOFF PASS** on the frozen level (31
   passed, the record compared). On the ECO level a first `--release` run
   was started before R11 had written the ECO level's record, compared the
-  figures with release 2.0's and failed on the record alone; RELEASE_ECO
+  figures with release 2.0's and failed on the record alone; run again
+  once the rows were written, it gave **SIGNOFF PASS** (32 passed).
 - The hand-off views of both levels were written and checked on R11's
-  databases (runs V16 and V17): VIEWS_RESULT
+  databases (runs V16 and V17): the models lie within 2.19 ps of the
+  block at every corner in both modes on the frozen level and within
+  2.82 ps on the ECO level, and all 16 bad cases fail as expected.
 - The clock network costs 0.57 mW more than release 2.0's at the frozen
   level (3.60 against 3.03 mW): the top tree serves 109 sinks against 96,
   and the bounded clusters add leaves (plan section 10.4). Both levels
@@ -137,7 +140,7 @@ commit. Setup and hold figures are those of the sign-off command.
 | DRC, LVS | clean, no waiver | DRC (kit deck, 2,424 s) and LVS pass | met |
 | estimate against extraction | within 0.2 ns at the slow corner | -0.336 ns at global route, -0.193 ns routed before repair: 0.143 ns | met |
 | SRAM clock advance (review finding DR10) | about 0.7 ns at the slow corner | 0.798 ns after the tree, no delay buffer | met |
-| timing models against the block | within 10 ps at the ports | VIEWS_FROZEN | VIEWS_FROZEN_STATUS |
+| timing models against the block | within 10 ps at the ports | within 2.19 ps at every corner in both modes (run V16, on R11's database) | met |
 
 ### ECO level `awasa_xip_eco`
 
@@ -157,7 +160,7 @@ commit. Setup and hold figures are those of the sign-off command.
 | slew, capacitance, fanout | Liberty and SDC | met | met |
 | static IR drop | 2% per rail | 0.082% (0.98 mV) at 18.6 mW | met |
 | DRC, LVS | clean, no waiver | DRC (kit deck, 2,512 s) and LVS pass | met |
-| timing models against the block | within 10 ps at the ports | VIEWS_ECO | VIEWS_ECO_STATUS |
+| timing models against the block | within 10 ps at the ports | within 2.82 ps at every corner in both modes (run V17, on R11's database) | met |
 
 ## Layout of the repository
 
