@@ -57,14 +57,14 @@ run from an empty build folder.
   block at every corner in both modes on the frozen level and within
   2.82 ps on the ECO level, and all 16 bad cases fail as expected.
 - The clock network costs 0.57 mW more than release 2.0's at the frozen
-  level (3.60 against 3.03 mW): the top tree serves 109 sinks against 96,
-  and the bounded clusters add leaves (plan section 10.4). Both levels
-  keep their power goals.
+  level (3.60 against 3.03 mW), mostly in the top tree, which serves 109
+  sinks against 96 with 38 `sg13g2_buf_16` against 30 (plan section 10.4).
+  Both levels keep their power goals.
 
 Release 2.1 is the commit that first records run R11 in this README. The
-commits after 0a56d1a change documents, the run tables, the pictures and
-the clock report's script and target, none of them an input of a flow or
-sign-off stage. Release 2.0 (runs R9 and R10) is rebuilt by `git checkout
+commits after 0a56d1a change documents, the run tables (runs/signoff.csv
+holds the rows that R11 wrote), the pictures and the clock report's script
+and target; no input of a flow stage changed. Release 2.0 (runs R9 and R10) is rebuilt by `git checkout
 21348b6` and `make signoff RECORD=1` on an empty build folder: it signed
 off the frozen level and failed the ECO level on two clock edges (156.16
 ps), and it was never built in one run. Release 1.2 (run R4) is rebuilt
