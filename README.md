@@ -204,7 +204,7 @@ flow folder, and the scan shift simulation.
 | `make views-check` | each timing model against the block's own port timing in its mode, and the bad cases (`views-check-selftest`) |
 | `make views-eco`, `make views-check-eco` | the same for the ECO level |
 | `make picture` | the README's picture from the streamed GDS |
-| `make clock-report` | for a stage's database (`CLOCK_DB=`, the clock tree stage's by default, or the global route's): clock cells by size and role, clock pin and wire capacitance, the five longest leaf, middle and driver nets of the register subtrees, and at the typical, slow and fast corners the worst clock pin slew, register clock arrivals and skew of `clk` and `phy_clk`, and setup and hold slack; on global routes for a global route database, with its overflow, else on the placement estimate; with `ACTIVITY=` a sign-off run's activity file, the workload power estimate at the typical corner; `make clock-report-selftest` runs its bad cases |
+| `make clock-report` | for a stage's database (`CLOCK_DB=`, the clock tree stage's by default, or the global route's): clock cells by size and role, clock pin and wire capacitance, the five longest leaf, middle and driver nets of the register subtrees, and at the typical, slow and fast corners the worst clock pin slew, register clock arrivals and skew of `clk` and `phy_clk`, and setup and hold slack; on global routes for a global route database, with its overflow, on a sign-off run's extraction with `CLOCK_SPEF_DIR=` its parasitics folder (for a final database), else on the placement estimate; the worst register clock pin apart from clock gate pins; with `ACTIVITY=` a sign-off run's activity file, the workload power estimate at the typical corner; `make clock-report-selftest` runs its bad cases |
 | `make clock-picture` | the built clock network over the streamed GDS, a line from each clock driver to each of its loads coloured by the driver's role, in doc/images/awasa_xip_clock_tree.png; `make clock-picture-selftest` runs its bad cases |
 | `make model` | the Murphi protocol models, outside CI |
 | `make workload-report` | clock gate enables and SRAM accesses of the workload run, with the flops behind each gate from a final netlist (`WORKLOAD_NETLIST`), in build/reports/workload.rpt; `make workload-report-selftest` runs its bad cases |
