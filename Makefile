@@ -38,7 +38,7 @@ stage_of = $(strip $(if $(filter $(PLACE_DB),$(1)),place) $(if $(filter $(CTS_DB
 check_built = $(if $(call stage_of,$(1)),$(MAKE) --no-print-directory $(call stage_of,$(1)) STAGE_CHECK=1, \
                   test -f $(1) || { echo "FAIL: no database $(1)"; exit 1; })
 
-.PHONY: all macro_views synth floorplan scan pdn global_place scan_stitch place ci-flow check-scan \
+.PHONY: all macro_views synth floorplan scan pdn global_place spares scan_stitch place ci-flow check-scan \
         check-floorplan check-floorplan-selftest check-flow-selftest clean
 
 all: place
@@ -126,15 +126,27 @@ global_place: pdn
 ci-flow: scan_stitch
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+SPARES_DB     := $(FLOW_DIR)/place/awasa_xip_spares.odb
+SPARES_REPORT := $(FLOW_DIR)/reports/spares.rpt
+
+spares: global_place
+	$(RUN_STAGE) spares --dir $(FLOW_DIR)/place --outputs $(SPARES_DB) $(SPARES_REPORT) $(TOOLS) \
+	    --inputs $(GLOBAL_PLACE_DB) $(COMMON) flow/settings/scan.tcl flow/settings/scan_stitch.tcl \
+	             flow/settings/spares.tcl flow/scripts/spares.tcl \
+	    -- $(OPENROAD) flow/scripts/spares.tcl
+
+# ----------------------------------------------------------------------------
 # Scan chain stitching
 # ----------------------------------------------------------------------------
 STITCHED_DB  := $(FLOW_DIR)/place/awasa_xip_stitched.odb
 CHAIN_REPORT := $(FLOW_DIR)/reports/scan_chains.rpt
 
-scan_stitch: global_place
+scan_stitch: spares
 	$(RUN_STAGE) scan_stitch --dir $(FLOW_DIR)/place \
 	    --outputs $(STITCHED_DB) $(CHAIN_REPORT) $(FLOW_DIR)/reports/scan_chains_order.txt $(TOOLS) \
-	    --inputs $(GLOBAL_PLACE_DB) $(COMMON) \
+	    --inputs $(SPARES_DB) $(COMMON) \
 	             flow/settings/scan.tcl flow/settings/scan_stitch.tcl flow/scripts/scan_stitch.tcl \
 	    -- $(OPENROAD) flow/scripts/scan_stitch.tcl
 
@@ -162,6 +174,7 @@ cts: place
 	             flow/settings/place.tcl flow/settings/route.tcl flow/settings/cts.tcl \
 	             flow/scripts/cts.tcl flow/scripts/sram_clock_branch.tcl flow/scripts/gated_clock_trees.tcl \
 	             constraints/awasa_xip_shift.sdc flow/scripts/shift_hold.tcl \
+	             flow/settings/scan_stitch.tcl flow/scripts/spare_clocks.tcl \
 	    -- $(OPENROAD) flow/scripts/cts.tcl
 
 # ----------------------------------------------------------------------------

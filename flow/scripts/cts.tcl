@@ -9,6 +9,8 @@ source flow/settings/cts.tcl
 source flow/scripts/sram_clock_branch.tcl
 source flow/scripts/gated_clock_trees.tcl
 source flow/scripts/shift_hold.tcl
+source flow/scripts/spare_clocks.tcl
+source flow/settings/scan_stitch.tcl
 
 set stage_dir $flow_dir/cts
 file mkdir $stage_dir $report_dir
@@ -261,6 +263,14 @@ write_summary $report_dir/cts.rpt $summary
 set subtree_failures [gated_trees::check $report_dir/cts_subtrees.rpt]
 if {[llength $subtree_failures]} {
     error "register subtrees: [join $subtree_failures {; }]"
+}
+
+# A spare flop behind a clock gate would see no edge while its gate is shut,
+# so a metal change that uses it would miss a capture.
+set spare_faults [spare_clocks::faults $chain_clocks]
+if {[llength $spare_faults]} {
+    puts [join $spare_faults \n]
+    error "[llength $spare_faults] spare flops are clocked wrongly"
 }
 if {$hold_pct >= $hold_area_limit_pct} {
     error [format "hold buffers take %.2f%% of the cell area, the limit is %.1f%%" $hold_pct $hold_area_limit_pct]

@@ -10,7 +10,7 @@ source flow/settings/scan_stitch.tcl
 set stage_dir $flow_dir/place
 file mkdir $stage_dir $report_dir
 
-read_db $flow_dir/place/${design_top}_gpl.odb
+read_db $flow_dir/place/${design_top}_spares.odb
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
