@@ -147,8 +147,52 @@ foreach site [grid_clusters $logic $core_x0 $core_y0 $core_x1 $core_y1 $spare_pi
     }
     if {!$near} { lappend sites [concat $site general] }
 }
-puts "cluster sites: [llength $sites] general, [llength $control_sites] around control logic"
 set sites [concat $sites $control_sites]
+
+# A logic cell still farther than the cover radius from every site gets a
+# cluster at the centroid of the uncovered cells near it. The radius stays
+# under the reach, as legalization moves the cluster cells.
+set nearest {}
+foreach cell $logic {
+    lassign $cell x y
+    set best 1e12
+    foreach site $sites {
+        set best [expr {min($best, hypot([lindex $site 0] - $x, [lindex $site 1] - $y))}]
+    }
+    lappend nearest $best
+}
+set cover_count 0
+while {1} {
+    set seed -1
+    foreach cell $logic distance $nearest {
+        if {$distance > $spare_cover} {
+            set seed $cell
+            break
+        }
+    }
+    if {$seed eq -1} break
+    lassign $seed seed_x seed_y
+    set sum_x 0.0
+    set sum_y 0.0
+    set members 0
+    foreach cell $logic distance $nearest {
+        lassign $cell x y
+        if {$distance > $spare_cover && hypot($x - $seed_x, $y - $seed_y) <= $spare_cover / 2.0} {
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr members
+        }
+    }
+    set site [list [expr {$sum_x / $members}] [expr {$sum_y / $members}] cover]
+    lappend sites $site
+    incr cover_count
+    set nearest [lmap cell $logic distance $nearest {
+        lassign $cell x y
+        expr {min($distance, hypot([lindex $site 0] - $x, [lindex $site 1] - $y))}
+    }]
+}
+puts "cluster sites: [expr {[llength $sites] - [llength $control_sites] - $cover_count}] general,\
+    [llength $control_sites] around control logic, $cover_count to cover outlying logic"
 
 # ----------------------------------------------------------------------------
 # Cluster clock

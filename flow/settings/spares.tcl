@@ -23,6 +23,12 @@ set spare_tie_fanout     8
 set spare_pitch          240
 set spare_control_pitch  60
 
+# Largest distance from a logic cell to the centre of its nearest cluster, in
+# um: the wire that a spare may add to a path at the slow corner. Placement
+# covers the logic to a smaller radius, since legalization moves the cells.
+set spare_reach          180
+set spare_cover          160
+
 # A grid square gets a cluster only where this much logic lies in it
 set spare_min_cells         40
 set spare_control_min_cells 4
