@@ -495,13 +495,17 @@ check-floorplan:
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) tests/check_floorplan.tcl
 
 # Each case spoils the placed database in one way, and the check must fail
-# on it with the faults that the case expects.
+# on it with the faults that the case expects. The spare cases spoil the
+# stitched database, because the clock rule for a spare flop traces its chain
+# along SCD, which only stitching connects.
 FLOORPLAN_CASES := $(basename $(notdir $(wildcard tests/cases/floorplan_*.tcl)))
 
 check-floorplan-selftest:
 	@mkdir -p $(FLOW_DIR)/cases
 	@for case in $(FLOORPLAN_CASES); do \
-	    CHECK_DB=$(GLOBAL_PLACE_DB) CASE_DB=$(FLOW_DIR)/cases/$$case.odb $(OPENROAD) tests/cases/$$case.tcl \
+	    case_db=$(GLOBAL_PLACE_DB); \
+	    case $$case in floorplan_spare_*) case_db=$(STITCHED_DB);; esac; \
+	    CHECK_DB=$$case_db CASE_DB=$(FLOW_DIR)/cases/$$case.odb $(OPENROAD) tests/cases/$$case.tcl \
 	        > $(FLOW_DIR)/cases/$$case.build.log 2>&1 || { echo "$$case: the bad database was not built"; exit 1; }; \
 	    if CHECK_DB=$(FLOW_DIR)/cases/$$case.odb $(OPENROAD) tests/check_floorplan.tcl > $(FLOW_DIR)/cases/$$case.log 2>&1; then \
 	        echo "$$case: the check passed a bad database"; exit 1; \

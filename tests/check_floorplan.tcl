@@ -6,6 +6,9 @@
 source flow/settings/common.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/scan.tcl
+source flow/settings/scan_stitch.tcl
+source flow/settings/spares.tcl
+source flow/scripts/spare_clocks.tcl
 
 if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
     puts "FAIL: no database to check (CHECK_DB)"
@@ -337,6 +340,185 @@ if {!$stitched} {
         puts "scan chains: $lengths flops"
     }
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Spares that a metal change has used are named in SPARES_USED, one a line.
+# They are counted with the others, but their pins may carry logic.
+set used {}
+if {[info exists ::env(SPARES_USED)]} {
+    if {[catch {open $::env(SPARES_USED)} handle]} {
+        fail "cannot read the used spares: $handle"
+    } else {
+        foreach line [split [read $handle] \n] {
+            set name [string trim $line]
+            if {$name eq ""} continue
+            if {![regexp {^spare_\d+_[a-z0-9]+_\d+$} $name] || [$block findInst $name] eq "NULL"} {
+                fail "used spare '$name' is not a spare cell of the database"
+                continue
+            }
+            lappend used $name
+        }
+        close $handle
+    }
+}
+
+# Census by cluster and type
+set mix [dict create]
+foreach {type master count pins} $spare_cells {
+    dict set mix $type [list $master $count $pins [regexp $scan_flop_pattern $master]]
+}
+set spares {}
+set spare_ties {}
+set census [dict create]
+set sites [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^spare_(\d+)_tie_(low|high)_\d+$} $name -> cluster]} {
+        lappend spare_ties $inst
+    } elseif {[regexp {^spare_(\d+)_([a-z0-9]+)_\d+$} $name -> cluster type] && [dict exists $mix $type]} {
+        lappend spares [list $inst $cluster $type]
+        dict incr census $cluster,$type
+    } else {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend sites $cluster [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                                      [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set totals {}
+foreach {type master count pins} $spare_cells {
+    set total 0
+    foreach cluster [dict keys $sites] {
+        set found [expr {[dict exists $census $cluster,$type] ? [dict get $census $cluster,$type] : 0}]
+        if {$found != $count} {
+            fail "spare cluster $cluster has $found $type, the mix has $count"
+        }
+        incr total $found
+    }
+    lappend totals "$type $total"
+}
+
+# Ties, outputs and dont_touch. An input is tied when its net is a tie net of
+# its own cluster at the level that the mix gives, driven by that net's tie.
+proc tie_level {net cluster} {
+    if {$net eq "NULL" || ![regexp "^spare_${cluster}_(low|high)_(\\d+)\$" [$net getName] -> level index]} {
+        return ""
+    }
+    set driver [$net getFirstOutput]
+    lassign [dict get $::spare_tie_cells $level] master
+    if {$driver eq "NULL" || [[$driver getInst] getName] ne "spare_${cluster}_tie_${level}_$index"
+            || [[[$driver getInst] getMaster] getName] ne $master} {
+        return ""
+    }
+    return $level
+}
+
+foreach record $spares {
+    lassign $record inst cluster type
+    lassign [dict get $mix $type] master count levels flop
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] ne $master} {
+        fail "spare $name is a [[$inst getMaster] getName], the mix has $master"
+    }
+    if {$flop && [$inst isDoNotTouch]} {
+        fail "spare flop $name is dont_touch"
+    } elseif {!$flop && ![$inst isDoNotTouch]} {
+        fail "spare gate $name is not dont_touch"
+    }
+    if {$flop} {
+        lassign [spare_clocks::trace_clock [[$inst findITerm SCE] getNet]] port gates
+        if {$port ne $scan_enable_port || [llength $gates]} {
+            fail "spare flop $name does not take SCE from $scan_enable_port"
+        }
+    }
+    if {$name in $used} continue
+
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && !$flop && $net ne "NULL"} {
+            fail "spare gate $name drives net [$net getName] from $pin"
+        }
+        if {![$iterm isInputSignal] || ($flop && ![dict exists $levels $pin])} continue
+        if {![dict exists $levels $pin]} {
+            fail "spare gate $name input $pin has no tie level in the mix"
+        } elseif {[tie_level $net $cluster] ne [dict get $levels $pin]} {
+            fail "spare $name pin $pin is not on a [dict get $levels $pin] tie of cluster $cluster\
+                ([expr {$net eq "NULL" ? "unconnected" : "net [$net getName]"}])"
+        }
+    }
+}
+foreach inst $spare_ties {
+    if {![$inst isDoNotTouch]} {
+        fail "spare tie [$inst getName] is not dont_touch"
+    }
+}
+set tie_nets 0
+set most_loads 0
+foreach net [$block getNets] {
+    if {![regexp {^spare_\d+_(low|high)_\d+$} [$net getName]]} continue
+    incr tie_nets
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    set most_loads [expr {max($most_loads, $loads)}]
+    if {$loads > $spare_tie_fanout} {
+        fail "spare tie net [$net getName] has $loads loads, the limit is $spare_tie_fanout"
+    }
+    if {![$net isDoNotTouch]} {
+        fail "spare tie net [$net getName] is not dont_touch"
+    }
+}
+
+# Clock of each spare flop, as the clock tree stage judges it
+foreach fault [spare_clocks::faults $chain_clocks] {
+    fail $fault
+}
+
+# Reach. A distance is taken in a straight line between centres, as the
+# spare stage measures it when it places the clusters.
+set centres {}
+dict for {cluster points} $sites {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        lassign $point x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    lappend centres [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+}
+set farthest 0.0
+set farthest_cell ""
+set beyond 0
+if {![llength $centres]} {
+    fail "no spare cell in the database"
+} else {
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
+        set box [$inst getBBox]
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set nearest 1e12
+        foreach {centre_x centre_y} $centres {
+            set squared [expr {($centre_x - $x) ** 2 + ($centre_y - $y) ** 2}]
+            if {$squared < $nearest} { set nearest $squared }
+        }
+        set distance [expr {sqrt($nearest)}]
+        if {$distance > $spare_reach} { incr beyond }
+        if {$distance > $farthest} {
+            set farthest $distance
+            set farthest_cell [$inst getName]
+        }
+    }
+    if {$beyond} {
+        fail [format "%d logic cells lie farther than %.0f um from a spare cluster, the farthest %s at %.1f um" \
+            $beyond $spare_reach $farthest_cell $farthest]
+    }
+}
+puts [format "spares: %d clusters, %s, %d tie nets of at most %d loads, %d used, largest distance %.1f um (reach %.0f um)" \
+    [dict size $sites] [join $totals {, }] $tie_nets $most_loads [llength $used] $farthest $spare_reach]
 
 # ----------------------------------------------------------------------------
 # Verdict

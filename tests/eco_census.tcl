@@ -32,6 +32,17 @@ foreach inst [$block getInsts] {
         [$inst getOrient] [$inst getPlacementStatus] [$master getWidth] [$master getHeight]] \t]
 }
 
+# Spare cells: name, then each pin with its net
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_\d+_} [$inst getName]]} continue
+    set fields [list spare [$inst getName]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend fields [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "-" : [$net getName]}]
+    }
+    puts $handle [join $fields \t]
+}
+
 # Pins: port, layer and box of each shape
 foreach term [$block getBTerms] {
     foreach pin [$term getBPins] {

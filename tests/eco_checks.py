@@ -38,6 +38,7 @@ class Census:
         self.cells = {}
         self.macros = {}
         self.pins = {}
+        self.spares = {}
         complete = False
         with open(path) as handle:
             for line in handle:
@@ -54,6 +55,11 @@ class Census:
                         self.cells[name] = record
                     elif kind == "macro":
                         self.macros[name] = record
+                elif fields[0] == "spare":
+                    if len(fields) % 2:
+                        print(f"FAIL: {path}: unreadable spare line '{line.strip()}'")
+                        sys.exit(1)
+                    self.spares[fields[1]] = dict(zip(fields[2::2], fields[3::2]))
                 elif fields[0] == "pin":
                     self.pins.setdefault(fields[1], []).append(tuple(fields[2:7]))
                 elif fields[0] == "end":
@@ -74,9 +80,9 @@ def main():
     parser.add_argument("--eco", required=True)
     args = parser.parse_args()
 
-    settings = tcl_settings(["flow/settings/floorplan.tcl", "flow/settings/eco.tcl"],
+    settings = tcl_settings(["flow/settings/floorplan.tcl", "flow/settings/eco.tcl", "flow/settings/scan.tcl"],
                             ["banned_cells", "change_limit_pct", "hold_area_limit_pct",
-                             "utilization_target", "utilization_tolerance"])
+                             "utilization_target", "utilization_tolerance", "scan_flop_pattern"])
     frozen = Census(args.frozen)
     eco = Census(args.eco)
 
@@ -130,6 +136,45 @@ def main():
         fail(f"no pin in the frozen census {args.frozen}")
     print(f"{'macros':<18} {len(eco.macros)}")
     print(f"{'pins_changed':<18} {len(changed_pins)} of {len(frozen.pins)}")
+
+    # ------------------------------------------------------------------------
+    # Spare cells
+    # ------------------------------------------------------------------------
+    # The ECO must leave every spare as the frozen database placed and wired
+    # it. A spare flop's SCD, SCE and Q belong to its scan chain, and its CLK
+    # to the clock tree, so repairs may put buffers on those nets.
+    chain_pins = {"SCD", "SCE", "Q", "CLK"}
+    flop = re.compile(settings["scan_flop_pattern"][0])
+    spare_faults = []
+    for name in sorted(frozen.spares):
+        record = frozen.cells.get(name)
+        if record is None:
+            spare_faults.append((name, f"spare {name} has no cell line in the frozen census"))
+            continue
+        if name not in eco.spares or name not in eco.cells:
+            spare_faults.append((name, f"spare {name} removed"))
+            continue
+        now = eco.cells[name]
+        if now[0] != record[0]:
+            spare_faults.append((name, f"spare {name} resized from {record[0]} to {now[0]}"))
+        if now[1:3] != record[1:3]:
+            spare_faults.append((name, f"spare {name} moved from {record[1:3]} to {now[1:3]}"))
+        if now[3] != record[3]:
+            spare_faults.append((name, f"spare {name} reoriented from {record[3]} to {now[3]}"))
+        free = chain_pins if flop.match(record[0]) else set()
+        for pin in sorted(set(frozen.spares[name]) | set(eco.spares[name])):
+            before = frozen.spares[name].get(pin, "-")
+            after = eco.spares[name].get(pin, "-")
+            if pin not in free and before != after:
+                spare_faults.append((name, f"spare {name} pin {pin} changed from net {before} to net {after}"))
+    for name, text in spare_faults[:20]:
+        fail(text)
+    if len(spare_faults) > 20:
+        fail(f"{len(spare_faults) - 20} further spare changes")
+    if not frozen.spares:
+        fail(f"no spare cell in the frozen census {args.frozen}")
+    changed_spares = {name for name, text in spare_faults}
+    print(f"{'spares':<18} {len(frozen.spares) - len(changed_spares)} unchanged of {len(frozen.spares)}")
 
     # ------------------------------------------------------------------------
     # Banned cells

@@ -84,6 +84,31 @@ lappend summary shift_hold_buffers [repair_shift_hold $eco_hold_margin $eco_setu
     -max_utilization $eco_max_utilization -skip_buffer_removal -skip_pin_swap]
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Spare flops stay free of dont_touch here, since repair_design stops
+# (RSZ-3006) on a scan enable net that it buffers when one of its loads is
+# dont_touch. A spare flop that a repair resized gets its master from the
+# start database back instead, so that the metal-only ECO finds every spare as
+# the base placed it. Its D input is tied, so only its scan path sees the
+# change. Spare gates and ties are dont_touch from the base, and a change to
+# one stops the stage.
+set frozen_cells [lindex $before 0]
+set spares_restored 0
+dict for {name record} $frozen_cells {
+    if {![regexp {^spare_\d+_} $name]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "spare cell $name was removed" }
+    set master [lindex $record 0]
+    if {[[$inst getMaster] getName] eq $master} continue
+    if {[$inst isDoNotTouch]} { error "spare cell $name was resized to [[$inst getMaster] getName]" }
+    puts "spare cell $name: [[$inst getMaster] getName] set back to $master"
+    replace_cell [sta::find_instance $name] $master
+    incr spares_restored
+}
+lappend summary spare_cells_restored $spares_restored
+
+# ----------------------------------------------------------------------------
 # Legalization and routes
 # ----------------------------------------------------------------------------
 # Only new and resized cells may move. Every other cell is locked while the
