@@ -95,6 +95,76 @@ set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
+# Macros widened by the clearance. A site closer to a macro is moved out to
+# the nearest clear point, because the channels between the SRAMs and their
+# mouths are the most crowded routing of the block.
+set keep_outs {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend keep_outs [list [expr {[$box xMin] / double($dbu) - $spare_macro_clearance}] \
+                            [expr {[$box yMin] / double($dbu) - $spare_macro_clearance}] \
+                            [expr {[$box xMax] / double($dbu) + $spare_macro_clearance}] \
+                            [expr {[$box yMax] / double($dbu) + $spare_macro_clearance}]]
+}
+
+# The mouths of the channels between two stacked macros are kept clear for
+# the same reason: the spine's wires turn into the channel there.
+set macro_edges {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_edges [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+}
+foreach lower $macro_edges {
+    foreach upper $macro_edges {
+        lassign $lower lx0 ly0 lx1 ly1
+        lassign $upper ux0 uy0 ux1 uy1
+        set gap [expr {$uy0 - $ly1}]
+        if {$gap <= 0 || $gap > $spare_channel_width} continue
+        set x0 [expr {max($lx0, $ux0)}]
+        set x1 [expr {min($lx1, $ux1)}]
+        if {$x1 <= $x0} continue
+        foreach edge [list $x0 $x1] {
+            lappend keep_outs [list [expr {$edge - $spare_mouth_depth}] [expr {$ly1 - $spare_macro_clearance}] \
+                                    [expr {$edge + $spare_mouth_depth}] [expr {$uy0 + $spare_macro_clearance}]]
+        }
+    }
+}
+
+proc in_keep_out {x y} {
+    foreach box $::keep_outs {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
+    }
+    return 0
+}
+
+proc clear_of_macros {site} {
+    lassign $site x y
+    if {![in_keep_out $x $y]} { return $site }
+    set candidates {}
+    foreach box $::keep_outs {
+        lassign $box x0 y0 x1 y1
+        if {!($x > $x0 && $x < $x1 && $y > $y0 && $y < $y1)} continue
+        lappend candidates [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]
+    }
+    set best ""
+    set best_distance 1e12
+    foreach candidate $candidates {
+        lassign $candidate cx cy
+        if {$cx < $::core_x0 || $cx > $::core_x1 || $cy < $::core_y0 || $cy > $::core_y1} continue
+        if {[in_keep_out $cx $cy]} continue
+        set distance [expr {hypot($cx - $x, $cy - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $candidate
+        }
+    }
+    if {$best eq ""} { error [format "no clear place for a spare cluster near (%.1f, %.1f)" $x $y] }
+    return [concat $best [lrange $site 2 end]]
+}
+
 # Around control logic, every square of the closer grid that holds one of
 # the unit's registers gets a cluster. A general cluster closer than half
 # its pitch to one of those is left out.
@@ -128,7 +198,7 @@ foreach {unit patterns} $spare_control_units {
         set y0 [expr {$core_y0 + $j * $spare_control_pitch}]
         foreach site [grid_clusters $logic $x0 $y0 [expr {$x0 + $spare_control_pitch}] \
                           [expr {$y0 + $spare_control_pitch}] $spare_control_pitch $spare_control_min_cells] {
-            lappend control_sites [concat $site $unit]
+            lappend control_sites [clear_of_macros [concat $site $unit]]
             incr unit_sites
         }
     }
@@ -145,13 +215,31 @@ foreach site [grid_clusters $logic $core_x0 $core_y0 $core_x1 $core_y1 $spare_pi
             break
         }
     }
-    if {!$near} { lappend sites [concat $site general] }
+    if {!$near} { lappend sites [clear_of_macros [concat $site general]] }
 }
 set sites [concat $sites $control_sites]
 
 # A logic cell still farther than the cover radius from every site gets a
 # cluster at the centroid of the uncovered cells near it. The radius stays
 # under the reach, as legalization moves the cluster cells.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+}
+
+# Global placement leaves some cells over a macro or in the gap between a
+# back-to-back pair, and legalization moves them out beside it, so these
+# seed no cluster.
+proc over_macro {x y} {
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - 10 && $x < $x1 + 10 && $y > $y0 - 10 && $y < $y1 + 10} { return 1 }
+    }
+    return 0
+}
+
 set nearest {}
 foreach cell $logic {
     lassign $cell x y
@@ -159,16 +247,18 @@ foreach cell $logic {
     foreach site $sites {
         set best [expr {min($best, hypot([lindex $site 0] - $x, [lindex $site 1] - $y))}]
     }
-    lappend nearest $best
+    lappend nearest [expr {[over_macro $x $y] ? 0.0 : $best}]
 }
 set cover_count 0
 while {1} {
     set seed -1
+    set seed_index 0
     foreach cell $logic distance $nearest {
         if {$distance > $spare_cover} {
             set seed $cell
             break
         }
+        incr seed_index
     }
     if {$seed eq -1} break
     lassign $seed seed_x seed_y
@@ -183,13 +273,21 @@ while {1} {
             incr members
         }
     }
-    set site [list [expr {$sum_x / $members}] [expr {$sum_y / $members}] cover]
+    set site [clear_of_macros [list [expr {$sum_x / $members}] [expr {$sum_y / $members}] cover]]
     lappend sites $site
     incr cover_count
     set nearest [lmap cell $logic distance $nearest {
         lassign $cell x y
         expr {min($distance, hypot([lindex $site 0] - $x, [lindex $site 1] - $y))}
     }]
+
+    # A site moved clear of a macro may leave its seed between the cover
+    # radius and the reach, which is accepted.
+    set seed_distance [lindex $nearest $seed_index]
+    if {$seed_distance > $spare_reach} {
+        error [format "logic at (%.1f, %.1f) stays %.1f um from every spare cluster" $seed_x $seed_y $seed_distance]
+    }
+    lset nearest $seed_index 0.0
 }
 puts "cluster sites: [expr {[llength $sites] - [llength $control_sites] - $cover_count}] general,\
     [llength $control_sites] around control logic, $cover_count to cover outlying logic"

@@ -29,6 +29,16 @@ set spare_control_pitch  60
 set spare_reach          180
 set spare_cover          160
 
+# Least distance from a cluster site to a macro, in um, which keeps the
+# clusters out of the SRAM channels' edges and mouths (channels are 80 and
+# 100 um wide)
+set spare_macro_clearance 35
+
+# Channels between stacked macros up to this width have their mouths kept
+# clear of clusters to this depth on either side of the macro edge, in um
+set spare_channel_width   150
+set spare_mouth_depth     60
+
 # A grid square gets a cluster only where this much logic lies in it
 set spare_min_cells         40
 set spare_control_min_cells 4
