@@ -553,3 +553,4 @@ include model/murphi/model.mk
 include mk/views.mk
 include mk/eco.mk
 include mk/workload.mk
+include mk/meco_bench.mk

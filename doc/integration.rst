@@ -139,6 +139,14 @@ Both resets must be held high during scan shift, since each clears its
 chains asynchronously. The block has no reset bypass and does not read
 ``test_mode``.
 
+The metal revision of the block (level ``awasa_xip_meco``) adds a key lock
+on the configuration stream, after which no key slot can be written until
+``rst_n`` (interface document, section 7.4). The lock is a flip-flop on a
+scan chain, so a scan shift or capture can set or clear it. The chip must
+therefore assert ``rst_n`` for at least its minimum length whenever it leaves
+test mode, before the block is used, and the boot code must then write the
+keys and the key lock again.
+
 5 Scan
 ======
 

@@ -16,6 +16,11 @@ that is seen at the ports, to the level needed to verify the block from it.
 Where two requests can meet on one address or resource, it gives the outcome
 or states that the order is free.
 
+The document covers two revisions of the block. The base revision is built
+as the levels ``awasa_xip`` and ``awasa_xip_eco``. The metal revision is the
+level ``awasa_xip_meco``, which adds the key lock of section 7.4 by a
+metal-only change and is otherwise identical.
+
 1 Ports
 =======
 
@@ -102,6 +107,7 @@ block.
    configuration stream            ``cfg_ready`` 0, ``cfg_error`` 0                 keeps working
    windows, keys, nonces           cleared: every window disabled, keys and         kept
                                    nonces zero
+   key lock (metal revision)       cleared                                          kept
    cache tags                      all invalid after the sweep that follows         kept
                                    release
    stream buffers, fill queue      emptied                                          fill queue emptied, see below
@@ -318,13 +324,14 @@ header word followed by its payload words. The header fields are given below.
    =========  ==========  ===================================================
    bits       field       meaning
    =========  ==========  ===================================================
-   31 to 28   opcode      1 window write, 2 key write, 3 flush
+   31 to 28   opcode      1 window write, 2 key write, 3 flush, 4 key lock
+                          (metal revision only)
    27 to 24   index       window number or key slot
    23 to 16   length      number of payload words that follow
    15 to 0    reserved    must be zero
    =========  ==========  ===================================================
 
-The three packets are described below.
+The packets are described below.
 
 .. table:: Packets
 
@@ -337,6 +344,7 @@ The three packets are described below.
    key write     0 to 3  6       words 0 to 3: key bits 127 to 96, 95 to 64, 63 to 32, 31 to 0;
                                  words 4 and 5: nonce bits 63 to 32, 31 to 0
    flush         0       0       none
+   key lock      0       0       none (metal revision only)
    ============  ======  ======  ==================================================================
 
 The key is in FIPS-197 byte order: key bits 127 to 120 are key byte 0.
@@ -350,6 +358,11 @@ size code is above 12, or its base or offset has a bit set below the window
 size. A malformed packet is taken whole (the header and ``length`` payload
 words) and dropped, and ``cfg_error`` is high for exactly one cycle, the
 cycle after the edge that takes its last word. Nothing else changes.
+
+These rules are those of the base revision, in which opcode 4 is therefore
+malformed. The metal revision also accepts opcode 4 as a key lock, and a key
+write whose header is taken after a key lock is malformed there
+(section 7.4).
 
 7.3 Effect of a packet
 ----------------------
@@ -371,6 +384,60 @@ takes effect, under either the old or the new one, never a mixture. A read
 whose address phase ends after ``cfg_ready`` is next high is answered under the
 new configuration only. After a flush or key write such a read misses and is
 fetched again.
+
+7.4 Key lock (metal revision)
+-----------------------------
+
+The key lock stops every later change of the key slots until ``rst_n``. It
+is the single header word ``32'h4000_0000`` (opcode 4, index 0, length 0,
+reserved field zero) and is taken in one word. A header with opcode 4 and any
+other index, length or reserved bit is malformed under section 7.2, is taken
+whole with its ``length`` payload words, and sets no lock.
+
+From the edge that takes a key lock, every key write whose header is taken
+later is malformed. It is taken whole (the header and six payload words) and
+dropped, and ``cfg_error`` is high for one cycle, the cycle after the edge
+that takes its last word. The key slots keep their keys and nonces and the
+cache is not flushed, so a line fetched after the key write, or after a later
+flush, is decrypted with the old key. The key lock itself changes nothing else,
+as the table below gives.
+
+.. table:: Behaviour after a key lock
+
+   ==============================  ================================================================
+   item                            behaviour
+   ==============================  ================================================================
+   key lock                        accepted without ``cfg_error``, with ``cfg_ready`` high at the
+                                   next edge
+   key write                       malformed, for every slot, index and payload
+   window write, flush             taken and take effect as in section 7.3
+   second key lock                 accepted without ``cfg_error``, changes nothing
+   stream buffers, cache tags      kept, since the key lock is no flush
+   AHB ports, flash PHY            unchanged, and no port shows the lock
+   ``phy_rst_n``                   the lock is kept
+   ``rst_n``                       the lock is cleared with the keys (section 2.2)
+   ==============================  ================================================================
+
+The lock can therefore be seen only through a later key write, which pulses
+``cfg_error``, and through reads after a flush, which are still decrypted
+with the old keys.
+
+A key lock is recognized only as a header, at the same point of the packet
+sequence as every other header. A payload word equal to ``32'h4000_0000`` is
+part of its packet and never sets the lock, whether the packet is well formed
+or malformed. A key lock offered right behind the last word of another packet
+takes effect. After a malformed packet it is taken at the next edge, and after
+a window write, key write or flush once ``cfg_ready`` is high again. A key
+lock offered in the first cycle after ``rst_n`` rises is taken when
+``cfg_ready`` rises at the end of the tag sweep (section 2.3) and takes
+effect as well. A key write whose header is taken at the edge after the key
+lock is malformed.
+
+The lock is held in a flip-flop on a scan chain, so a scan shift changes it
+like any other flip-flop. The chip must assert ``rst_n`` for at least its
+minimum length (section 2.2) when it leaves test mode, so that the block
+starts with no lock and with cleared keys, and the keys and the key lock are
+then written again.
 
 8 Requests that meet
 ====================
@@ -404,6 +471,8 @@ line, set or resource are listed below with their outcome.
    install writes and lookups                       lookups win; installs use cycles with no request
    a packet during a sweep                          not taken until the sweep ends
    two packets back to back                         take effect in order
+   a key write whose header follows a key lock      malformed (metal revision, section 7.4)
+   a payload word equal to a key-lock header        part of its packet, never a key lock
    a window write, key write or flush during        section 7.3; no old data is left in a stream buffer
    lookups and fills
    ``phy_rst_n`` during a fill                      section 2.2
@@ -484,3 +553,6 @@ ordinary scan flip-flops in the chains.
 
 The shift mode's timing holds ``rst_n`` high by case analysis, which removes
 the functional crossing from ``rst_n`` into the PHY-side reset status.
+
+In the metal revision the key lock is one of the flip-flops of the chains, and
+shift and capture can set or clear it (section 7.4).

@@ -29,7 +29,10 @@ MAX_SIZE_CODE      = 12
 OPCODE_WINDOW      = 1
 OPCODE_KEY         = 2
 OPCODE_FLUSH       = 3
+OPCODE_KEY_LOCK    = 4
 PACKET_LENGTH      = {OPCODE_WINDOW: 2, OPCODE_KEY: 6, OPCODE_FLUSH: 0}
+METAL_LENGTH       = {**PACKET_LENGTH, OPCODE_KEY_LOCK: 0}
+REVISIONS          = ("base", "metal")
 WINDOW_WORD0_USED  = 0xFFFFE000 | 0x80 | 0x30 | 0x0F
 WINDOW_WORD1_USED  = 0x01FFE000
 
@@ -198,6 +201,10 @@ def flush_packet() -> list[int]:
     return [header(OPCODE_FLUSH, 0, 0)]
 
 
+def key_lock_packet() -> list[int]:
+    return [header(OPCODE_KEY_LOCK, 0, 0)]
+
+
 @dataclass(frozen=True)
 class Packet:
     """A whole packet as taken; cfg_error pulses in the cycle after word number last_word."""
@@ -220,41 +227,45 @@ class Packet:
         return self.error is not None
 
 
-def _bad_opcode(header_word, payload, num_windows):
-    return header_word >> 28 not in PACKET_LENGTH
+def _bad_opcode(parser, header_word, payload):
+    return header_word >> 28 not in parser.lengths
 
 
-def _bad_length(header_word, payload, num_windows):
-    return len(payload) != PACKET_LENGTH[header_word >> 28]
+def _bad_length(parser, header_word, payload):
+    return len(payload) != parser.lengths[header_word >> 28]
 
 
-def _bad_index(header_word, payload, num_windows):
-    limit = {OPCODE_WINDOW: num_windows, OPCODE_KEY: KEY_SLOTS, OPCODE_FLUSH: 1}[header_word >> 28]
-    return header_word >> 24 & 0xF >= limit
+def _bad_index(parser, header_word, payload):
+    limits = {OPCODE_WINDOW: parser.num_windows, OPCODE_KEY: KEY_SLOTS, OPCODE_FLUSH: 1, OPCODE_KEY_LOCK: 1}
+    return header_word >> 24 & 0xF >= limits[header_word >> 28]
 
 
-def _reserved_bits(header_word, payload, num_windows):
+def _reserved_bits(parser, header_word, payload):
     return header_word & 0xFFFF != 0
 
 
-def _window_other_bits(header_word, payload, num_windows):
+def _key_locked(parser, header_word, payload):
+    return header_word >> 28 == OPCODE_KEY and parser.key_locked
+
+
+def _window_other_bits(parser, header_word, payload):
     if header_word >> 28 != OPCODE_WINDOW:
         return False
     return payload[0] & ~WINDOW_WORD0_USED != 0 or payload[1] & ~WINDOW_WORD1_USED != 0
 
 
-def _window_size_code(header_word, payload, num_windows):
+def _window_size_code(parser, header_word, payload):
     return header_word >> 28 == OPCODE_WINDOW and payload[0] & 0xF > MAX_SIZE_CODE
 
 
-def _window_base_alignment(header_word, payload, num_windows):
+def _window_base_alignment(parser, header_word, payload):
     if header_word >> 28 != OPCODE_WINDOW:
         return False
     window = Window.from_words(*payload)
     return window.base & (window.size - 1) != 0
 
 
-def _window_offset_alignment(header_word, payload, num_windows):
+def _window_offset_alignment(parser, header_word, payload):
     if header_word >> 28 != OPCODE_WINDOW:
         return False
     window = Window.from_words(*payload)
@@ -270,15 +281,21 @@ class ConfigParser:
         ("length",           _bad_length),
         ("index",            _bad_index),
         ("reserved",         _reserved_bits),
+        ("key lock",         _key_locked),
         ("other bits",       _window_other_bits),
         ("size code",        _window_size_code),
         ("base alignment",   _window_base_alignment),
         ("offset alignment", _window_offset_alignment),
     )
 
-    def __init__(self, num_windows: int = DEFAULT_WINDOWS):
+    def __init__(self, num_windows: int = DEFAULT_WINDOWS, revision: str = "base"):
+        if revision not in REVISIONS:
+            raise ValueError(f"revision must be one of {', '.join(REVISIONS)}")
         self.num_windows = num_windows
+        self.revision = revision
+        self.lengths = METAL_LENGTH if revision == "metal" else PACKET_LENGTH
         self.words_taken = 0
+        self.key_locked = False
         self.reset()
 
     def reset(self) -> None:
@@ -288,7 +305,7 @@ class ConfigParser:
     def check(self, header_word: int, payload: tuple[int, ...]) -> str | None:
         """Name of the first rule that the packet breaks, or None."""
         for name, rule in self.rules:
-            if rule(header_word, payload, self.num_windows):
+            if rule(self, header_word, payload):
                 return name
         return None
 
@@ -303,6 +320,8 @@ class ConfigParser:
             return None
         payload = tuple(self.payload)
         packet = Packet(self.current_header, payload, self.words_taken, self.check(self.current_header, payload))
+        if packet.opcode == OPCODE_KEY_LOCK and not packet.malformed:
+            self.key_locked = True
         self.reset()
         return packet
 
@@ -552,10 +571,10 @@ class XipModel:
     """The block as seen at its ports, one transaction at a time."""
 
     def __init__(self, flash: FlashImage | None = None, num_windows: int = DEFAULT_WINDOWS,
-                 prefetch: bool = True, lookahead: bool = True, plru_reset: int = 0):
+                 prefetch: bool = True, lookahead: bool = True, plru_reset: int = 0, revision: str = "base"):
         self.flash = flash if flash is not None else FlashImage()
         self.windows = WindowMap(num_windows)
-        self.parser = ConfigParser(num_windows)
+        self.parser = ConfigParser(num_windows, revision)
         self.keys = KeyStore()
         self.cache = Cache(plru_reset)
         self.streams = {port: StreamBuffer() for port in PORTS}
@@ -575,10 +594,11 @@ class XipModel:
     # ------------------------------------------------------------------------
 
     def reset(self) -> None:
-        """rst_n: windows, keys, tags, tree bits, buffers and the fill queue cleared."""
+        """rst_n: windows, keys, key lock, tags, tree bits, buffers and the fill queue cleared."""
         self.windows.clear()
         self.keys.clear()
         self.parser.reset()
+        self.parser.key_locked = False
         self.cache.reset()
         self._drop_fills("reset")
         self._clear_streams()
@@ -614,7 +634,7 @@ class XipModel:
         elif packet.opcode == OPCODE_KEY:
             self.keys.stage(packet.index, *KeyStore.decode(packet.payload))
             self.pending_flush = True
-        else:
+        elif packet.opcode == OPCODE_FLUSH:
             self.pending_flush = True
         return packet
 

@@ -466,3 +466,174 @@ def test_rx_valid_edges():
     assert xip.rx_valid_edges(0)[0] == 15 and xip.rx_valid_edges(4)[-1] == xip.LAST_DATA_EDGE
     with pytest.raises(ValueError):
         xip.rx_valid_edges(5)
+
+
+# ============================================================================
+# Key lock (metal revision)
+# ============================================================================
+
+KEY_LOCK = xip.header(xip.OPCODE_KEY_LOCK, 0, 0)
+OTHER_KEY = bytes(range(0x10, 0x20))
+OTHER_NONCE = 0x0F1E2D3C4B5A6978
+
+
+def metal_model():
+    flash = xip.FlashImage()
+    flash.write_plaintext(0x3000, pattern(0x3000, 64), FIPS_KEY, NONCE)
+    model = make_model(revision="metal")
+    model.flash = flash
+    return model
+
+
+def errors_of(model, words):
+    return [packet.error for packet in model.configure(words)]
+
+
+def test_revision_defaults_to_base():
+    assert xip.XipModel().parser.revision == "base"
+    with pytest.raises(ValueError):
+        xip.XipModel(revision="spare")
+
+
+def test_base_revision_rejects_every_key_lock_form():
+    model = make_model(revision="base")
+    assert errors_of(model, xip.key_lock_packet()) == ["opcode"]
+    assert errors_of(model, xip.key_packet(0, OTHER_KEY, OTHER_NONCE)) == [None]
+    assert model.keys.keys[0] == OTHER_KEY
+
+
+def test_key_lock_is_one_word_and_changes_nothing_visible():
+    model = metal_model()
+    assert model.read("code", 0x3000).source == "miss"
+    before = state(model)
+    packets = [model.cfg_word(word) for word in xip.key_lock_packet()]
+    assert [packet.error for packet in packets] == [None]
+    assert model.cfg_ready and model.cfg_error_words == []
+    assert state(model) == before
+    assert model.read("code", 0x3004).source == "stream"
+
+
+def test_key_write_after_key_lock_is_malformed():
+    model = metal_model()
+    model.configure(xip.key_lock_packet())
+    words = xip.key_packet(0, OTHER_KEY, OTHER_NONCE)
+    before = state(model)
+    packets = model.configure(words)
+    assert [packet.error for packet in packets] == ["key lock"]
+    assert model.cfg_error_words == [model.parser.words_taken]
+    assert state(model) == before
+
+    # the old key still decrypts after a flush
+    assert errors_of(model, xip.flush_packet()) == [None]
+    response = model.read("code", 0x3010)
+    assert response.source == "miss"
+    assert response.data.to_bytes(4, "little") == pattern(0x3010, 4)
+
+
+def test_every_key_slot_is_locked():
+    model = metal_model()
+    model.configure(xip.key_lock_packet())
+    for slot in range(xip.KEY_SLOTS):
+        assert errors_of(model, xip.key_packet(slot, OTHER_KEY, OTHER_NONCE)) == ["key lock"]
+    assert model.keys.keys == [FIPS_KEY, bytes(16), bytes(16), bytes(16)]
+
+
+def test_window_write_and_flush_after_key_lock():
+    model = metal_model()
+    model.configure(xip.key_lock_packet())
+    assert model.read("code", 0x3000).source == "miss"
+    assert errors_of(model, xip.window_packet(3, GOOD_WINDOW)) == [None]
+    assert model.windows.windows[3] == GOOD_WINDOW
+    assert errors_of(model, xip.flush_packet()) == [None]
+    assert model.read("code", 0x3000).source == "miss"
+
+
+def test_second_key_lock_changes_nothing():
+    model = metal_model()
+    model.configure(xip.key_lock_packet())
+    before = state(model)
+    assert errors_of(model, xip.key_lock_packet()) == [None]
+    assert state(model) == before and model.parser.key_locked
+    assert model.cfg_error_words == []
+
+
+KEY_LOCK_FORMS = {
+    "index 1":        ([xip.header(4, 1, 0)], "index"),
+    "index 15":       ([xip.header(4, 15, 0)], "index"),
+    "length 1":       ([xip.header(4, 0, 1), KEY_LOCK], "length"),
+    "length 6":       ([xip.header(4, 0, 6)] + [KEY_LOCK] * 6, "length"),
+    "all reserved":   ([xip.header(4, 0, 0, reserved=0xFFFF)], "reserved"),
+    **{f"reserved bit {bit}": ([xip.header(4, 0, 0, reserved=1 << bit)], "reserved") for bit in range(16)},
+}
+
+
+@pytest.mark.parametrize("name", KEY_LOCK_FORMS)
+def test_malformed_key_lock_sets_no_lock(name):
+    words, rule = KEY_LOCK_FORMS[name]
+    model = metal_model()
+    before = state(model)
+    assert errors_of(model, words) == [rule]
+    assert state(model) == before and not model.parser.key_locked
+    assert errors_of(model, xip.key_packet(1, OTHER_KEY, OTHER_NONCE)) == [None]
+
+
+def test_payload_word_equal_to_key_lock_sets_no_lock():
+    lookalike = xip.Window.from_words(KEY_LOCK, 0)
+    assert lookalike.words() == (KEY_LOCK, 0)
+    model = metal_model()
+    assert errors_of(model, xip.window_packet(3, lookalike)) == [None]
+    assert errors_of(model, [xip.header(1, 3, 2), GOOD_WORD0, KEY_LOCK]) == ["other bits"]
+    key = KEY_LOCK.to_bytes(4, "big") * 4
+    assert errors_of(model, xip.key_packet(2, key, KEY_LOCK << 32 | KEY_LOCK)) == [None]
+    assert not model.parser.key_locked
+    assert errors_of(model, xip.key_packet(3, OTHER_KEY, OTHER_NONCE)) == [None]
+
+
+@pytest.mark.parametrize("before", ["window write", "key write", "malformed window write"])
+def test_key_lock_right_after_a_payload_word(before):
+    words = {
+        "window write":           xip.window_packet(2, GOOD_WINDOW),
+        "key write":              xip.key_packet(1, OTHER_KEY, OTHER_NONCE),
+        "malformed window write": [xip.header(1, 2, 2), GOOD_WORD0, GOOD_WORD1 | 1],
+    }[before]
+    model = metal_model()
+    packets = model.configure(words + xip.key_lock_packet() + xip.key_packet(0, OTHER_KEY, OTHER_NONCE))
+    assert [packet.opcode for packet in packets] == [words[0] >> 28, xip.OPCODE_KEY_LOCK, xip.OPCODE_KEY]
+    assert packets[1].error is None and packets[2].error == "key lock"
+
+
+def test_rst_n_clears_the_key_lock():
+    model = metal_model()
+    model.configure(xip.key_lock_packet())
+    model.set_phy_reset(True)
+    model.set_phy_reset(False)
+    assert errors_of(model, xip.key_packet(0, OTHER_KEY, OTHER_NONCE)) == ["key lock"]
+    model.reset()
+    assert not model.parser.key_locked
+    assert errors_of(model, xip.key_packet(0, OTHER_KEY, OTHER_NONCE)) == [None]
+    assert model.keys.keys[0] == OTHER_KEY
+
+
+def test_key_lock_after_rst_n_takes_effect():
+    model = metal_model()
+    model.reset()
+    assert errors_of(model, xip.key_lock_packet() + xip.key_packet(0, OTHER_KEY, OTHER_NONCE)) == [None, "key lock"]
+
+
+# A deliberate fault: a metal parser that ignores the lock must fail this check
+def expect_rejects_key_write_after_lock(parser):
+    packets = [parser.push(word) for word in xip.key_lock_packet() + xip.key_packet(0, OTHER_KEY, OTHER_NONCE)]
+    assert packets[-1] is not None and packets[-1].error == "key lock"
+
+
+class ParserWithoutLockRule(xip.ConfigParser):
+    rules = tuple(rule for rule in xip.ConfigParser.rules if rule[0] != "key lock")
+
+
+def test_parser_rejects_key_write_after_lock():
+    expect_rejects_key_write_after_lock(xip.ConfigParser(revision="metal"))
+
+
+def test_check_catches_a_parser_without_the_lock():
+    with pytest.raises(AssertionError):
+        expect_rejects_key_write_after_lock(ParserWithoutLockRule(revision="metal"))
