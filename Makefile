@@ -447,25 +447,35 @@ SIGNOFF_ARGS := $(if $(filter 1,$(RECORD)),--record)
 ECO_CORES   ?= 7-14
 ECO_THREADS ?= 8
 
-# Both levels: the ECO rounds start from the final database on their own
-# cores while the frozen level is signed off, and the ECO level is signed off
-# after them. The rounds' make is told that the frozen stages are built, so
-# that the two makes never run a stage of the frozen level side by side.
-# The ECO level's sign-off gets the rounds' cores and threads, since a
+# All three levels: the ECO rounds start from the final database on their
+# own cores while the frozen level is signed off, and the ECO level is
+# signed off after them. The metal-only ECO is built from the ECO level's
+# final database beside the ECO level's sign-off, and signed off last. The
+# later makes are told that the earlier levels are built, so that two makes
+# never run one stage side by side.
+# The ECO and metal-only levels get the rounds' cores and threads, since a
 # stage's stamp holds its command line, and other threads would run the
-# rounds again.
+# stages again.
 # Each sign-off is followed by its own checks, whatever its verdict, and any
 # failure fails the target.
+LATER_LEVELS := CORES=$(ECO_CORES) THREADS=$(ECO_THREADS) FROZEN_STAGE= MECO_START_STAGE=
+
 signoff: stream power-sources
-	@status=0; mkdir -p $(FLOW_DIR)/eco; \
-	$(MAKE) --no-print-directory eco-stream CORES=$(ECO_CORES) THREADS=$(ECO_THREADS) FROZEN_STAGE= \
-	    > $(FLOW_DIR)/eco/eco_stream.log 2>&1 & eco=$$!; \
+	@status=0; mkdir -p $(FLOW_DIR)/eco $(FLOW_DIR)/meco; \
+	$(MAKE) --no-print-directory eco-stream $(LATER_LEVELS) > $(FLOW_DIR)/eco/eco_stream.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory signoff-frozen || status=1; \
 	if wait $$eco; then \
-	    $(MAKE) --no-print-directory signoff-eco CORES=$(ECO_CORES) THREADS=$(ECO_THREADS) FROZEN_STAGE= || status=1; \
+	    $(MAKE) --no-print-directory meco-stream meco-synth $(LATER_LEVELS) > $(FLOW_DIR)/meco/meco_stream.log 2>&1 & meco=$$!; \
+	    $(MAKE) --no-print-directory signoff-eco $(LATER_LEVELS) || status=1; \
+	    if wait $$meco; then \
+	        $(MAKE) --no-print-directory signoff-meco $(LATER_LEVELS) || status=1; \
+	    else \
+	        tail -n 40 $(FLOW_DIR)/meco/meco_stream.log; \
+	        echo "metal-only ECO level: the patch or its route failed, so its sign-off did not run"; status=1; \
+	    fi; \
 	else \
 	    tail -n 40 $(FLOW_DIR)/eco/eco_stream.log; \
-	    echo "ECO level: the rounds failed, so its sign-off did not run"; status=1; \
+	    echo "ECO level: the rounds failed, so its sign-off and the metal-only ECO level did not run"; status=1; \
 	fi; \
 	exit $$status
 
@@ -552,5 +562,6 @@ include mk/checks.mk
 include model/murphi/model.mk
 include mk/views.mk
 include mk/eco.mk
+include mk/meco.mk
 include mk/workload.mk
 include mk/meco_bench.mk

@@ -12,9 +12,11 @@ Awasa-XIP design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and worked from the requirements and the plan alone. A second reading of the
-plan added findings DR12 to DR15. Each finding gives a failing case, its
-severity, the fix now in the specification, and the test or run that covers
-it. The findings and their status are listed below.
+plan added findings DR17 to DR20, and the review of release 3.0 (spare cells
+and the key lock) findings DR12 to DR16, which keep that review's numbers.
+Each finding gives a failing case, its severity, the fix now in the
+specification, and the test or run that covers it. The findings and their
+status are listed below.
 
 .. table:: Review findings
 
@@ -32,7 +34,7 @@ it. The findings and their status are listed below.
           is fetched twice
    DR4    the miss latency of 5 edges is not guaranteed   serious   data FIFO write pointer bounded to 3 ns; one    bench ``latency`` (run B6);
           with the pointer bounded to one core period               register stage into ``hrdata``; 6 edges with    SDC bound checked at
-                                                                    the three-stage synchronizer (DR13)             sign-off (run S1)
+                                                                    the three-stage synchronizer (DR18)             sign-off (run S1)
    DR5    the first fetch after ``rst_n`` is lost, or     serious   resets timed as inputs; first address phase     bench ``reset_core``
           the port and the post-reset sweep deadlock                taken; ``hreadyout`` low until the sweep ends;
                                                                     sweeps before ports
@@ -51,19 +53,35 @@ it. The findings and their status are listed below.
           1,860 allowed changes
    DR11   the AES round was given 8.083 ns, and the       minor     budgets corrected in the plan (7.0 ns round,    trial synthesis of the AES
           window-count swing was misstated                          1,440 cells across the window range)            engine
-   DR12   a demand read in flight at a window write,      serious   a lookup or fill in flight at the change may    pipeline model; bench
+   DR12   a spare flop clocked from a gated leaf never    serious   every spare flop hangs on an ungated register   clock tree stage check;
+          captures the key lock, and scan shift hides it            subtree leaf of its chain's clock (plan         floorplan check and its case `
+                                                                    section 15.4)                                   `floorplan_spare_gated_clock``
+   DR13   a key lock decoded at another point of the      serious   the lock is set by the header decode that       bench ``config`` and ``cases``
+          packet sequence is lost after a payload word,             accepts a flush, at the same point (interface   of the patched testbench;
+          or set by one                                             section 7.4)                                    equivalence of
+                                                                                                                    ``awasa_xip_meco``
+   DR14   the patched RTL's own synthesis keeps no        serious   a hand-written gate-level patch on base nets,   plan section 15.5; equivalence
+          header decode net, and too few spares lie near            16 gates and a flop, every type twice over      of ``awasa_xip_meco``
+          the parser                                                within 180 um of the parser
+   DR15   spares change the frozen level that the 2.x     serious   a new base revision: both levels rebuilt and    runs D2 and R12; ECO census
+          ECO and views were made against                           signed off, the ECO taken again, new views      case
+                                                                                                                    ``eco_checks_spare_changed``
+   DR16   a scan shift clears the lock without ``rst_n``  minor     the chip asserts ``rst_n`` when it leaves test  interface section 7.4 and
+                                                                    mode                                            integration notes section 4;
+                                                                                                                    not tested
+   DR17   a demand read in flight at a window write,      serious   a lookup or fill in flight at the change may    pipeline model; bench
           key write or flush refills the cleared stream             answer its waiting read but never leaves data   ``config``
           buffer with old data, served later with no                in a stream buffer
           wait state
-   DR13   each reset clears flops of the other, running   serious   the other domain's reset is synchronized on     message model; bench
+   DR18   each reset clears flops of the other, running   serious   the other domain's reset is synchronized on     message model; bench
           domain asynchronously, so logic that samples              assertion too and used as a synchronous clear;  ``reset_phy``, ``reset_core``,
           the FIFO state sees half-cleared values                   pointers cross through three flops so the       ``reset_both``
                                                                     clear arrives first
-   DR14   halfwords still in flight after a prefetch      serious   the PHY's return delay is specified (at most    message model; bench
+   DR19   halfwords still in flight after a prefetch      serious   the PHY's return delay is specified (at most    message model; bench
           abort are taken as data of the next fill                  4 edges); after an abort the flash sequencer    ``prefetch`` with L = 0 and 4
                                                                     discards halfwords for 6 edges and ends the
                                                                     transaction with a separate end-mark entry
-   DR15   a miss during a key write whose words arrive    serious   key words are collected in a staging register   bench ``config``
+   DR20   a miss during a key write whose words arrive    serious   key words are collected in a staging register   bench ``config``
           slowly is decrypted with half the old and half            and copied into the slot in one cycle, only
           the new key                                               between two lines' keystreams
    =====  ==============================================  ========  ==============================================  ==============================
@@ -86,6 +104,6 @@ DR9 is covered by run P12: global routing has no overflow at the spine's
 north mouth, and detailed routing ends with no violation. DR10 is covered by
 run P12: the SRAM clock branch arrives 0.740 ns ahead of the register tree
 at the slow corner, and none of the 266 hold cells of the final database
-drives an SRAM input. DR13 needed a second fix: the first version cleared
+drives an SRAM input. DR18 needed a second fix: the first version cleared
 the PHY side's pointers from an asynchronous status and failed
 ``reset_phy`` (run B3).

@@ -1011,3 +1011,220 @@ R2 and E4 (DRC in 1,825 s in R2 and 1,820 s in E4). E4 left four SRAM input
 slews up to 0.614 ns against 0.595 ns, on ``A_DIN[15]`` of the east
 column's upper pair (ways 0 and 1, odd), on a net that the pair shares; in E5
 and R3 the slew guard gives that net its pin-channel buffers.
+15 Spare cells and the metal-only ECO
+=====================================
+
+Release 3.0 opens a new base revision with spare cells, builds and signs off
+the frozen and kit-update levels again on it, and takes one functional
+change, the key lock on the configuration stream (interface, section 7), as a
+third level that changes metal and via layers only. The RTL of the base
+revision stays frozen, and the key lock is a patch in ``eco/``. The levels
+are listed below.
+
+.. table:: Sign-off levels of release 3.0
+
+   ====================  ==============================  =============  ==========================================
+   level                 start                           kit            change
+   ====================  ==============================  =============  ==========================================
+   ``awasa_xip``         RTL                             installed      spare clusters after global placement
+   ``awasa_xip_eco``     ``awasa_xip`` final database    updated        kit-update repairs, spares untouched
+   ``awasa_xip_meco``    ``awasa_xip_eco`` final         updated        key lock on spare cells, metal and vias
+                         database
+   ====================  ==============================  =============  ==========================================
+
+15.1 Spare cluster
+------------------
+
+Each cluster holds the cells below. A flop serves a changed register, and
+the gates cover the usual small fixes of a metal change, an inversion, a
+gated term or a select. No four-stage delay gate is a spare, since the
+updated kit bans them.
+
+.. table:: Cells of one spare cluster
+
+   ====================  =====  ==========  ===================================
+   cell                  count  area (um2)  inputs tied
+   ====================  =====  ==========  ===================================
+   ``sg13g2_sdfrbpq_1``  1      63.5        ``D`` low, ``RESET_B`` high
+   ``sg13g2_nand2_1``    2      14.5        high
+   ``sg13g2_nor2_1``     2      14.5        low
+   ``sg13g2_a21oi_1``    1      9.1         low
+   ``sg13g2_inv_1``      1      5.4         low
+   ``sg13g2_mux2_1``     1      18.1        low
+   ``sg13g2_xor2_1``     1      14.5        low
+   ``sg13g2_buf_4``      1      14.5        low
+   tie cells             3      16.3        two ``sg13g2_tielo``, one ``sg13g2_tiehi``
+   ====================  =====  ==========  ===================================
+
+The 21 tied inputs need three tie cells, because a tie net may drive at most
+8 pins (the Liberty fanout limit). Gate outputs are left open. Gates, tie
+cells and tie nets are ``dont_touch``, so that no repair sizes, moves or
+buffers them. The flop is not, because the clock tree builder stops on a
+``dont_touch`` sink.
+
+15.2 Pitch and reach
+--------------------
+
+A spare that a metal change puts into a path adds the wire from the path to
+the cluster and back. The weakest spare output is ``sg13g2_nor2_1``, whose
+rising delay at the slow corner grows by 9.1 ps per fF (0.17 ns input slew).
+Metal3 carries 0.199 fF per um at the typical extraction, times 1.12 at the
+slow corner and 1.10 after the kit update, so 0.245 fF per um, and a spare
+output wire costs 2.2 ps per um. A spare is to add at most 0.4 ns, about 5%
+of the ``clk`` period, which allows 180 um of wire. Every logic cell must
+therefore lie within 180 um of a cluster's centre. The clusters stand on a
+240 um grid over the logic, about the reach times the square root of two, at
+the centroid of each grid square's logic, and a cover pass adds a cluster
+wherever a logic cell is left farther than 160 um from every site, which
+keeps 20 um for legalization.
+
+A change in control logic is often several gates deep on one path, so the
+reach there is a quarter. Every 60 um square that holds a register of the
+configuration parser's sequencer, the lookup control, the miss sequencer or
+the flash sequencer gets a cluster of its own. Five spares in a row, each
+within 42 um, then add about 0.5 ns.
+
+15.3 Count and utilization
+--------------------------
+
+The spare stage finds 44 grid sites, 37 squares around control logic (9 at
+the parser, 11 at the lookup control, 10 at the miss sequencer and 7 at the
+flash sequencer) and 13 cover sites, 94 clusters in all. Their cells are
+listed below against the placed design of run D1 (before the clock tree).
+
+.. table:: Spare cells in the base revision
+
+   ===============================  ========  ===========
+   item                             count     area (um2)
+   ===============================  ========  ===========
+   spare gates and flops            940       14,497
+   tie cells of the spares          282       1,535
+   all standard cells, placed       44,531    659,805
+   utilization with spares          55.83%
+   utilization without spares       55.37%
+   ===============================  ========  ===========
+
+The spare gates and flops are 2.1% of the standard cells of the final
+release 2.1 database (45,666), and the ties another 0.6%. The spares add 0.46
+points of utilization, within the one point allowed, and the outline stays.
+
+15.4 Spare flops
+----------------
+
+A spare flop is a scan flop with asynchronous reset, ``D`` tied low and
+``RESET_B`` tied high, and a metal change that uses it reconnects both. Its
+``CLK`` is placed on the clock port's net of the domain that most of its 24
+nearest registers use, so the tree builder hangs it on an ungated register
+subtree of that clock. The chain stitcher takes spare flops like any other
+scan flop, and chains 0 to 7 stay within one flop of each other (592 or 591
+flops, 251 on chain 8). A metal change then needs no new clock sink and no
+chain change. The clock tree stage fails on a spare flop that sits behind a
+clock gate, is clocked from another domain than its chain's, or is on no
+chain, and the floorplan check holds the same rule on every level.
+
+15.5 Key lock patch
+-------------------
+
+Synthesis keeps no ``header_ok`` net, and a cone of the patched RTL's own
+synthesis would land on compound cells that have no spare. The key lock is
+therefore written by hand as a gate-level patch (``eco/key_lock.gates``) on
+nets that the base netlist keeps. They were found by simulating the parser's
+decode cones of the synthesized netlist against each header field, and their
+driver cells keep their synthesis names through the flow, since no stage
+restructures logic.
+
+The header decode is the configuration input's critical path. In the base it
+ends about 0.1 ns inside the period at the slow corner (for ``cfg_error_reg``
+and ``u_cfg.malformed_reg``), far from the 3.88 ns that the budget of section
+7 left for it, because repair stops once a path meets. Two earlier forms of
+the patch, which masked the error at ``cfg_error_reg/D`` and cleared
+``header_ok`` for a key write through its NAND, added one to four gates to
+that path and missed by 0.25 and 0.87 ns on a trial database. The patched
+RTL and the patch therefore keep every gate off it:
+
+- A key lock keeps the base's error of an unknown header, and a second flop,
+  set in the cycle after a key lock, drops that pulse at the ``cfg_error``
+  port. The port's output budget leaves about 1.4 ns for the added gate.
+- A key write after the lock is marked malformed at its payload words, by
+  the flag that the payload check already ORs into the next malformed flag
+  (pin ``B1`` of ``_67400_``), rather than at its header. The ports see the
+  same packet, dropped with one ``cfg_error`` pulse after its last word.
+- The lock decode feeds only the two new flops, and takes the reserved field
+  from the inputs of the slowest reserved decode (``_36029_``) rather than
+  its output.
+
+The nets that the patch taps are listed below.
+
+.. table:: Base nets that the key lock patch taps
+
+   ===========================  ===============================================
+   net (driver pin)             function
+   ===========================  ===============================================
+   ``_36002_/Y``                not (word taken and state HEADER)
+   ``_36018_/Y``                length bits 23 to 16 zero
+   ``_36026_/X``                reserved bit 14 or 15
+   ``_36028_/Y``                reserved bits 11 to 8 not all zero
+   ``_36054_/Y``                reserved bits 7 to 0 zero
+   ``_36057_/Y``                index bits 27 and 26 zero
+   ``_36032_/Y``                index bit 24 inverted
+   ``_67358_/Y``                opcode bits 29 and 28 zero
+   ``_67371_/Y``                not a window packet
+   ``cfg_data`` 12, 13, 25,     the port buffers' outputs
+   30, 31
+   ``cfg_error_reg/Q``          the error flag, ahead of the port buffer
+   ``_67400_/B1``               the malformed flag into the next malformed flag
+   ``rst_n`` leaf               the reset of the parser's registers
+   ===========================  ===============================================
+
+Thirteen gates decode a key-lock header taken in state HEADER. A multiplexer
+holds the lock flop set until ``rst_n``, the second flop takes the decode
+directly, a multiplexer at the port drops the error, and a NAND and a
+multiplexer mark a locked key write malformed. The patch is 19 cells, as
+below.
+
+.. table:: Spares taken by the key lock patch
+
+   ====================  =====  ===========================  ===============
+   cell                  taken  within 180 um of the parser  in all clusters
+   ====================  =====  ===========================  ===============
+   ``sg13g2_nand2_1``    6      20                           182
+   ``sg13g2_nor2_1``     6      20                           182
+   ``sg13g2_mux2_1``     3      10                           91
+   ``sg13g2_a21oi_1``    1      10                           91
+   ``sg13g2_inv_1``      1      10                           91
+   ``sg13g2_sdfrbpq_1``  2      10                           91
+   ====================  =====  ===========================  ===============
+
+Every type has at least twice the patch's count within reach of the parser's
+decode cells (around x 930 um, y 1500 um). Equivalence of the final netlist
+against the patched RTL's own synthesis proves the patch, which the first
+form of the masking failed: the base's error net is the OR of a payload term
+and a header term, and with two state bits set at once the patched
+synthesis kept the payload term where that form dropped both. The patch no
+longer touches that net.
+
+15.6 Metal-only ECO flow
+------------------------
+
+``make meco`` applies the patch to the ECO level's final database. Every
+reference is found before any edit, and each patch cell takes the nearest
+free spare of its type to the parser's decode cells and to the cells it
+connects, skipping a spare whose output has no room for a via under the
+base's Metal2. Spare pins leave their ties for the patch nets, a tie net
+may end with no load, and the script fails if a cell was added, removed,
+resized or moved, or a net has more than 8 loads. The wires of every
+touched net are removed, and the touched nets are routed in a session read
+from the DEF, in which every other net is held as special wiring, so that
+the router cannot move it. Their routes are then written into the patched
+database. Antennas may be mended only by layer changes and rerouting, as no
+diode can be added. A check compares every untouched net's wires and vias
+with the start and fails on any difference, and lists the layers on which
+shapes changed. The base has no metal fill (its fill is filler cells, a base
+layer), so no fill is redone. Extraction and timing follow as for the ECO
+level's rounds.
+
+The sign-off configuration's ``[frozen]`` table keeps the base layers,
+placement, ports, pins, pin order and outline. Its ``layers`` key names the
+layers that must stay unchanged, as the sign-off command reads it, so it
+lists Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2, the layers
+above those that the change uses.

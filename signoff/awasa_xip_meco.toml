@@ -45,11 +45,15 @@ rcx  = "$eco_dir/kit/rcx/IHP_rcx_patterns.rules"
 # Frozen database
 # ----------------------------------------------------------------------------
 # Spare cells are rewired in metal and via layers only, so every cell and
-# filler keeps its master and place.
+# filler keeps its master and place. The changed nets are routed up to
+# Metal4, and the wire check of make meco finds their shapes changed on
+# Metal1 to Metal4 and Via1 to Via3 (the changed masks). The check below
+# holds every layer above them unchanged, since a layer named here must
+# keep its wires and vias. The flow has no metal fill.
 [frozen]
 start  = "$eco_dir/final/awasa_xip.odb"
 keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # ----------------------------------------------------------------------------
 # Targets

@@ -476,7 +476,9 @@ foreach fault [spare_clocks::faults $chain_clocks] {
 }
 
 # Reach. A distance is taken in a straight line between centres, as the
-# spare stage measures it when it places the clusters.
+# spare stage measures it when it places the clusters. Buffers and antenna
+# diodes are left out, since the repairs after placement stand them along
+# long wires in the channels, and a metal change rewires logic.
 set centres {}
 dict for {cluster points} $sites {
     set sum_x 0.0
@@ -488,6 +490,22 @@ dict for {cluster points} $sites {
     }
     lappend centres [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
 }
+# Before legalization a cell may stand over a macro or in the gap of a
+# back-to-back pair, as the spare stage also allows.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+proc over_macro {x y} {
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - 10 && $x < $x1 + 10 && $y > $y0 - 10 && $y < $y1 + 10} { return 1 }
+    }
+    return 0
+}
+
 set farthest 0.0
 set farthest_cell ""
 set beyond 0
@@ -497,9 +515,11 @@ if {![llength $centres]} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
+        if {[regexp $spare_reach_skip [$master getName]]} continue
         set box [$inst getBBox]
         set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
         set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {[over_macro $x $y]} continue
         set nearest 1e12
         foreach {centre_x centre_y} $centres {
             set squared [expr {($centre_x - $x) ** 2 + ($centre_y - $y) ** 2}]

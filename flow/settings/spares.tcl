@@ -28,6 +28,7 @@ set spare_control_pitch  60
 # covers the logic to a smaller radius, since legalization moves the cells.
 set spare_reach          180
 set spare_cover          160
+set spare_reach_skip     {^sg13g2_(buf_\d+|antennanp)$}
 
 # Least distance from a cluster site to a macro, in um, which keeps the
 # clusters out of the SRAM channels' edges and mouths (channels are 80 and

@@ -29,11 +29,25 @@ dict for {cluster points} $sites {
     lappend centres [expr {$sum_x / $count}] [expr {$sum_y / $count}]
 }
 
-# Point of the core farthest from every cluster, on a 20 um grid
+# Point of the core farthest from every cluster, on a 20 um grid, away from
+# the macros
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+proc over_macro {x y} {
+    set margin [expr {20 * $::dbu}]
+    foreach box $::macro_boxes {
+        if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin
+            && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} { return 1 }
+    }
+    return 0
+}
 set step [expr {20 * $dbu}]
 set best_distance 0.0
 for {set x [$core xMin]} {$x < [$core xMax]} {incr x $step} {
     for {set y [$core yMin]} {$y < [$core yMax]} {incr y $step} {
+        if {[over_macro $x $y]} continue
         set nearest 1e15
         foreach {centre_x centre_y} $centres {
             set nearest [expr {min($nearest, hypot($centre_x - $x, $centre_y - $y))}]
@@ -51,7 +65,8 @@ if {$best_distance / $dbu <= $spare_reach + 10} {
 
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE" && ![string match spare_* [$inst getName]]} break
+    if {[$master getType] eq "CORE" && ![string match spare_* [$inst getName]]
+        && ![regexp $spare_reach_skip [$master getName]]} break
 }
 $inst setLocation {*}$best
 puts [format "%s moved to (%.1f, %.1f), %.1f um from the nearest cluster" [$inst getName] \
