@@ -68,9 +68,11 @@ set fill_cells                {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
 # Hold margin from run S1, where 0.03 ns at global route left -0.039 ns at
-# sign-off.
+# sign-off. The setup margin leaves the kit-update ECO room: on run D2's
+# base, repaired to 0.05 ns, the ECO met 0.39 ns of new misses and repaired
+# them only to -0.109 ns on the AHB address to hrdata paths.
 set post_repair_rounds        3
-set post_setup_margin         0.05
+set post_setup_margin         0.25
 set post_hold_margin          0.08
 set post_slew_margin          10
 set post_cap_margin           10
