@@ -371,6 +371,7 @@ foreach site $sites {
     set tie_count 0
 
     foreach {type master_name count pins} $spare_cells {
+        if {$type eq "dff" && $unit ni $spare_flop_units} continue
         for {set k 0} {$k < $count} {incr k} {
             set inst [odb::dbInst_create $block [master_of $master_name] spare_${cluster}_${type}_$k]
             foreach {pin level} $pins {

@@ -4,7 +4,10 @@
 # ============================================================================
 
 # Cells of one cluster: name, master, count, and the level that each input
-# is tied to
+# is tied to. Only the clusters around control logic hold a flop: a spare
+# flop runs at the full clock rate on an ungated subtree, and one in each of
+# run D2's 91 clusters cost 2.1 mW (0.44 mW in the flops, the rest in their
+# subtrees and a larger top tree).
 set spare_cells {
     dff   sg13g2_sdfrbpq_1 1 {D low RESET_B high}
     nand2 sg13g2_nand2_1   2 {A high B high}
@@ -17,6 +20,8 @@ set spare_cells {
 }
 set spare_tie_cells      {low {sg13g2_tielo L_LO} high {sg13g2_tiehi L_HI}}
 set spare_tie_fanout     8
+
+set spare_flop_units     {parser lookup miss flash}
 
 # Cluster pitch over the logic, and the closer pitch around control logic,
 # in um (plan, section 16.3)
