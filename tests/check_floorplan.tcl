@@ -387,15 +387,21 @@ foreach inst [$block getInsts] {
     dict lappend sites $cluster [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
                                       [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
+# Only the clusters around control logic hold a flop, so a cluster holds
+# either the whole mix or the mix without its flop.
 set totals {}
 foreach {type master count pins} $spare_cells {
     set total 0
+    set flop [regexp $scan_flop_pattern $master]
     foreach cluster [dict keys $sites] {
         set found [expr {[dict exists $census $cluster,$type] ? [dict get $census $cluster,$type] : 0}]
-        if {$found != $count} {
+        if {$found != $count && !($flop && $found == 0)} {
             fail "spare cluster $cluster has $found $type, the mix has $count"
         }
         incr total $found
+    }
+    if {$flop && $total == 0} {
+        fail "no spare cluster holds a $type"
     }
     lappend totals "$type $total"
 }

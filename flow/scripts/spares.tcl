@@ -217,7 +217,8 @@ foreach site [grid_clusters $logic $core_x0 $core_y0 $core_x1 $core_y1 $spare_pi
     }
     if {!$near} { lappend sites [clear_of_macros [concat $site general]] }
 }
-set sites [concat $sites $control_sites]
+# Control clusters come first, so that they hold the lowest numbers.
+set sites [concat $control_sites $sites]
 
 # A logic cell still farther than the cover radius from every site gets a
 # cluster at the centroid of the uncovered cells near it. The radius stays
