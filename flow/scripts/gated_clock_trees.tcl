@@ -446,6 +446,13 @@ proc gated_trees::load_slew {net} {
 # Each subtree buffer is sized up, one size at a time, while its loads see
 # a slew over the limit at the slow corner. A larger leaf loads its middle
 # buffer more, so the rounds go on until no buffer changes.
+# Drivers carry the longest nets of a subtree, whose routes stray furthest
+# from the placement estimate, so they are sized to a lower limit.
+proc gated_trees::slew_limit {inst} {
+    if {[regexp {^clktree_\d+_drv(_\d+)?$} [$inst getName]]} { return $::gated_driver_slew_limit }
+    return $::gated_slew_limit
+}
+
 proc gated_trees::size {} {
     for {set pass 0} {$pass < 3} {incr pass} {
         size_up
@@ -464,7 +471,7 @@ proc gated_trees::split_drivers {} {
         if {![regexp {^(clktree_\d+_drv)(_\d+)?$} [$inst getName] -> base]} continue
         if {[[$inst getMaster] getName] ne $largest} continue
         set net [[$inst findITerm X] getNet]
-        if {[load_slew $net] <= $::gated_slew_limit} continue
+        if {[load_slew $net] <= [slew_limit $inst]} continue
         set loads [lmap iterm [$net getITerms] {
             expr {[[$iterm getMTerm] getIoType] eq "INPUT" ? [concat [pin_location $iterm] [list $iterm]] : [continue]}
         }]
@@ -492,7 +499,7 @@ proc gated_trees::size_up {} {
         foreach inst $buffers {
             set next [expr {[lsearch -exact $sizes [[$inst getMaster] getName]] + 1}]
             if {$next >= [llength $sizes]} continue
-            if {[load_slew [[$inst findITerm X] getNet]] <= $::gated_slew_limit} continue
+            if {[load_slew [[$inst findITerm X] getNet]] <= [slew_limit $inst]} continue
             $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $next]]
             incr changed
         }
@@ -526,9 +533,9 @@ proc gated_trees::check {report} {
         if {$length > $bound} {
             lappend failures [format "%s: span %.0f um over the %s bound of %.0f um" [$net getName] $length $role $bound]
         }
-        if {[[$inst getMaster] getName] eq $largest && $slew > $::gated_slew_limit} {
+        if {[[$inst getMaster] getName] eq $largest && $slew > [slew_limit $inst]} {
             lappend failures [format "%s: slew %.3f ns at the slow corner as %s, over %.3f ns" \
-                                  [$net getName] $slew $largest $::gated_slew_limit]
+                                  [$net getName] $slew $largest [slew_limit $inst]]
         }
     }
     set handle [open $report w]
