@@ -33,8 +33,8 @@ set gated_leaf_buffer       sg13g2_buf_4
 set gated_buffer_sizes      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set gated_slew_limit        0.120
 
-# Subtree drivers to a lower limit: run D2's ECO sized two drivers that
-# stood at sg13g2_buf_8 on routes round the macros.
+# Subtree drivers are sized up at a lower limit: run D2's ECO sized two
+# drivers that stood at sg13g2_buf_8 on routes round the macros.
 set gated_driver_slew_limit 0.100
 set stand_in_buffer         sg13g2_buf_4
 
