@@ -154,17 +154,21 @@ The block holds nine scan chains of ``sg13g2_sdfrbpq_1`` flops, stitched by
 location after global placement. Each ``scan_in`` and ``scan_out`` has its
 own buffer at the pin. Shift runs at 25 MHz (40 ns) on both clocks with
 ``scan_en`` high, which opens every clock gate. The chains are stitched
-before the clock tree, so those of release run R11 are release 1.2's, as
-given in the table below.
+before the clock tree. Release 3.0's base revision adds its 37 spare flops
+to them (30 on ``clk``, 7 on ``phy_clk``), so its chains are longer than
+release 2.1's, as given in the table below (commit 6b9f248, placement of
+run D3). All three levels of a release share its chains, since the
+metal-only level changes no chain.
 
 .. table:: Scan chains
 
-   ======  ===========  ======  ======================
-   chain   clock        flops   length of path (mm)
-   ======  ===========  ======  ======================
-   0 to 7  ``clk``      581     9.3 to 16.6
-   8       ``phy_clk``  242     5.4
-   ======  ===========  ======  ======================
+   ======  ===========  =============  ===========  ======================
+   chain   clock        flops, 2.1     flops, 3.0   length of path (mm)
+   ======  ===========  =============  ===========  ======================
+   0 to 5  ``clk``      581            585          10.0 to 16.7
+   6, 7    ``clk``      581            584          9.4 to 13.6
+   8       ``phy_clk``  242            249          5.4
+   ======  ===========  =============  ===========  ======================
 
 6 Hand-off views
 ================
@@ -313,6 +317,14 @@ updated kit, kept the clock edges at 107.5 ps against 150 ps, and both
 levels are signed off. Its views carry the same pins and outline as
 the frozen level's; the chip takes the ECO level's views once the updated
 kit is its own.
+
+The metal-only level ``awasa_xip_meco`` (release 3.0) adds the key lock on
+spare cells of the ECO level's database and changes only Metal1 to Metal4
+and Via1 to Via3. Its views carry the same pins, pin order, outline and
+chains as the ECO level's, and its timing models add no arc, since the lock
+only drops a pulse that ``cfg_error`` already had. The chip takes them with
+the metal revision, which also needs ``rst_n`` asserted after test mode
+(section 4). Release 3.0 has not been signed off yet.
 
 8 Known misses
 ==============

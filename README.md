@@ -28,7 +28,59 @@ stand-ins (plan section 10). Since release 2.1 no leaf spans more than
 400 um and no middle net more than 600 um (half perimeter at the clock tree
 stage), and gates whose registers spread along the spine are cloned.
 
-**Status.** Release 2.1 bounds the register clock subtrees in span, moves
+**Status.** Release 3.0 is in development and **not signed off**. The
+latest signed-off release is 2.1 (release run R11, commit 0a56d1a), summed
+up in the next section, and it stays buildable: `git checkout 0a56d1a` and
+`make signoff RECORD=1` on an empty build folder.
+
+Release 3.0 opens a new base revision with spare cells and takes a key lock
+on the configuration stream (interface section 7.4) as a third, metal-only
+level (plan section 15). The RTL stays frozen at 739994a; the key lock is a
+patch in `eco/` that make applies to a copy. The levels are:
+
+| level | start | kit | change |
+|---|---|---|---|
+| `awasa_xip` | RTL | installed | 91 spare clusters placed after global placement, 37 of them with a spare flop |
+| `awasa_xip_eco` | `awasa_xip` final database | updated | kit-update repairs, no spare touched |
+| `awasa_xip_meco` | `awasa_xip_eco` final database | updated | key lock on 19 spare cells, metal and via layers only |
+
+The release run of release 3.0 has not been made. Development run D2
+(runs/spare_cells.rst) built all three levels from the RTL at commits
+adae8b3 (base and ECO) and 203fcaf (metal-only level) and found three
+misses, each fixed in a later commit that run D3 is checking:
+
+- Frozen level: every check passes but the power goals, 20.28 mW against
+  18.6 mW and 5.22 mW of clock against 4.0 mW. A spare flop in every one of
+  the 91 clusters, each on a full-rate ungated subtree, cost 2.1 mW (0.44 mW
+  in the flops, the rest in their subtrees and a top tree of 70
+  `sg13g2_buf_16` against R11's 38). Since b7c5fa8 only the 37 clusters
+  around control logic hold a flop.
+- ECO level: setup -0.101 ns at the slow corner (`ahbc_haddr[11]` to
+  `ahbc_hrdata[30]_reg`, 9 endpoints), which the ECO's repair could take
+  only from -0.388 to -0.109 ns, and the frozen check's clock tree item,
+  since the ECO sized two subtree drivers from `sg13g2_buf_8` to
+  `sg13g2_buf_16`. Since 73a9812 the frozen level's post-route repair keeps
+  0.25 ns of setup margin, and since 757b91e subtree drivers are sized to
+  100 ps at the slow corner.
+- Metal-only level: the patch took 19 spares within 78 um of the parser's
+  decode cells and routed its 45 nets with every other net held (0 router
+  violations, 46,662 untouched nets unchanged), on Metal1 to Metal4 and
+  Via1 to Via3. The lock paths have +0.340 ns of setup at the slow corner
+  and +0.200 ns of hold at the fast corner. Its own sign-off inherits the
+  ECO level's setup miss.
+
+The rest of D2 passed: on the frozen level the sign-off's equivalence, rtl,
+slack (+0.009 ns setup, +0.080 ns hold), clocks, electrical, DRC, LVS, IR
+drop and gate simulation, and the own checks (floorplan with the spare
+section, largest distance from logic to a cluster 156.8 um against 180 um;
+scan shift of all nine chains of 592 to 251 flops; 603 hold cells, 0.629%;
+four-state reset run); on the ECO level every check but the two above. The
+patched testbench passes its twelve runs on the patched RTL, with coverage
+of 99.6% of lines and 29 of 30 mutants killed, and fails on the base RTL.
+
+### Release 2.1 (signed off)
+
+Release 2.1 bounds the register clock subtrees in span, moves
 and clones clock gates toward their registers (plan section 10.2), times
 the PHY domain's scan enables with one test clock on both clock pins and
 repairs hold in `shift` (integration notes, section 3), and was built in one
@@ -187,8 +239,9 @@ kit in `$PDK_ROOT`.
 ## Use
 
 The test command is `make ci`. It runs the sign-off command's function checks
-(lock, design, bench, coverage, mutants), the reference model's tests, the
-unit tests, the flow through global placement and scan stitching, the early
+(lock, design, bench, coverage, mutants), the patched testbench on the
+patched RTL, the reference model's tests, the unit tests, the flow through
+global placement, the spare clusters and scan stitching, the early
 sign-off of the placed database, the floorplan check with its bad cases, the
 flow's own stop checks with their bad cases, the stage check on an empty
 flow folder, and the scan shift simulation.
@@ -198,11 +251,14 @@ flow folder, and the scan shift simulation.
 | `make ci` | everything that runs on each landing, about 15 minutes on 8 cores |
 | `make place` | synthesis to detailed placement |
 | `make stream` | the whole flow to the routed, repaired, filled database and its GDS, about 70 minutes on 8 cores |
-| `make signoff` | both levels: `make stream`, the feed points, the frozen level's `signoff run` and own checks, beside them the ECO rounds on `ECO_CORES`, then the ECO level's `signoff run` and own checks; 114 minutes on 15 cores in run R3, 176 in R4 beside another build, about 125 for R8 and R9 together; `RECORD=1` writes runs/signoff.csv |
-| `make signoff-frozen`, `make signoff-eco` | one level's sign-off and own checks |
+| `make signoff` | all three levels: `make stream`, the feed points, the frozen level's `signoff run` and own checks, beside them the ECO rounds on `ECO_CORES`, then the ECO level's `signoff run` and own checks with the metal-only ECO built beside them, then the metal-only level's `signoff run` and own checks; for the first two levels 114 minutes on 15 cores in run R3 and 166 in R11; `RECORD=1` writes runs/signoff.csv |
+| `make signoff-frozen`, `make signoff-eco`, `make signoff-meco` | one level's sign-off and own checks |
+| `make spares` | the spare clusters after global placement, with their report in build/flow/reports/spares.rpt |
+| `make meco` | the key lock applied to the ECO level's final database (eco/key_lock.gates), the touched nets routed with every other net held, the wire check and the timing of every corner, with the record in build/flow/meco/reports/meco.rpt; `make meco-selftest` runs the bad cases of the applier and the wire check |
+| `make meco-sources`, `make meco-bench`, `make meco-synth` | the patched RTL and testbench copies, the patched testbench through the sign-off's bench check, and the patched RTL's own synthesis (the metal-only level's equivalence reference) |
 | `make views` | the hand-off views of a level (GDS, LEF, netlists, SPEF by corner, Liberty models by mode and corner, SDCs, pin order) |
 | `make views-check` | each timing model against the block's own port timing in its mode, and the bad cases (`views-check-selftest`) |
-| `make views-eco`, `make views-check-eco` | the same for the ECO level |
+| `make views-eco`, `make views-check-eco`, `make views-meco`, `make views-check-meco` | the same for the ECO and metal-only levels |
 | `make picture` | the README's picture from the streamed GDS |
 | `make clock-report` | for a stage's database (`CLOCK_DB=`, the clock tree stage's by default, or the global route's): clock cells by size and role, clock pin and wire capacitance, the five longest leaf, middle and driver nets of the register subtrees, and at the typical, slow and fast corners the worst clock pin slew, register clock arrivals and skew of `clk` and `phy_clk`, and setup and hold slack; on global routes for a global route database, with its overflow, on a sign-off run's extraction with `CLOCK_SPEF_DIR=` its parasitics folder (for a final database), else on the placement estimate; the worst register clock pin apart from clock gate pins; with `ACTIVITY=` a sign-off run's activity file, the workload power estimate at the typical corner; `make clock-report-selftest` runs its bad cases |
 | `make clock-picture` | the built clock network over the streamed GDS, a line from each clock driver to each of its loads coloured by the driver's role, in doc/images/awasa_xip_clock_tree.png; `make clock-picture-selftest` runs its bad cases |
@@ -211,12 +267,19 @@ flow folder, and the scan shift simulation.
 
 `make signoff` runs these own checks on the frozen level's final database
 after its sign-off, whatever the verdict: the floorplan check (utilization,
-macros, keep-outs, pins, layers, chains), the scan shift simulation of all
+macros, keep-outs, pins, layers, chains, and the spares: the mix of each
+cluster, ties, `dont_touch`, the clock and chain of each spare flop, and the
+farthest logic cell from a cluster against 180 um), the scan shift simulation of all
 nine chains, the hold-cell area against 8% of cell area, and a four-state
 Icarus run from unknown inputs through both resets in which no functional
 output may stay unknown. On the ECO level it runs the same floorplan, scan
 and reset checks, and its own: instance changes against 6% of the frozen
-cells, no banned cell, hold cells under 8% of cell area, and utilization.
+cells, no banned cell, no spare changed, hold cells under 8% of cell area,
+and utilization. On the metal-only level it runs the floorplan check with
+the used spares named, the scan shift, the reset run and the hold cells,
+and the bad cases of the patch applier and of the wire check, which holds
+every net that the patch did not touch to its start. The clock tree stage
+fails on a spare flop behind a clock gate or on the other clock's tree.
 Each check is seen to fail on its bad cases in the same target. The SDC sets
 no clock-path transition limit, so no clock slew script is needed. In run
 R11 all of them passed on both levels, each with its bad cases: on the
@@ -238,6 +301,44 @@ failing on an empty flow folder without writing there.
 
 ## Known weaknesses
 
+- Release 3.0 is not signed off. Run D2 missed the frozen level's power
+  goals and the ECO level's setup and clock tree items (Status above). The
+  fixes since then (flops only in the 37 control clusters, 0.25 ns of
+  post-route setup margin, subtree drivers to 100 ps) are checked by run D3
+  in this session only as far as its own timing reports; no sign-off run of
+  them has been made.
+- Spare gate outputs are open, so the base router runs Metal2 over some of
+  them: on D2's ECO database 25 inverters, 16 multiplexers and 7 XORs had no
+  room for a via on the output, and the patch applier skips them. The base
+  keeps no access room over spare outputs.
+- The reach rule of the floorplan check leaves buffers and antenna diodes
+  out, since the repairs stand them along long wires after the spares are
+  placed: two repair buffers of D2 lay 235 and 238 um from a cluster.
+  Distances are straight lines between centres, not routed wire.
+- Only the clusters around control logic hold a spare flop (37 of 91), for
+  power; a metal change that needs a register elsewhere must wire further.
+- The patched RTL sets the lock as the plan says, but uses a second flop to
+  drop the key lock's error pulse at the `cfg_error` port, and marks a key
+  write after the lock malformed at its payload words instead of clearing
+  `header_ok`, since the header decode is the configuration input's critical
+  path (plan section 15.5). The ports see what interface section 7.4 gives.
+- The `[frozen]` table's `layers` key names the layers that must stay
+  unchanged, as the sign-off command reads it (Via4 and above); the changed
+  masks, Metal1 to Metal4 and Via1 to Via3, are listed by the wire check in
+  the metal-only record.
+- The gate-level patch names decode cells of this base's synthesis, found
+  by simulating the parser's cones; a new synthesis would rename them, and
+  the patch would have to be written again.
+- A scan shift that changes the lock (review finding DR16) is stated in the
+  interface and integration notes but not tested, since the RTL bench has
+  no chains.
+- The metal-only route holds every other net as special wiring, so a
+  spacing fault against a held net cannot be mended by moving that net; on
+  a scratch database (trial M4) one such fault stopped the route. A tie net
+  may end with no load once its spares are taken.
+- In D2's build folder an aborted command rebuilt three early stages at
+  another thread count, so the stamps there no longer chain; D2's report
+  and picture targets were not run (runs/spare_cells.rst, section 3).
 - The clock pins of the clock gates see slower edges than the registers:
   225 ps at the typical corner on the ECO level and 213 ps on the frozen
   level (`u_miss_seq.g_fill_buffer[1].g_halfword[12].u_gate.u_cell/CLK`,
