@@ -41,5 +41,6 @@ meco-sources:
 # ----------------------------------------------------------------------------
 # Patched testbench on the patched RTL
 # ----------------------------------------------------------------------------
-meco-bench: meco-sources
+# The level's corners name the updated kit's Liberty, which eco-kit writes.
+meco-bench: meco-sources eco-kit
 	signoff run signoff/awasa_xip_meco.toml --only lock,design,bench --out build/signoff/meco-bench -j $(MECO_JOBS)

@@ -184,6 +184,14 @@ Areas are standard-cell areas without macros (1,294,000 um2).
                    whole sign-off     (extr.)    (extr.)    (extr.)                                         level signed off, 18.20 mW (clock
                                                                                                             3.60 mW); ECO level signed off, 18.60 mW
                                                                                                             (clock 3.74 mW), 0.861% changed
+   D1    0ea2106   first repair       -0.906     -6.521     +0.028     2         .      .           56.8%   94 spare clusters; the first repair round's
+                   round              (grt)      (grt)      (grt)                                           global route overflowed at the east channel
+                                                                                                            mouth on cluster 26's tie nets (spare record)
+   D2    adae8b3   GDS, three         +0.009     0.000      +0.080     0         0      696,035     56.9%   91 clusters kept off the macros and channel
+                   levels, whole      (extr.)    (extr.)    (extr.)                                         mouths; frozen 20.28 mW (clock 5.22 mW)
+                   sign-off                                                                                 over the goals; ECO -0.101 ns, 20.76 mW,
+                                                                                                            two clock drivers sized; metal-only patch
+                                                                                                            on 19 spares, lock paths +0.340 ns
    ====  ========  =================  =========  =========  =========  ========  =====  ==========  ======  =========================================
 
 2 Function runs
@@ -286,6 +294,15 @@ column says otherwise. Each has a record in this folder.
                    timing and crossing             synchronizer inputs from phy_clk into clk) with both
                    groups only                     clocks timed as one test clock; the fourth form of the
                                                    shift SDC, adopted with hold repair in shift for R11
+   D2    adae8b3   D2, frozen level      FAIL      goals and record (20.28 mW against 18.6 mW, clock 5.22 mW
+                                                   against 4.0 mW); 29 passed, setup +0.009 ns, hold
+                                                   +0.080 ns; DRC 2,062 s; own checks pass (603 hold cells)
+   D2    adae8b3   D2, ECO level         FAIL      slack (-0.101 ns, 9 endpoints), frozen (two clock drivers
+                                                   sized), goals (20.76 mW) and record; 28 passed; DRC
+                                                   1,973 s; own checks pass (1,183 spares unchanged, 1.053%
+                                                   changed)
+   MF1   203fcaf   metal-only level,     PASS      patched testbench on the patched RTL: bench, coverage
+                   lock to mutants                 (99.6% of lines), mutants (29 of 30)
    ====  ========  ====================  ========  ==========================================================
 
 4 Records
@@ -300,5 +317,6 @@ repair on extracted parasitics after routing" (T1 to T5, C1, S2), "Read-data
 path after routing" (G1 to G3), "Run record: hand-off views and their
 timing check" (V1 to V17, S3), "Run record: release runs R1 to R4 of both
 levels" (G4, G5, E2, R1, R2, E3 to E5, R3, R3b, R4), "Run record: clock
-gate and SRAM activity in the workload" (W1) and "Run record: clock trees
-planned for power" (K1 to K32). The ECO run E1 is described in plan section 14.
+gate and SRAM activity in the workload" (W1), "Run record: clock trees
+planned for power" (K1 to K32) and "Run record: spare cells and the
+metal-only key lock" (D1 to D3, M1 to M4). The ECO run E1 is described in plan section 14.
