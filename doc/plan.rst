@@ -1035,10 +1035,11 @@ are listed below.
 15.1 Spare cluster
 ------------------
 
-Each cluster holds the cells below. A flop serves a changed register, and
-the gates cover the usual small fixes of a metal change, an inversion, a
-gated term or a select. No four-stage delay gate is a spare, since the
-updated kit bans them.
+Each cluster holds the cells below. The gates cover the usual small fixes
+of a metal change, an inversion, a gated term or a select. A flop serves a
+changed register and stands only in the clusters around control logic
+(section 15.4), where a change that adds state is likeliest. No four-stage
+delay gate is a spare, since the updated kit bans them.
 
 .. table:: Cells of one spare cluster
 
@@ -1056,8 +1057,9 @@ updated kit bans them.
    tie cells             3      16.3        two ``sg13g2_tielo``, one ``sg13g2_tiehi``
    ====================  =====  ==========  ===================================
 
-The 21 tied inputs need three tie cells, because a tie net may drive at most
-8 pins (the Liberty fanout limit). Gate outputs are left open. Gates, tie
+The 21 tied inputs of a cluster with a flop need three tie cells, because a
+tie net may drive at most 8 pins (the Liberty fanout limit), and the other
+clusters keep three as well. Gate outputs are left open. Gates, tie
 cells and tie nets are ``dont_touch``, so that no repair sizes, moves or
 buffers them. The flop is not, because the clock tree builder stops on a
 ``dont_touch`` sink.
@@ -1089,36 +1091,45 @@ within 42 um, then add about 0.5 ns.
 
 The spare stage finds 44 grid sites, 37 squares around control logic (9 at
 the parser, 11 at the lookup control, 10 at the miss sequencer and 7 at the
-flash sequencer) and 13 cover sites, 94 clusters in all. Their cells are
-listed below against the placed design of run D1 (before the clock tree).
+flash sequencer) and 10 cover sites, 91 clusters in all, with a flop in the
+37 around control logic. Their cells are listed below against the placed
+design of run D3 (before the clock tree).
 
 .. table:: Spare cells in the base revision
 
    ===============================  ========  ===========
    item                             count     area (um2)
    ===============================  ========  ===========
-   spare gates and flops            940       14,497
-   tie cells of the spares          282       1,535
-   all standard cells, placed       44,531    659,805
-   utilization with spares          55.83%
-   utilization without spares       55.37%
+   spare gates                      819       8,256
+   spare flops                      37        2,350
+   tie cells of the spares          273       1,486
+   all standard cells, placed       44,418    655,681
+   utilization with spares          55.71%
+   utilization without spares       55.36%
    ===============================  ========  ===========
 
-The spare gates and flops are 2.1% of the standard cells of the final
-release 2.1 database (45,666), and the ties another 0.6%. The spares add 0.46
+The spare gates and flops are 1.9% of the standard cells of the final
+release 2.1 database (45,666), and the ties another 0.6%. The spares add 0.35
 points of utilization, within the one point allowed, and the outline stays.
 
 15.4 Spare flops
 ----------------
 
 A spare flop is a scan flop with asynchronous reset, ``D`` tied low and
-``RESET_B`` tied high, and a metal change that uses it reconnects both. Its
+``RESET_B`` tied high, and a metal change that uses it reconnects both. It
+runs at the full clock rate on an ungated subtree. In run D2 every cluster
+held one, and the 91 flops cost 2.1 mW of clock power: 0.44 mW in the flops,
+and the rest in their subtrees and a top tree of 70 ``sg13g2_buf_16``
+against release 2.1's 38, as 15 stand-ins for ungated registers took the
+place of 7. With flops only around control logic, which is mostly ungated,
+run D3's tree has 7 stand-ins and 109 top-tree sinks, as release 2.1's. Its
 ``CLK`` is placed on the clock port's net of the domain that most of its 24
 nearest registers use, so the tree builder hangs it on an ungated register
 subtree of that clock. The chain stitcher takes spare flops like any other
-scan flop, and chains 0 to 7 stay within one flop of each other (592 or 591
-flops, 251 on chain 8). A metal change then needs no new clock sink and no
-chain change. The clock tree stage fails on a spare flop that sits behind a
+scan flop, and chains 0 to 7 stay within one flop of each other (585 or 584
+flops, 249 on chain 8, run D3). A metal change then needs no new clock sink and no
+chain change. The clusters around control logic take the lowest numbers.
+The clock tree stage fails on a spare flop that sits behind a
 clock gate, is clocked from another domain than its chain's, or is on no
 chain, and the floorplan check holds the same rule on every level.
 
@@ -1192,11 +1203,11 @@ below.
    ``sg13g2_mux2_1``     3      10                           91
    ``sg13g2_a21oi_1``    1      10                           91
    ``sg13g2_inv_1``      1      10                           91
-   ``sg13g2_sdfrbpq_1``  2      10                           91
+   ``sg13g2_sdfrbpq_1``  2      10                           37
    ====================  =====  ===========================  ===============
 
 Every type has at least twice the patch's count within reach of the parser's
-decode cells (around x 930 um, y 1500 um). Equivalence of the final netlist
+decode cells (around x 945 um, y 1500 um), counted on run D3's placement. Equivalence of the final netlist
 against the patched RTL's own synthesis proves the patch, which the first
 form of the masking failed: the base's error net is the OR of a payload term
 and a header term, and with two state bits set at once the patched

@@ -14,9 +14,8 @@ Release 2.1 (run R11) has no spare cell, so a functional fix after tape-out
 would need every mask. Release 3.0 adds spare clusters to a new base
 revision (plan section 15) and takes the key lock of the configuration
 stream (interface section 7.4) as a metal-only ECO level on the spares.
-This record covers the development runs of this session: D1 and D2 build
-the base revision from the RTL, and M1 to M4 try the metal-only flow on a
-scratch database. None of them is a release run.
+D1 to D3 build the base revision from the RTL, and M1 to M4 try the
+metal-only flow on a scratch database. None of them is a release run.
 
 2 Run D1: spares in the channel mouth
 =====================================
@@ -127,3 +126,60 @@ added gate: M2's worst path was ``cfg_data[10]`` through the reserved decode
 scratch database's spares were placed into a finished layout, so its route
 fault says little about the base revision's, whose spares were routed with
 the rest.
+
+5 Run D2: the three levels
+==========================
+
+D2's kit-update ECO started at -0.388 ns at the slow corner and its first
+round repaired to -0.109 ns, where ``repair_timing`` stopped::
+
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+The second round ended at -0.103 ns. The sign-off of each level gave the
+results below (the record check fails on every level, since no row of
+release 3.0 has been written).
+
+.. table:: Sign-off of run D2
+
+   ===================  ==========  ==========  ==========  ============================================
+   level                setup (ns)  hold (ns)   power (mW)  failed checks
+   ===================  ==========  ==========  ==========  ============================================
+   ``awasa_xip``        +0.009      +0.080      20.28       goals (power 18.6, clock 5.22 against 4.0)
+   ``awasa_xip_eco``    -0.101      +0.068      20.76       slack, frozen (clock tree), goals
+   ``awasa_xip_meco``   -0.101      +0.068      20.77       slack, goals (clock 5.43 against 4.1)
+   ===================  ==========  ==========  ==========  ============================================
+
+The ECO's worst path runs from ``ahbc_haddr[11]``, through the two hold
+buffers that the frozen level put at the input, the lookup's address
+decode and a chain of repair buffers, to ``ahbc_hrdata[30]_reg`` (9
+endpoints). Its frozen check names two subtree drivers that the ECO sized::
+
+   fail clock_tree: 2 changes: clktree_114_drv (was sg13g2_buf_8 ...,
+   is sg13g2_buf_16 ...), clktree_125_drv (was sg13g2_buf_8 ...)
+
+The ECO changed 1.006% of the instances (the sign-off's count; 1.053% in the
+own census) and no spare: the census found all 1,183 spare cells unchanged.
+Every own check passed on both levels.
+
+On the metal-only level every check that the key lock answers for passed:
+``frozen`` (base layers, placement, ports, pins, pin order and outline
+kept), ``equiv`` against the patched RTL's own synthesis, ``rtl``, the
+bench and gate simulation of the patched testbench, coverage, mutants,
+structure, routing, antenna, DRC (2,946 s) and LVS. The patch took 19
+spares within 78 um of the parser's decode cells and routed 45 nets with
+46,662 others held; its shapes changed Metal1 to Metal4 and Via1 to Via3.
+The lock paths have +0.340 ns of setup at the slow corner and +0.200 ns of
+hold at the fast corner. Slack and power are the ECO level's. Of the own
+checks, the floorplan check with the 19 used spares named, the scan shift,
+the reset run, the hold cells and the applier's bad cases passed.
+
+6 Run D3: the fixes
+===================
+
+Run D3 (commits 73a9812 to 77f1b22) builds the base again with a flop only
+in the 37 clusters around control logic, 0.25 ns of post-route setup margin
+and subtree drivers sized up at 100 ps. Its first tree stage stopped on a
+lone driver load 846 um away that read 103 ps at ``sg13g2_buf_16``, so
+drivers are split and judged at the common 120 ps. At the tree stage it has
+7 stand-ins and 109 top-tree sinks, as release 2.1, and global route has no
+overflow at -0.413 ns (R11: -0.336 ns).
