@@ -66,8 +66,10 @@ misses, each fixed in a later commit that run D3 is checking:
   decode cells and routed its 45 nets with every other net held (0 router
   violations, 46,662 untouched nets unchanged), on Metal1 to Metal4 and
   Via1 to Via3. The lock paths have +0.340 ns of setup at the slow corner
-  and +0.200 ns of hold at the fast corner. Its own sign-off inherits the
-  ECO level's setup miss.
+  and +0.200 ns of hold at the fast corner. Its sign-off passed 29 checks,
+  among them frozen, equivalence with the patched RTL's own synthesis, rtl,
+  the patched bench, gate simulation, DRC and LVS, and failed only on the
+  slack and power that it inherits from the ECO level; its own checks pass.
 
 The rest of D2 passed: on the frozen level the sign-off's equivalence, rtl,
 slack (+0.009 ns setup, +0.080 ns hold), clocks, electrical, DRC, LVS, IR
@@ -214,6 +216,27 @@ commit. Setup and hold figures are those of the sign-off command.
 | DRC, LVS | clean, no waiver | DRC (kit deck, 2,512 s) and LVS pass | met |
 | timing models against the block | within 10 ps at the ports | within 2.82 ps at every corner in both modes (run V17, on R11's database) | met |
 
+### Metal-only level `awasa_xip_meco` (development run D2, not signed off)
+
+The metal-only level has the ECO level's limits. The table gives its figures
+in run D2, whose ECO level it inherits (Status above).
+
+| target | specification | measured (run D2) | status |
+|---|---|---|---|
+| changed masks | metal and via layers only | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 | met |
+| base layers, placement, ports, pins, pin order, outline | kept | frozen check passes | met |
+| cells added, removed, resized or moved | none | none (applier's check and frozen check) | met |
+| untouched nets | wiring kept | 46,662 nets held, none changed (own wire check) | met |
+| function | the patched RTL | equivalence with its own synthesis, rtl, patched bench and gate simulation pass | met |
+| key-lock paths, slow corner | setup >= 0 | +0.340 ns | met |
+| key-lock paths, fast corner | hold >= 0 | +0.200 ns | met |
+| core clock, slow corner, updated kit | WNS >= 0 | -0.101 ns, the ECO level's AHB paths | missed |
+| workload power | goal 19.0 mW | 20.77 mW | missed |
+| clock network power | goal 4.1 mW | 5.43 mW | missed |
+| spares used | within reach of the parser | 19, at most 78 um from the decode cells | met |
+| DRC, LVS | clean, no waiver | pass (DRC 2,946 s) | met |
+| own checks | floorplan, scan shift, reset, hold cells, applier and wire-check cases | pass | met |
+
 ## Layout of the repository
 
 | path | contents |
@@ -248,7 +271,7 @@ flow folder, and the scan shift simulation.
 
 | command | what it does |
 |---|---|
-| `make ci` | everything that runs on each landing, about 15 minutes on 8 cores |
+| `make ci` | everything that runs on each landing, about 15 minutes on 4 cores (a clean clone with an empty HOME at commit 60e35a8) |
 | `make place` | synthesis to detailed placement |
 | `make stream` | the whole flow to the routed, repaired, filled database and its GDS, about 70 minutes on 8 cores |
 | `make signoff` | all three levels: `make stream`, the feed points, the frozen level's `signoff run` and own checks, beside them the ECO rounds on `ECO_CORES`, then the ECO level's `signoff run` and own checks with the metal-only ECO built beside them, then the metal-only level's `signoff run` and own checks; for the first two levels 114 minutes on 15 cores in run R3 and 166 in R11; `RECORD=1` writes runs/signoff.csv |
