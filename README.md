@@ -71,6 +71,18 @@ misses, each fixed in a later commit that run D3 is checking:
   the patched bench, gate simulation, DRC and LVS, and failed only on the
   slack and power that it inherits from the ECO level; its own checks pass.
 
+Run D3 (commit 77f1b22, runs/spare_cells.rst) shows the power fix working and one
+fix overdone: the frozen level now draws about 18.44 mW (release 2.1:
+18.20 mW, goal 18.6 mW; 37 spare flops, 7 stand-ins and 109 top-tree sinks
+as in release 2.1) with setup and electrical checks passing, but the
+sign-off's port skew fails by 17 ps: `c_demand_addr[17]_reg` arrives
+0.517 ns after the mean of the port registers at the slow corner (22 of
+2,534 over 0.5 ns). The drivers sized up at 100 ps made most subtrees
+earlier, while the AHB address gate's subtree, whose driver already stood
+at `sg13g2_buf_16` on a 1,135 um net, did not move. The next step is to
+size only the drivers that the kit update would push over the ECO's clock
+limit, after routing, rather than all of them on the estimate.
+
 The rest of D2 passed: on the frozen level the sign-off's equivalence, rtl,
 slack (+0.009 ns setup, +0.080 ns hold), clocks, electrical, DRC, LVS, IR
 drop and gate simulation, and the own checks (floorplan with the spare
@@ -359,6 +371,13 @@ failing on an empty flow folder without writing there.
   spacing fault against a held net cannot be mended by moving that net; on
   a scratch database (trial M4) one such fault stopped the route. A tie net
   may end with no load once its spares are taken.
+- The hand-off views of the metal-only level (run D2) fail their check on
+  `cfg_error`'s earliest clock-to-output: the model is 22 to 59 ps later
+  than the block at every corner in both modes, against 10 ps. Since the
+  key lock, two flops meet at that port through a multiplexer
+  (`cfg_error_reg` and the lock-taken flop); why the model's earliest arc
+  is later than the block's was not traced. The other ports are within the
+  bound.
 - In D2's build folder an aborted command rebuilt three early stages at
   another thread count, so the stamps there no longer chain; D2's report
   and picture targets were not run (runs/spare_cells.rst, section 3).
