@@ -140,9 +140,14 @@ proc size_up_overloaded_buffers {report} {
     foreach line [split [read $handle] \n] {
         if {![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)$} $line -> inst_name pin_name]} continue
         set inst [find_reported_inst $inst_name]
-        if {[regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]] && [[$inst findITerm $pin_name] isOutputSignal]} {
-            dict set names [$inst getName] 1
-        }
+        if {![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName]] -> size]
+            || ![[$inst findITerm $pin_name] isOutputSignal]} continue
+
+        # Only a weaker buffer is swapped: a clock tree buffer over its fanout
+        # limit was turned from sg13g2_buf_16 into the strong buffer in run
+        # D3, which slowed a top-tree branch past the port skew limit.
+        regexp {_(\d+)$} $::slew_fix_buffer -> strong_size
+        if {$size < $strong_size} { dict set names [$inst getName] 1 }
     }
     close $handle
     set strong [[ord::get_db] findMaster $::slew_fix_buffer]
