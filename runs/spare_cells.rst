@@ -183,3 +183,43 @@ lone driver load 846 um away that read 103 ps at ``sg13g2_buf_16``, so
 drivers are split and judged at the common 120 ps. At the tree stage it has
 7 stand-ins and 109 top-tree sinks, as release 2.1, and global route has no
 overflow at -0.413 ns (R11: -0.336 ns).
+
+The hand-off views of D2's metal-only level were written and checked
+(``make views-meco views-check-meco``). Every port is within 10 ps of the
+block but ``cfg_error``, whose earliest clock-to-output in the model is
+later than the block's at every corner in both modes::
+
+   FAIL: cfg_error clk earliest fall: model 2.79715 ns, block 2.73804 ns, +59.1 ps over 10 ps
+   FAIL: cfg_error clk earliest fall: model 1.14953 ns, block 1.12743 ns, +22.1 ps over 10 ps
+
+The key lock puts a multiplexer between ``cfg_error_reg``, the lock-taken
+flop and the port, so two flops on different leaves meet there. Why the
+model's earliest arc is the later one was not traced.
+
+D3's frozen level gave about 18.44 mW of workload power (the sum of the
+sign-off's power per instance), with 37 spare flops drawing 0.17 mW and the
+top tree back to 37 ``sg13g2_buf_16`` and one ``sg13g2_buf_8``. Its
+sign-off passed setup, hold, electrical, equivalence, power, gate
+simulation and the rest that had run when this record was written, and
+failed the clocks check::
+
+   fail port_skew/func/slow_1p08V_125C/clk: 0.51683 ns (at most 0.5),
+   c_demand_addr[17]_reg/CLK at 2.62, mean 2.104; 22 of 2534 port registers over
+
+That register's clock passes ``clkbuf_4_1_0_clk``, the one top-tree buffer
+left at ``sg13g2_buf_8``. D3's kit-update ECO started at -0.152 ns and
+ended at +0.060 ns of setup in its own timing, so the post-route margin
+gave it the room it lacked in D2, but its first round sized that same
+buffer::
+
+   clock slew: clknet_4_1_0_clk 0.250 ns at typ, clkbuf_4_1_0_clk sized to sg13g2_buf_16
+
+The buffer was ``sg13g2_buf_16`` in D3's tree, global route and detailed
+route databases, and ``sg13g2_buf_8`` from the first repair round on. That
+round's electrical report named it over its fanout limit
+(``clkbuf_4_1_0_clk/X 8 12 -4 (VIOLATED)``), and the round's step that
+swaps overloaded buffers for the strong ``sg13g2_buf_8`` swapped it too,
+from the larger size. Trial T40, D3's tree stage run again with a rule
+that sizes every top-tree buffer up, found none to size, which pointed to
+the later stage. Since commit e7a44cc that step swaps only a weaker buffer.
+No routed run of the fix was made in this session.

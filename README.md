@@ -77,12 +77,15 @@ fix overdone: the frozen level now draws about 18.44 mW (release 2.1:
 as in release 2.1) with setup and electrical checks passing, but the
 sign-off's port skew fails by 17 ps: `c_demand_addr[17]_reg` arrives
 0.517 ns after the mean of the port registers at the slow corner (22 of
-2,534 over 0.5 ns). Its clock passes `clkbuf_4_1_0_clk`, the one top-tree
-buffer that the tree builder left at `sg13g2_buf_8`; D3's kit-update ECO
-then met setup (+0.060 ns in its own timing, from -0.152 ns) but sized that
-same buffer for 0.250 ns at the typical corner, which the frozen check's
-clock tree item does not allow. The next step is a top tree of
-`sg13g2_buf_16` only, and then the release run.
+2,534 over 0.5 ns). Its clock passes `clkbuf_4_1_0_clk`, a top-tree
+buffer that the first post-route repair round turned from `sg13g2_buf_16`
+into `sg13g2_buf_8`: the round's step that swaps overloaded buffers for the
+strong buffer took it for its fanout of 12. D3's kit-update ECO then met
+setup (+0.060 ns in its own timing, from -0.152 ns) but sized that same
+buffer for 0.250 ns at the typical corner, which the frozen check's clock
+tree item does not allow. Since e7a44cc the step swaps only a weaker
+buffer; no routed run of that fix has been made, and the release run is
+the next step.
 
 The rest of D2 passed: on the frozen level the sign-off's equivalence, rtl,
 slack (+0.009 ns setup, +0.080 ns hold), clocks, electrical, DRC, LVS, IR
