@@ -449,7 +449,11 @@ that go round the macros: with 150 ps, three drivers routed so came out at
 135 ps, and the ECO sized them (run R5). The clock tree stage fails, naming
 the net, where a leaf, middle or driver net exceeds its bound or a subtree
 buffer exceeds 120 ps as an ``sg13g2_buf_16``, and it reports the longest
-nets of each stage.
+nets of each stage. Subtree drivers, whose nets are the longest, are sized
+up at 100 ps: in run D2 the ECO sized two drivers that stood at
+``sg13g2_buf_8`` under 120 ps on the estimate. A driver is split, and the
+stage fails, only over 120 ps, since a lone driver load 846 um away reads
+103 ps even as an ``sg13g2_buf_16`` (run D3).
 
 In release 2.0 the count-based halving bounded no cluster's span. A leaf of
 the code port's second stream buffer gate, ``clktree_4_leaf_19``, drove two
@@ -854,6 +858,13 @@ the nets that the round leaves alone:
   macro's limit at any corner (0.535, 0.428 and 0.342 ns at the slow,
   typical and fast corners) gets its pin-channel buffers, so that the
   reroute of a neighbour leaves it within the limit.
+
+The ECO's repair needs room in the frozen level. On release 2.1's base it
+repaired from -0.413 to +0.143 ns, but on run D2's base, repaired to
+0.05 ns like release 2.1's, it stopped at -0.109 ns on the AHB address to
+``hrdata`` paths. The frozen level's post-route repair therefore keeps
+0.25 ns of setup margin since release 3.0, and on run D3's base the ECO
+repaired from -0.152 to +0.060 ns.
 
 14.4 Change budget
 ------------------
