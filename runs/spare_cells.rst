@@ -223,3 +223,25 @@ from the larger size. Trial T40, D3's tree stage run again with a rule
 that sizes every top-tree buffer up, found none to size, which pointed to
 the later stage. Since commit e7a44cc that step swaps only a weaker buffer.
 No routed run of the fix was made in this session.
+
+D3's ECO level was signed off once more with the fixes of that run: setup
+passed, and three items failed. Besides the clock tree item above, the
+electrical check found one repair buffer over its capacitance limit on the
+updated kit::
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place26355/X 306.7 fF (at most 300)
+
+D3's metal-only level stopped in its route. The lock flops' reset pins took
+the reset leaf ``net30738`` (7 loads), whose wires the flow removes and
+routes again whole, and with every other net held the router left two
+Metal2 spacing faults against the held ``result_bus_addr[23]``::
+
+   violation type: Metal Spacing
+       srcs: net:net30738 net:result_bus_addr\[23\]
+       bbox = (953.6600, 1468.0000) - (953.8600, 1468.2000) on Layer Metal2
+
+D2's route of the same patch, on the same reset leaf, was clean, and trial
+M4's fault was of the same kind. A held net that meets a
+touched net cannot give way, so the metal-only route needs either a reset
+tap whose net is short, or a held neighbour released and rerouted (and
+listed) when the router cannot clear it.

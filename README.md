@@ -84,8 +84,11 @@ strong buffer took it for its fanout of 12. D3's kit-update ECO then met
 setup (+0.060 ns in its own timing, from -0.152 ns) but sized that same
 buffer for 0.250 ns at the typical corner, which the frozen check's clock
 tree item does not allow. Since e7a44cc the step swaps only a weaker
-buffer; no routed run of that fix has been made, and the release run is
-the next step.
+buffer; no routed run of that fix has been made. D3's ECO level also left
+one repair buffer at 306.7 fF against 300 fF, and D3's metal-only route
+stopped with two Metal2 spacing faults between the lock flops' reset leaf,
+which the flow routes again whole, and a held neighbour. These are the
+next work, before the release run.
 
 The rest of D2 passed: on the frozen level the sign-off's equivalence, rtl,
 slack (+0.009 ns setup, +0.080 ns hold), clocks, electrical, DRC, LVS, IR
@@ -372,9 +375,11 @@ failing on an empty flow folder without writing there.
   interface and integration notes but not tested, since the RTL bench has
   no chains.
 - The metal-only route holds every other net as special wiring, so a
-  spacing fault against a held net cannot be mended by moving that net; on
-  a scratch database (trial M4) one such fault stopped the route. A tie net
-  may end with no load once its spares are taken.
+  spacing fault against a held net cannot be mended by moving that net. A
+  tapped net is routed again whole: in run D3 the lock flops' reset leaf
+  (7 loads) met a held neighbour in two Metal2 spacing faults, and the
+  route stopped, as on a scratch database (trial M4). A tie net may end
+  with no load once its spares are taken.
 - The hand-off views of the metal-only level (run D2) fail their check on
   `cfg_error`'s earliest clock-to-output: the model is 22 to 59 ps later
   than the block at every corner in both modes, against 10 ps. Since the
