@@ -192,6 +192,11 @@ Areas are standard-cell areas without macros (1,294,000 um2).
                    sign-off                                                                                 over the goals; ECO -0.101 ns, 20.76 mW,
                                                                                                             two clock drivers sized; metal-only patch
                                                                                                             on 19 spares, lock paths +0.340 ns
+   D3    77f1b22   GDS, frozen and    +0.111     0.000      +0.051     0         0      690,942     56.7%   flops in the 37 control clusters, 0.25 ns
+                   ECO levels;        (extr.)    (extr.)    (extr.)                                         post-route margin; frozen 18.44 mW (clock
+                   metal-only route                                                                         3.67 mW), port skew 17 ps over; ECO setup
+                   stopped                                                                                  met, one capacitance miss, one clock buffer
+                                                                                                            sized; metal-only route two Metal2 faults
    ====  ========  =================  =========  =========  =========  ========  =====  ==========  ======  =========================================
 
 2 Function runs
@@ -303,6 +308,15 @@ column says otherwise. Each has a record in this folder.
                                                    changed)
    MF1   203fcaf   metal-only level,     PASS      patched testbench on the patched RTL: bench, coverage
                    lock to mutants                 (99.6% of lines), mutants (29 of 30)
+   D2    203fcaf   D2, metal-only        FAIL      slack and goals, as the ECO level's, and record; 29
+                   level                           passed, among them frozen, equiv, rtl, DRC (2,946 s) and
+                                                   LVS; own checks pass; views check fails on cfg_error
+   D3    77f1b22   D3, frozen level      FAIL      clocks (port skew 0.517 ns against 0.5 ns) and record; 29
+                                                   passed, 18.44 mW (clock 3.67 mW), setup +0.111 ns, hold
+                                                   +0.051 ns; DRC 2,610 s
+   D3    77f1b22   D3, ECO level         FAIL      electrical (306.7 fF against 300 fF), frozen (one
+                                                   top-tree buffer sized), and the rest not yet read when
+                                                   this row was written
    ====  ========  ====================  ========  ==========================================================
 
 4 Records

@@ -71,11 +71,12 @@ misses, each fixed in a later commit that run D3 is checking:
   the patched bench, gate simulation, DRC and LVS, and failed only on the
   slack and power that it inherits from the ECO level; its own checks pass.
 
-Run D3 (commit 77f1b22, runs/spare_cells.rst) shows the power fix working and one
-fix overdone: the frozen level now draws about 18.44 mW (release 2.1:
-18.20 mW, goal 18.6 mW; 37 spare flops, 7 stand-ins and 109 top-tree sinks
-as in release 2.1) with setup and electrical checks passing, but the
-sign-off's port skew fails by 17 ps: `c_demand_addr[17]_reg` arrives
+Run D3 (commit 77f1b22, runs/spare_cells.rst) shows the power fix working:
+the frozen level's sign-off passed 29 checks with 18.44 mW (clock
+3.67 mW; release 2.1: 18.20 and 3.60 mW; goals 18.6 and 4.0 mW), setup
++0.111 ns, hold +0.051 ns and DRC, with 37 spare flops, 7 stand-ins and
+109 top-tree sinks as in release 2.1. It failed the record (no release 3.0
+row yet) and the port skew, by 17 ps: `c_demand_addr[17]_reg` arrives
 0.517 ns after the mean of the port registers at the slow corner (22 of
 2,534 over 0.5 ns). Its clock passes `clkbuf_4_1_0_clk`, a top-tree
 buffer that the first post-route repair round turned from `sg13g2_buf_16`
