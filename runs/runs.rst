@@ -313,10 +313,11 @@ column says otherwise. Each has a record in this folder.
                                                    LVS; own checks pass; views check fails on cfg_error
    D3    77f1b22   D3, frozen level      FAIL      clocks (port skew 0.517 ns against 0.5 ns) and record; 29
                                                    passed, 18.44 mW (clock 3.67 mW), setup +0.111 ns, hold
-                                                   +0.051 ns; DRC 2,610 s
+                                                   +0.051 ns; DRC 2,610 s; own checks pass (759 hold cells)
    D3    77f1b22   D3, ECO level         FAIL      electrical (306.7 fF against 300 fF), frozen (one
-                                                   top-tree buffer sized), and the rest not yet read when
-                                                   this row was written
+                                                   top-tree buffer sized); slack passed at every corner and
+                                                   mode; its last checks had not ended when this row was
+                                                   written
    ====  ========  ====================  ========  ==========================================================
 
 4 Records

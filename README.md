@@ -75,8 +75,10 @@ Run D3 (commit 77f1b22, runs/spare_cells.rst) shows the power fix working:
 the frozen level's sign-off passed 29 checks with 18.44 mW (clock
 3.67 mW; release 2.1: 18.20 and 3.60 mW; goals 18.6 and 4.0 mW), setup
 +0.111 ns, hold +0.051 ns and DRC, with 37 spare flops, 7 stand-ins and
-109 top-tree sinks as in release 2.1. It failed the record (no release 3.0
-row yet) and the port skew, by 17 ps: `c_demand_addr[17]_reg` arrives
+109 top-tree sinks as in release 2.1, and its own checks pass (floorplan
+with the spares, largest distance 151.2 um; scan shift of chains of 585,
+584 and 249 flops; 759 hold cells, 0.798%; reset run). It failed the
+record (no release 3.0 row yet) and the port skew, by 17 ps: `c_demand_addr[17]_reg` arrives
 0.517 ns after the mean of the port registers at the slow corner (22 of
 2,534 over 0.5 ns). Its clock passes `clkbuf_4_1_0_clk`, a top-tree
 buffer that the first post-route repair round turned from `sg13g2_buf_16`
@@ -85,8 +87,9 @@ strong buffer took it for its fanout of 12. D3's kit-update ECO then met
 setup (+0.060 ns in its own timing, from -0.152 ns) but sized that same
 buffer for 0.250 ns at the typical corner, which the frozen check's clock
 tree item does not allow. Since e7a44cc the step swaps only a weaker
-buffer; no routed run of that fix has been made. D3's ECO level also left
-one repair buffer at 306.7 fF against 300 fF, and D3's metal-only route
+buffer; no routed run of that fix has been made. D3's ECO level passed
+the sign-off's slack check at every corner and mode, and also left one
+repair buffer at 306.7 fF against 300 fF, and D3's metal-only route
 stopped with two Metal2 spacing faults between the lock flops' reset leaf,
 which the flow routes again whole, and a held neighbour. These are the
 next work, before the release run.
