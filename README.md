@@ -47,7 +47,7 @@ patch in `eco/` that make applies to a copy. The levels are:
 The release run of release 3.0 has not been made. Development run D2
 (runs/spare_cells.rst) built all three levels from the RTL at commits
 adae8b3 (base and ECO) and 203fcaf (metal-only level) and found three
-misses, each fixed in a later commit that run D3 is checking:
+misses, each addressed in a later commit that run D3 then checked:
 
 - Frozen level: every check passes but the power goals, 20.28 mW against
   18.6 mW and 5.22 mW of clock against 4.0 mW. A spare flop in every one of
@@ -60,8 +60,8 @@ misses, each fixed in a later commit that run D3 is checking:
   only from -0.388 to -0.109 ns, and the frozen check's clock tree item,
   since the ECO sized two subtree drivers from `sg13g2_buf_8` to
   `sg13g2_buf_16`. Since 73a9812 the frozen level's post-route repair keeps
-  0.25 ns of setup margin, and since 757b91e subtree drivers are sized to
-  100 ps at the slow corner.
+  0.25 ns of setup margin, and since 757b91e and 77f1b22 subtree drivers
+  are sized up at 100 ps at the slow corner.
 - Metal-only level: the patch took 19 spares within 78 um of the parser's
   decode cells and routed its 45 nets with every other net held (0 router
   violations, 46,662 untouched nets unchanged), on Metal1 to Metal4 and
@@ -78,8 +78,8 @@ the frozen level's sign-off passed 29 checks with 18.44 mW (clock
 109 top-tree sinks as in release 2.1, and its own checks pass (floorplan
 with the spares, largest distance 151.2 um; scan shift of chains of 585,
 584 and 249 flops; 759 hold cells, 0.798%; reset run). It failed the
-record (no release 3.0 row yet) and the port skew, by 17 ps: `c_demand_addr[17]_reg` arrives
-0.517 ns after the mean of the port registers at the slow corner (22 of
+record (no release 3.0 row yet) and the port skew, by 17 ps:
+`c_demand_addr[17]_reg` arrives 0.517 ns after the mean of the port registers at the slow corner (22 of
 2,534 over 0.5 ns). Its clock passes `clkbuf_4_1_0_clk`, a top-tree
 buffer that the first post-route repair round turned from `sg13g2_buf_16`
 into `sg13g2_buf_8`: the round's step that swaps overloaded buffers for the
@@ -99,7 +99,8 @@ slack (+0.009 ns setup, +0.080 ns hold), clocks, electrical, DRC, LVS, IR
 drop and gate simulation, and the own checks (floorplan with the spare
 section, largest distance from logic to a cluster 156.8 um against 180 um;
 scan shift of all nine chains of 592 to 251 flops; 603 hold cells, 0.629%;
-four-state reset run); on the ECO level every check but the two above. The
+four-state reset run); on the ECO level every check but the two above and
+the power goals, with 1,183 spares unchanged. The
 patched testbench passes its twelve runs on the patched RTL, with coverage
 of 99.6% of lines and 29 of 30 mutants killed, and fails on the base RTL.
 
