@@ -94,6 +94,22 @@ stopped with two Metal2 spacing faults between the lock flops' reset leaf,
 which the flow routes again whole, and a held neighbour. These are the
 next work, before the release run.
 
+The table compares D3 with release 2.1 (R11). The frozen figures are the
+sign-off command's; for D3's ECO level the setup and hold figures are the
+ECO rounds' own timing, since its sign-off had not ended when this was
+written.
+
+| figure | R11 frozen | D3 frozen | R11 ECO | D3 ECO |
+|---|---|---|---|---|
+| spare gates, flops, ties | none | 819, 37, 273 | none | 819, 37, 273 |
+| utilization | 56.30% | 56.72% (56.37% without spares) | 56.41% | 56.83% |
+| setup slack, slow, `func` | +0.108 ns | +0.111 ns | +0.132 ns | +0.060 ns (own) |
+| hold slack, fast | +0.080 ns | +0.051 ns | +0.063 ns | +0.063 ns (own) |
+| hold cells | 537 (0.582%) | 759 (0.798%) | 538 | not read |
+| workload power, clock network | 18.20, 3.60 mW | 18.44, 3.67 mW | 18.60, 3.74 mW | not read |
+| clock skew / port skew, `clk`, slow | 0.810 / 0.506 ns | 0.989 / 0.678 ns | 0.880 ns / passed | not read |
+| chains 0 to 7, chain 8 | 581, 242 | 585 or 584, 249 | as frozen | as frozen |
+
 The rest of D2 passed: on the frozen level the sign-off's equivalence, rtl,
 slack (+0.009 ns setup, +0.080 ns hold), clocks, electrical, DRC, LVS, IR
 drop and gate simulation, and the own checks (floorplan with the spare
