@@ -315,9 +315,9 @@ column says otherwise. Each has a record in this folder.
                                                    passed, 18.44 mW (clock 3.67 mW), setup +0.111 ns, hold
                                                    +0.051 ns; DRC 2,610 s; own checks pass (759 hold cells)
    D3    77f1b22   D3, ECO level         FAIL      electrical (306.7 fF against 300 fF), frozen (one
-                                                   top-tree buffer sized); slack passed at every corner and
-                                                   mode; its last checks had not ended when this row was
-                                                   written
+                                                   top-tree buffer sized) and record; 29 passed, setup
+                                                   +0.066 ns, hold +0.058 ns, 18.86 mW (clock 3.82 mW),
+                                                   0.973% changed
    ====  ========  ====================  ========  ==========================================================
 
 4 Records

@@ -224,8 +224,8 @@ that sizes every top-tree buffer up, found none to size, which pointed to
 the later stage. Since commit e7a44cc that step swaps only a weaker buffer.
 No routed run of the fix was made in this session.
 
-D3's ECO level passed the sign-off's slack check at every corner and mode,
-and two items had failed when this record was written. Besides the clock tree item above, the
+D3's ECO level passed 29 checks, setup (+0.066 ns) and its power goals
+(18.86 mW, clock 3.82 mW) among them, and failed three items. Besides the clock tree item above and the record, the
 electrical check found one repair buffer over its capacitance limit on the
 updated kit::
 

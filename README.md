@@ -87,27 +87,27 @@ strong buffer took it for its fanout of 12. D3's kit-update ECO then met
 setup (+0.060 ns in its own timing, from -0.152 ns) but sized that same
 buffer for 0.250 ns at the typical corner, which the frozen check's clock
 tree item does not allow. Since e7a44cc the step swaps only a weaker
-buffer; no routed run of that fix has been made. D3's ECO level passed
-the sign-off's slack check at every corner and mode, and also left one
-repair buffer at 306.7 fF against 300 fF, and D3's metal-only route
+buffer; no routed run of that fix has been made. D3's ECO level met
+setup (+0.066 ns) and its power goals (18.86 and 3.82 mW), and also left
+one repair buffer at 306.7 fF against 300 fF, and D3's metal-only route
 stopped with two Metal2 spacing faults between the lock flops' reset leaf,
 which the flow routes again whole, and a held neighbour. These are the
 next work, before the release run.
 
-The table compares D3 with release 2.1 (R11). The frozen figures are the
-sign-off command's; for D3's ECO level the setup and hold figures are the
-ECO rounds' own timing, since its sign-off had not ended when this was
-written.
+The table compares D3 with release 2.1 (R11); the figures are the sign-off
+command's. D3's ECO level passed 29 checks and failed the frozen check's
+clock tree item, the capacitance item and the record.
 
 | figure | R11 frozen | D3 frozen | R11 ECO | D3 ECO |
 |---|---|---|---|---|
 | spare gates, flops, ties | none | 819, 37, 273 | none | 819, 37, 273 |
-| utilization | 56.30% | 56.72% (56.37% without spares) | 56.41% | 56.83% |
-| setup slack, slow, `func` | +0.108 ns | +0.111 ns | +0.132 ns | +0.060 ns (own) |
-| hold slack, fast | +0.080 ns | +0.051 ns | +0.063 ns | +0.063 ns (own) |
+| utilization | 56.30% | 56.72% (56.37% without spares) | 56.41% | 56.84% |
+| setup slack, slow, `func` | +0.108 ns | +0.111 ns | +0.132 ns | +0.066 ns |
+| hold slack, fast | +0.080 ns | +0.051 ns | +0.063 ns | +0.058 ns |
 | hold cells | 537 (0.582%) | 759 (0.798%) | 538 | not read |
-| workload power, clock network | 18.20, 3.60 mW | 18.44, 3.67 mW | 18.60, 3.74 mW | not read |
-| clock skew / port skew, `clk`, slow | 0.810 / 0.506 ns | 0.989 / 0.678 ns | 0.880 ns / passed | not read |
+| workload power, clock network | 18.20, 3.60 mW | 18.44, 3.67 mW | 18.60, 3.74 mW | 18.86, 3.82 mW |
+| clock skew, port skew figure, `clk`, slow | 0.810, 0.506 ns | 0.989, 0.678 ns | 0.880, 0.546 ns | 0.909, 0.579 ns |
+| instances changed by the ECO | | | 0.861% | 0.973% |
 | chains 0 to 7, chain 8 | 581, 242 | 585 or 584, 249 | as frozen | as frozen |
 
 The rest of D2 passed: on the frozen level the sign-off's equivalence, rtl,
