@@ -108,6 +108,11 @@ module awasa_xip #(
     logic [3:0][127:0]            slot_key;
     logic [3:0][63:0]             slot_nonce;
     logic                         key_copy_ok;
+    logic                         key_copy;
+    logic [1:0]                   key_copy_slot;
+    logic [127:0]                 prior_key;
+    logic [63:0]                  prior_nonce;
+    logic                         prior_key_held;
     logic                         buffer_clear;
     logic                         flush_start;
     logic                         sweep_busy;
@@ -115,24 +120,29 @@ module awasa_xip #(
     xip_cfg_parser #(
         .NUM_WINDOWS (NUM_WINDOWS)
     ) u_cfg (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .scan_en      (scan_en),
-        .cfg_valid    (cfg_valid),
-        .cfg_data     (cfg_data),
-        .cfg_ready    (cfg_ready),
-        .cfg_error    (cfg_error),
-        .win_enable   (win_enable),
-        .win_size     (win_size),
-        .win_base     (win_base),
-        .win_offset   (win_offset),
-        .win_key      (win_key),
-        .slot_key     (slot_key),
-        .slot_nonce   (slot_nonce),
-        .aes_ready    (key_copy_ok),
-        .buffer_clear (buffer_clear),
-        .flush_start  (flush_start),
-        .sweep_busy   (sweep_busy)
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (scan_en),
+        .cfg_valid      (cfg_valid),
+        .cfg_data       (cfg_data),
+        .cfg_ready      (cfg_ready),
+        .cfg_error      (cfg_error),
+        .win_enable     (win_enable),
+        .win_size       (win_size),
+        .win_base       (win_base),
+        .win_offset     (win_offset),
+        .win_key        (win_key),
+        .slot_key       (slot_key),
+        .slot_nonce     (slot_nonce),
+        .aes_ready      (key_copy_ok),
+        .key_copy       (key_copy),
+        .key_copy_slot  (key_copy_slot),
+        .prior_key      (prior_key),
+        .prior_nonce    (prior_nonce),
+        .prior_key_held (prior_key_held),
+        .buffer_clear   (buffer_clear),
+        .flush_start    (flush_start),
+        .sweep_busy     (sweep_busy)
     );
 
     // ------------------------------------------------------------------------
@@ -381,9 +391,11 @@ module awasa_xip #(
         .scan_en            (scan_en),
         .phy_in_reset       (phy_in_reset),
         .flush_start        (flush_start),
+        .buffer_clear       (buffer_clear),
         .result_valid       (result_valid),
         .result_port        (result_port),
         .result_kind        (result_kind),
+        .result_keep        (result_keep),
         .result_flash_addr  (result_flash_addr),
         .result_key_slot    (result_key_slot),
         .result_window_hit  (result_window_hit),
@@ -432,7 +444,12 @@ module awasa_xip #(
         .aes_keystream      (aes_keystream),
         .key_copy_ok        (key_copy_ok),
         .slot_key           (slot_key),
-        .slot_nonce         (slot_nonce)
+        .slot_nonce         (slot_nonce),
+        .key_copy           (key_copy),
+        .key_copy_slot      (key_copy_slot),
+        .prior_key          (prior_key),
+        .prior_nonce        (prior_nonce),
+        .prior_key_held     (prior_key_held)
     );
 
     xip_aes_ctr u_aes (

@@ -25,6 +25,11 @@ module xip_cfg_parser #(
     output logic [3:0][127:0]            slot_key,
     output logic [3:0][63:0]             slot_nonce,
     input  logic                         aes_ready,
+    output logic                         key_copy,
+    output logic [1:0]                   key_copy_slot,
+    output logic [127:0]                 prior_key,
+    output logic [63:0]                  prior_nonce,
+    input  logic                         prior_key_held,
 
     // Cache control
     output logic                         buffer_clear,
@@ -202,7 +207,7 @@ module xip_cfg_parser #(
             buffer_clear <= 1'b0;
         end else begin
             state        <= state_next;
-            cfg_ready    <= ((state_next == HEADER) || (state_next == PAYLOAD)) && !sweep_busy;
+            cfg_ready    <= ((state_next == HEADER) || (state_next == PAYLOAD)) && !sweep_busy && !prior_key_held;
             cfg_error    <= error_next;
             flush_start  <= flush_next;
             buffer_clear <= clear_next;
@@ -233,12 +238,21 @@ module xip_cfg_parser #(
     // Staging register
     // ------------------------------------------------------------------------
 
+    // A key copy swaps the staging register with the slot, so that a fill
+    // looked up before an earlier packet took effect can still be keyed with
+    // the slot's previous key and nonce.
+    logic [5:0][31:0] slot_words;
+
+    assign key_copy = (state == KEY_WAIT) && aes_ready;
+    assign key_copy_slot = index[1:0];
+    assign slot_words = {slot_key[key_copy_slot], slot_nonce[key_copy_slot]};
+
     for (genvar i = 0; i < 6; i++) begin : g_staging
         logic        word_enable;
         logic        word_clk;
         logic [31:0] value;
 
-        assign word_enable = take && (state == PAYLOAD) && (word == 3'(i));
+        assign word_enable = (take && (state == PAYLOAD) && (word == 3'(i))) || key_copy;
 
         xip_clock_gate u_gate (
             .clk       (clk),
@@ -248,11 +262,14 @@ module xip_cfg_parser #(
         );
 
         always_ff @(posedge word_clk) begin
-            value <= cfg_data;
+            value <= key_copy ? slot_words[5-i] : cfg_data;
         end
 
         assign staging[i] = value;
     end
+
+    assign prior_key = {staging[0], staging[1], staging[2], staging[3]};
+    assign prior_nonce = {staging[4], staging[5]};
 
     // ------------------------------------------------------------------------
     // Window registers
@@ -310,7 +327,7 @@ module xip_cfg_parser #(
         logic [127:0] key;
         logic [63:0]  nonce;
 
-        assign slot_enable = (state == KEY_WAIT) && aes_ready && (index == 4'(s));
+        assign slot_enable = key_copy && (index == 4'(s));
 
         xip_clock_gate u_gate (
             .clk       (clk),
@@ -324,8 +341,8 @@ module xip_cfg_parser #(
                 key   <= '0;
                 nonce <= '0;
             end else begin
-                key   <= {staging[0], staging[1], staging[2], staging[3]};
-                nonce <= {staging[4], staging[5]};
+                key   <= prior_key;
+                nonce <= prior_nonce;
             end
         end
 

@@ -9,11 +9,13 @@ module xip_miss_seq (
     input  logic                  scan_en,
     input  logic                  phy_in_reset,
     input  logic                  flush_start,
+    input  logic                  buffer_clear,
 
     // L3 result
     input  logic                  result_valid,
     input  logic                  result_port,
     input  logic [1:0]            result_kind,
+    input  logic                  result_keep,
     input  logic [24:2]           result_flash_addr,
     input  logic [1:0]            result_key_slot,
     input  logic                  result_window_hit,
@@ -80,7 +82,12 @@ module xip_miss_seq (
 
     // Key slots
     input  logic [3:0][127:0]     slot_key,
-    input  logic [3:0][63:0]      slot_nonce
+    input  logic [3:0][63:0]      slot_nonce,
+    input  logic                  key_copy,
+    input  logic [1:0]            key_copy_slot,
+    input  logic [127:0]          prior_key,
+    input  logic [63:0]           prior_nonce,
+    output logic                  prior_key_held
 );
 
     localparam logic [1:0] KIND_DEMAND = 2'd0;
@@ -101,6 +108,8 @@ module xip_miss_seq (
     logic [1:0]             aborted;
     logic [1:0]             stale;
     logic [1:0]             keyed;
+    logic [1:0]             moved;
+    logic [1:0]             prior;
     logic [1:0][15:0]       halfword_valid;
     logic [1:0][2:0]        install_count;
     logic [1:0][2:0]        txn;
@@ -337,8 +346,8 @@ module xip_miss_seq (
     assign key_copy_ok = aes_ready && !aes_start;
 
     assign aes_entry = aes_start ? key_candidate : aes_owner;
-    assign aes_key   = slot_key[key_slot[aes_entry]];
-    assign aes_nonce = slot_nonce[key_slot[aes_entry]];
+    assign aes_key   = prior[aes_entry] ? prior_key : slot_key[key_slot[aes_entry]];
+    assign aes_nonce = prior[aes_entry] ? prior_nonce : slot_nonce[key_slot[aes_entry]];
     assign aes_line  = line[aes_entry];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -483,6 +492,10 @@ module xip_miss_seq (
         end
     end
 
+    // A second key write must not overwrite the staging register before
+    // such an entry is keyed
+    assign prior_key_held = |(valid & prior & ~keyed & ~aborted & ~ended);
+
     for (genvar i = 0; i < 2; i++) begin : g_waiter_on
         assign waiter_on[i] = (waiting[0] && (wait_entry[0] == i)) || (waiting[1] && (wait_entry[1] == i));
     end
@@ -518,6 +531,8 @@ module xip_miss_seq (
     logic [1:0] finished;
     logic [1:0] release_entry;
     logic [1:0] allocate_entry;
+    logic [1:0] moved_now;
+    logic [1:0] prior_now;
 
     for (genvar i = 0; i < 2; i++) begin : g_entry
         logic entry_clk;
@@ -525,6 +540,13 @@ module xip_miss_seq (
         assign finished[i] = valid[i] && ended[i] && (installable[i] ? (install_count[i] == INSTALL_RETIRED) : 1'b1);
         assign release_entry[i] = (finished[i] && !waiter_on[i]) || drop[i] || (valid[i] && stale[i] && prefetch[i] && !issued[i]);
         assign allocate_entry[i] = allocate && (target == i);
+
+        // A packet that took effect after the lookup of one of the entry's
+        // reads, followed by a key copy into its slot before its keystream,
+        // would mix two configurations, so the entry keeps the slot's
+        // previous key, which the copy leaves in the staging register.
+        assign moved_now[i] = moved[i] || buffer_clear || (join_fill && (match_entry == i) && !result_keep);
+        assign prior_now[i] = key_copy && moved_now[i] && !keyed[i] && (key_slot[i] == key_copy_slot);
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
@@ -535,6 +557,8 @@ module xip_miss_seq (
                 aborted[i]        <= 1'b0;
                 stale[i]          <= 1'b0;
                 keyed[i]          <= 1'b0;
+                moved[i]          <= 1'b0;
+                prior[i]          <= 1'b0;
                 halfword_valid[i] <= 16'd0;
                 install_count[i]  <= 3'd0;
                 txn[i]            <= 3'd0;
@@ -548,6 +572,8 @@ module xip_miss_seq (
                 aborted[i]        <= 1'b0;
                 stale[i]          <= flush_start;
                 keyed[i]          <= 1'b0;
+                moved[i]          <= !result_keep;
+                prior[i]          <= key_copy && !result_keep && (result_key_slot == key_copy_slot);
                 halfword_valid[i] <= 16'd0;
                 install_count[i]  <= 3'd0;
             end else if (release_entry[i]) begin
@@ -571,6 +597,12 @@ module xip_miss_seq (
                 end
                 if (aes_start && (key_candidate == i)) begin
                     keyed[i] <= 1'b1;
+                end
+                if (moved_now[i]) begin
+                    moved[i] <= 1'b1;
+                end
+                if (prior_now[i]) begin
+                    prior[i] <= 1'b1;
                 end
                 if (data_take && (receive_entry == i)) begin
                     halfword_valid[i][halfword_index] <= 1'b1;
