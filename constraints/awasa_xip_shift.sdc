@@ -7,15 +7,19 @@
 # Clocks
 # ----------------------------------------------------------------------------
 # The chip's test controller drives one test clock onto both clock pins, so
-# the two clocks share a waveform and are timed together in this mode. Hold
-# between them rests on the skew between the two pins that the integration
-# notes allow.
+# the two clocks share a waveform and are timed together in this mode.
 create_clock -name clk     -period 40.0 [get_ports clk]
 create_clock -name phy_clk -period 40.0 [get_ports phy_clk]
 
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -setup 0.6  [get_clocks phy_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks {clk phy_clk}]
+
+# The integration notes let the test clock reach phy_clk 0 to 0.43 ns after
+# clk at the pins. The late end is added to the crossings that it shortens,
+# hold into phy_clk and setup into clk.
+set_clock_uncertainty -hold  0.48 -from [get_clocks clk]     -to [get_clocks phy_clk]
+set_clock_uncertainty -setup 0.68 -from [get_clocks phy_clk] -to [get_clocks clk]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
