@@ -71,6 +71,7 @@ lassign [repair_extracted_electrical $eco_report_dir/eco_electrical_left.rpt $ec
              $eco_macro_slew_guards $eco_macro_load_guard] \
     pin_buffers sized_buffers
 lappend summary macro_pin_buffers $pin_buffers buffers_sized_for_routes $sized_buffers
+lappend summary buffers_sized_for_load [guard_buffer_loads {*}$eco_buffer_load_guard]
 lappend summary clock_buffers_sized [repair_clock_slew $eco_clock_slew_scene $eco_clock_slew_limit]
 lassign [buffer_weak_drivers slow $eco_setup_margin $eco_weak_driver_delay $eco_weak_driver_paths $eco_weak_driver_buffer] \
     drive_buffers drivers_sized

@@ -337,6 +337,27 @@ proc guarded_macro_outputs {scene guard} {
     return $outputs
 }
 
+# Buffers of one master whose load at a scene exceeds a guard, in pF, are
+# replaced by a stronger master. Hold buffers are left alone. Returns the
+# buffers sized.
+proc guard_buffer_loads {scene master guard stronger} {
+    set sta_scene [sta::find_scene $scene]
+    set sized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master || [regexp {^hold\d+$} [$inst getName]]} continue
+        if {[$inst isDoNotTouch]} continue
+        set output [$inst findITerm X]
+        if {[$output getNet] eq "NULL"} continue
+        set sta_net [get_nets -of_objects [get_pins "[$inst getName]/X"]]
+        set load [expr {[$sta_net pin_capacitance $sta_scene max] + [$sta_net wire_capacitance $sta_scene max]}]
+        if {$load <= $guard * 1e-12} continue
+        replace_cell [sta::find_instance [$inst getName]] $stronger
+        puts [format "buffer load: %s %.1f fF at %s, sized to %s" [$inst getName] [expr {$load * 1e15}] $scene $stronger]
+        incr sized
+    }
+    return $sized
+}
+
 # Clock nets whose loads see a slew over the limit at the given scene get a
 # stronger driver, one size a round: the tree's buffers were sized for the
 # frozen capacitance. Returns the buffers sized.

@@ -77,3 +77,8 @@ set eco_macro_slew_guards {slow 0.535 typ 0.428 fast 0.342}
 
 # SRAM output load guard: 95% of the macros' 64 fF limit at the slow corner
 set eco_macro_load_guard  {slow 0.0608}
+
+# Weak buffer load guard: a sg13g2_buf_1 whose extracted load at the slow
+# corner is over 85% of its 0.3 pF limit becomes a sg13g2_buf_2, since the
+# last round's reroute can add to it unseen (run D3: 306.7 fF at sign-off).
+set eco_buffer_load_guard {slow sg13g2_buf_1 0.255 sg13g2_buf_2}
