@@ -56,22 +56,25 @@ meco: eco-kit $(MECO_START_STAGE)
 	    --inputs $(MECO_APPLY)/awasa_xip_patched.def $(MECO_APPLY)/touched.txt flow/scripts/def_routes.py \
 	    -- python3 flow/scripts/def_routes.py --def $(MECO_APPLY)/awasa_xip_patched.def \
 	        --nets $(MECO_APPLY)/touched.txt --except --out $(MECO_APPLY)/held.steps
-	$(RUN_STAGE) meco_route --dir $(MECO_ROUTE) --outputs $(MECO_ROUTE)/awasa_xip_routed.def $(TOOLS) \
+	$(RUN_STAGE) meco_route --dir $(MECO_ROUTE) \
+	    --outputs $(addprefix $(MECO_ROUTE)/, awasa_xip_routed.def released.txt rerouted.txt) $(TOOLS) \
 	    --inputs $(addprefix $(MECO_APPLY)/, awasa_xip_patched.def touched.txt held.steps) $(MECO_INPUTS) \
 	             $(KIT_LEFS) flow/settings/route.tcl flow/scripts/meco_route.tcl \
 	    -- $(MECO_ENV) $(OPENROAD) flow/scripts/meco_route.tcl
 	$(RUN_STAGE) meco_routes --dir $(MECO_ROUTE) --outputs $(MECO_ROUTE)/routes.steps \
-	    --inputs $(MECO_ROUTE)/awasa_xip_routed.def $(MECO_APPLY)/touched.txt flow/scripts/def_routes.py \
+	    --inputs $(MECO_ROUTE)/awasa_xip_routed.def $(MECO_ROUTE)/rerouted.txt flow/scripts/def_routes.py \
 	    -- python3 flow/scripts/def_routes.py --def $(MECO_ROUTE)/awasa_xip_routed.def \
-	        --nets $(MECO_APPLY)/touched.txt --out $(MECO_ROUTE)/routes.steps
+	        --nets $(MECO_ROUTE)/rerouted.txt --out $(MECO_ROUTE)/routes.steps
 	$(RUN_STAGE) meco_finish --dir $(MECO_FINAL) --outputs $(addprefix $(MECO_FINAL)/awasa_xip, .odb .def .v _power.v) $(TOOLS) \
-	    --inputs $(MECO_APPLY)/awasa_xip_patched.odb $(MECO_APPLY)/touched.txt $(MECO_ROUTE)/routes.steps $(MECO_INPUTS) \
+	    --inputs $(MECO_APPLY)/awasa_xip_patched.odb $(MECO_APPLY)/touched.txt $(MECO_ROUTE)/released.txt \
+	             $(MECO_ROUTE)/routes.steps $(MECO_INPUTS) \
 	             flow/scripts/meco_finish.tcl \
 	    -- $(MECO_ENV) $(OPENROAD) flow/scripts/meco_finish.tcl
 	$(RUN_STAGE) meco_wires --dir $(MECO_REPORT) --outputs $(MECO_REPORT)/meco_layers.rpt \
 	    --inputs $(MECO_START_DEF) $(MECO_FINAL)/awasa_xip.def $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
-	             tests/check_meco_wires.py flow/scripts/def_routes.py \
-	    -- $(MECO_CHECK_WIRES) --final $(MECO_FINAL)/awasa_xip.def --report $(MECO_REPORT)/meco_layers.rpt
+	             $(MECO_ROUTE)/released.txt tests/check_meco_wires.py flow/scripts/def_routes.py \
+	    -- $(MECO_CHECK_WIRES) --final $(MECO_FINAL)/awasa_xip.def --released $(MECO_ROUTE)/released.txt \
+	        --report $(MECO_REPORT)/meco_layers.rpt
 	$(RUN_STAGE) meco_extract --dir $(MECO_FINAL) \
 	    --outputs $(foreach corner, $(ECO_CORNERS), $(MECO_FINAL)/awasa_xip.$(corner).spef) $(TOOLS) \
 	    --inputs $(MECO_DB) $(ECO_INPUTS) flow/scripts/eco_extract.tcl \
@@ -148,7 +151,7 @@ meco-selftest: meco
 	python3 flow/scripts/def_routes.py --def $$work/apply/awasa_xip_patched.def --nets $$work/apply/touched.txt \
 	    --except --out $$work/apply/held.steps >> $$work/build.log 2>&1 \
 	&& $(MECO_ENV) MECO_DIR=$$work $(OPENROAD) flow/scripts/meco_route.tcl >> $$work/build.log 2>&1 \
-	&& python3 flow/scripts/def_routes.py --def $$work/route/awasa_xip_routed.def --nets $$work/apply/touched.txt \
+	&& python3 flow/scripts/def_routes.py --def $$work/route/awasa_xip_routed.def --nets $$work/route/rerouted.txt \
 	    --out $$work/route/routes.steps >> $$work/build.log 2>&1 \
 	&& $(MECO_ENV) MECO_DIR=$$work $(OPENROAD) flow/scripts/meco_finish.tcl >> $$work/build.log 2>&1 \
 	    || { echo "$$case: the rerouted database was not built, see $$work/build.log"; exit 1; }; \

@@ -97,7 +97,12 @@ def main():
     parser.add_argument("--final", required=True, help="DEF of the patched database")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--report", help="layer table to write")
+    parser.add_argument("--released", help="held nets that the route released and routed again, one a line")
     args = parser.parse_args()
+    released = set()
+    if args.released:
+        with open(args.released) as handle:
+            released = {line.strip() for line in handle if line.strip()}
 
     order, tech_vias = technology(args.tech_lef)
     start = Layout(args.start)
@@ -113,6 +118,11 @@ def main():
     # Untouched nets keep every wire and via
     touched = sorted(name for name in set(start.pins) | set(final.pins) if start.pins.get(name) != final.pins.get(name))
     untouched = sorted(set(start.pins) & set(final.pins) - set(touched))
+    released_found = sorted(name for name in untouched if name.replace("\\", "") in released)
+    if len(released_found) != len(released):
+        fail(f"{len(released)} released nets listed, {len(released_found)} found among the untouched nets")
+    untouched = [name for name in untouched if name not in released_found]
+    touched = sorted(touched + released_found)
     changed = 0
     for name in untouched:
         if canonical(start.paths[name]) != canonical(final.paths[name]):
@@ -123,7 +133,8 @@ def main():
             layers = sorted({shape[0] for shape, count in difference.items() if count}, key=lambda layer: order.index(layer))
             fail(f"untouched net {name} was rerouted ({' '.join(layers) or 'same shapes in another order'})")
     print(f"untouched nets compared: {len(untouched)}, rerouted: {changed}")
-    print(f"touched nets: {len(touched)}")
+    print(f"touched nets: {len(touched)}, released neighbours among them: {len(released_found)}"
+          + (f" ({' '.join(released_found)})" if released_found else ""))
 
     # Shapes of the touched nets by layer
     removed = collections.Counter()

@@ -14,7 +14,15 @@ set block [ord::get_db_block]
 # Routes of the changed nets
 # ----------------------------------------------------------------------------
 set routes [read_steps $route_dir/routes.steps]
-set touched [read_names $apply_dir/touched.txt]
+set released [read_names $route_dir/released.txt]
+set touched [concat [read_names $apply_dir/touched.txt] $released]
+
+# A released neighbour keeps its old wire in the patched database
+foreach name $released {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "released net $name is not in the database" }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
 foreach name $touched {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "changed net $name is not in the database" }

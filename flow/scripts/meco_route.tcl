@@ -49,20 +49,88 @@ puts "nets to route: [llength $routed]"
 # ----------------------------------------------------------------------------
 # Routes
 # ----------------------------------------------------------------------------
-set_routing_layers -signal Metal2-$meco_top_layer -clock Metal2-$meco_top_layer
-global_route -congestion_iterations $grt_congestion_iterations -verbose
+# The router's report escapes brackets in net names
+proc plain_name {name} {
+    return [string map {\\ {}} $name]
+}
 
+proc report_net {name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [plain_name $name]] }
+    return $net
+}
+
+# Violations in the router's report, as changed and held counts and the held
+# nets that meet a changed net. The names given are plain.
+proc route_violations {path touched} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    set violations 0
+    set held_violations 0
+    set neighbours {}
+    foreach {match sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+        set names [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
+        set changed [llength [lmap name $names {expr {[plain_name $name] in $touched ? 1 : [continue]}}]]
+        if {$changed} {
+            incr violations
+            foreach name $names {
+                if {[plain_name $name] ni $touched} { lappend neighbours $name }
+            }
+        } else {
+            incr held_violations
+        }
+    }
+    if {$violations + $held_violations != [regexp -all -line {^\s*violation type:} $text]} {
+        error "$path: a violation without sources"
+    }
+    return [list $violations $held_violations [lsort -unique $neighbours]]
+}
+
+set_routing_layers -signal Metal2-$meco_top_layer -clock Metal2-$meco_top_layer
 set route_args [list -output_drc $stage_dir/meco_drc.rpt -output_maze $stage_dir/maze.log \
     -droute_end_iter $drt_end_iteration -drc_report_iter_step 1 -verbose 1 -min_access_points $meco_min_access_points]
-detailed_route {*}$route_args
 
-# Antenna violations are mended by layer jumpers and a new route, never by
-# diodes, since no cell may be added.
-set rounds 0
-while {[check_antennas] && $rounds < $meco_antenna_rounds} {
-    repair_antennas $antenna_diode -jumper_only
+set released {}
+set release_round 0
+while 1 {
+    global_route -congestion_iterations $grt_congestion_iterations -verbose
     detailed_route {*}$route_args
-    incr rounds
+
+    # Antenna violations are mended by layer jumpers and a new route, never
+    # by diodes, since no cell may be added.
+    set rounds 0
+    while {[check_antennas] && $rounds < $meco_antenna_rounds} {
+        repair_antennas $antenna_diode -jumper_only
+        detailed_route {*}$route_args
+        incr rounds
+    }
+
+    # A violation between held wires alone was in the start database and is
+    # no fault of the change.
+    lassign [route_violations $stage_dir/meco_drc.rpt [lmap name [concat $touched $released] {plain_name $name}]] \
+        violations held_violations neighbours
+    if {!$violations || ![llength $neighbours] || $release_round >= $meco_release_rounds
+        || [llength $released] + [llength $neighbours] > $meco_release_limit} break
+
+    # Neighbours released, and every changed net routed again from scratch
+    incr release_round
+    foreach name $neighbours {
+        set net [report_net $name]
+        if {$net eq "NULL" || ![$net isSpecial]} { error "violation neighbour $name is no held net" }
+        set name [$net getName]
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        lappend released $name
+        lappend routed $net
+    }
+    foreach net $routed {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "release round $release_round: $violations violations on changed nets, released [join $neighbours { }]"
 }
 set antenna_violations [check_antennas -report_file $stage_dir/meco_antennas.rpt]
 
@@ -72,26 +140,17 @@ set antenna_violations [check_antennas -report_file $stage_dir/meco_antennas.rpt
 set unrouted [lmap net $routed {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
 if {[llength $unrouted]} { error "[llength $unrouted] changed nets have no wire: $unrouted" }
 
-# A violation between held wires alone was in the start database and is no
-# fault of the change. Every other one fails the stage.
-set handle [open $stage_dir/meco_drc.rpt]
-set text [read $handle]
-close $handle
-set violations 0
-set held_violations 0
-foreach {match sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-    set changed 0
-    foreach source [regexp -all -inline {net:\S+} $sources] {
-        if {[string range $source 4 end] in $touched} { set changed 1 }
-    }
-    if {$changed} { incr violations } else { incr held_violations }
+# Released neighbours, and every net with a new wire
+foreach {file names} [list released.txt $released rerouted.txt [concat $touched $released]] {
+    set handle [open $stage_dir/$file w]
+    puts -nonewline $handle [join [lmap name $names {string cat $name \n}] {}]
+    close $handle
 }
-if {$violations + $held_violations != [regexp -all -line {^\s*violation type:} $text]} {
-    error "$stage_dir/meco_drc.rpt: a violation without sources"
-}
+
 write_def $stage_dir/${design_top}_routed.def
-write_summary $stage_dir/meco_route.rpt [list held_nets $held held_shapes $shapes routed_nets [llength $routed] \
-    router_violations $violations held_violations $held_violations antenna_violations $antenna_violations \
-    antenna_rounds $rounds]
+write_summary $stage_dir/meco_route.rpt [list held_nets [expr {$held - [llength $released]}] held_shapes $shapes \
+    routed_nets [llength $routed] released_nets [llength $released] released [join $released ,] \
+    release_rounds $release_round router_violations $violations held_violations $held_violations \
+    antenna_violations $antenna_violations antenna_rounds $rounds]
 if {$violations} { error "the router left $violations DRC violations on changed nets, see $stage_dir/meco_drc.rpt" }
 if {$antenna_violations} { error "$antenna_violations antenna violations are left, see $stage_dir/meco_antennas.rpt" }

@@ -31,3 +31,11 @@ set meco_antenna_rounds      3
 # More access points on each pin than the router's default, because the held
 # wiring around a rerouted pin rules out some of them
 set meco_min_access_points   6
+
+# A held net that the router meets in a violation with a changed net cannot
+# give way (run D3: two Metal2 spacing faults against a held neighbour of
+# the rerouted reset leaf). Such neighbours are released and every changed
+# and released net is routed again, for at most this many rounds, and at
+# most this many neighbours in all.
+set meco_release_rounds      2
+set meco_release_limit       8
