@@ -1,6 +1,6 @@
 --- a/rtl/xip_cfg_parser.sv
 +++ b/rtl/xip_cfg_parser.sv
-@@ -40,6 +40,7 @@
+@@ -41,6 +41,7 @@
      localparam logic [3:0]  OPCODE_WINDOW     = 4'd1;
      localparam logic [3:0]  OPCODE_KEY        = 4'd2;
      localparam logic [3:0]  OPCODE_FLUSH      = 4'd3;
@@ -8,7 +8,7 @@
      localparam logic [7:0]  WINDOW_LENGTH     = 8'd2;
      localparam logic [7:0]  KEY_LENGTH        = 8'd6;
      localparam logic [3:0]  MAX_SIZE_CODE     = 4'd12;
-@@ -87,6 +88,10 @@
+@@ -88,6 +89,10 @@
      logic [3:0]  header_index;
      logic [7:0]  header_length;
      logic        header_ok;
@@ -19,7 +19,7 @@
      logic [11:0] staged_mask;
      logic        word0_ok;
      logic        word1_ok;
-@@ -118,11 +123,13 @@
+@@ -119,11 +124,13 @@
          end
      end
  
@@ -34,7 +34,7 @@
      assign last_word = (remaining == 8'd1);
  
      // ------------------------------------------------------------------------
-@@ -132,12 +139,14 @@
+@@ -133,12 +140,14 @@
      logic error_next;
      logic flush_next;
      logic clear_next;
@@ -49,7 +49,7 @@
          case (state)
              SWEEP_START: begin
                  if (sweep_busy) begin
-@@ -159,6 +168,7 @@
+@@ -160,6 +169,7 @@
                          clear_next = 1'b1;
                      end else begin
                          error_next = 1'b1;
@@ -57,7 +57,7 @@
                      end
                  end
              end
-@@ -202,18 +212,37 @@
+@@ -203,18 +213,37 @@
          if (!rst_n) begin
              state        <= SWEEP_START;
              cfg_ready    <= 1'b0;
@@ -67,7 +67,7 @@
              buffer_clear <= 1'b0;
          end else begin
              state        <= state_next;
-             cfg_ready    <= ((state_next == HEADER) || (state_next == PAYLOAD)) && !sweep_busy && !prior_key_held;
+             cfg_ready    <= ((state_next == HEADER) || (state_next == PAYLOAD)) && !sweep_busy && !key_pending;
 -            cfg_error    <= error_next;
 +            error_flag   <= error_next;
              flush_start  <= flush_next;

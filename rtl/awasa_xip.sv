@@ -110,8 +110,9 @@ module awasa_xip #(
     logic                         key_copy_ok;
     logic                         key_copy;
     logic [1:0]                   key_copy_slot;
-    logic [127:0]                 prior_key;
-    logic [63:0]                  prior_nonce;
+    logic                         key_pending;
+    logic [127:0]                 pending_key;
+    logic [63:0]                  pending_nonce;
     logic                         prior_key_held;
     logic                         buffer_clear;
     logic                         flush_start;
@@ -137,8 +138,9 @@ module awasa_xip #(
         .aes_ready      (key_copy_ok),
         .key_copy       (key_copy),
         .key_copy_slot  (key_copy_slot),
-        .prior_key      (prior_key),
-        .prior_nonce    (prior_nonce),
+        .key_pending    (key_pending),
+        .pending_key    (pending_key),
+        .pending_nonce  (pending_nonce),
         .prior_key_held (prior_key_held),
         .buffer_clear   (buffer_clear),
         .flush_start    (flush_start),
@@ -447,8 +449,9 @@ module awasa_xip #(
         .slot_nonce         (slot_nonce),
         .key_copy           (key_copy),
         .key_copy_slot      (key_copy_slot),
-        .prior_key          (prior_key),
-        .prior_nonce        (prior_nonce),
+        .key_pending        (key_pending),
+        .pending_key        (pending_key),
+        .pending_nonce      (pending_nonce),
         .prior_key_held     (prior_key_held)
     );
 

@@ -27,8 +27,9 @@ module xip_cfg_parser #(
     input  logic                         aes_ready,
     output logic                         key_copy,
     output logic [1:0]                   key_copy_slot,
-    output logic [127:0]                 prior_key,
-    output logic [63:0]                  prior_nonce,
+    output logic                         key_pending,
+    output logic [127:0]                 pending_key,
+    output logic [63:0]                  pending_nonce,
     input  logic                         prior_key_held,
 
     // Cache control
@@ -207,7 +208,7 @@ module xip_cfg_parser #(
             buffer_clear <= 1'b0;
         end else begin
             state        <= state_next;
-            cfg_ready    <= ((state_next == HEADER) || (state_next == PAYLOAD)) && !sweep_busy && !prior_key_held;
+            cfg_ready    <= ((state_next == HEADER) || (state_next == PAYLOAD)) && !sweep_busy && !key_pending;
             cfg_error    <= error_next;
             flush_start  <= flush_next;
             buffer_clear <= clear_next;
@@ -238,21 +239,12 @@ module xip_cfg_parser #(
     // Staging register
     // ------------------------------------------------------------------------
 
-    // A key copy swaps the staging register with the slot, so that a fill
-    // looked up before an earlier packet took effect can still be keyed with
-    // the slot's previous key and nonce.
-    logic [5:0][31:0] slot_words;
-
-    assign key_copy = (state == KEY_WAIT) && aes_ready;
-    assign key_copy_slot = index[1:0];
-    assign slot_words = {slot_key[key_copy_slot], slot_nonce[key_copy_slot]};
-
     for (genvar i = 0; i < 6; i++) begin : g_staging
         logic        word_enable;
         logic        word_clk;
         logic [31:0] value;
 
-        assign word_enable = (take && (state == PAYLOAD) && (word == 3'(i))) || key_copy;
+        assign word_enable = take && (state == PAYLOAD) && (word == 3'(i));
 
         xip_clock_gate u_gate (
             .clk       (clk),
@@ -262,14 +254,11 @@ module xip_cfg_parser #(
         );
 
         always_ff @(posedge word_clk) begin
-            value <= key_copy ? slot_words[5-i] : cfg_data;
+            value <= cfg_data;
         end
 
         assign staging[i] = value;
     end
-
-    assign prior_key = {staging[0], staging[1], staging[2], staging[3]};
-    assign prior_nonce = {staging[4], staging[5]};
 
     // ------------------------------------------------------------------------
     // Window registers
@@ -320,14 +309,35 @@ module xip_cfg_parser #(
     // Key slots
     // ------------------------------------------------------------------------
 
-    // A slot is written only while the AES engine is idle, so no line mixes two keys
+    // A key is copied only while the AES engine is idle, so no line mixes two
+    // keys. From the copy on, fills take the new key from the staging
+    // register. The slot itself is written once no fill that must keep the
+    // old key still waits for its keystream, and no header is taken before.
+    logic key_write;
+
+    assign key_copy = (state == KEY_WAIT) && aes_ready;
+    assign key_copy_slot = index[1:0];
+    assign key_write = key_pending && !prior_key_held;
+    assign pending_key = {staging[0], staging[1], staging[2], staging[3]};
+    assign pending_nonce = {staging[4], staging[5]};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            key_pending <= 1'b0;
+        end else if (key_copy) begin
+            key_pending <= 1'b1;
+        end else if (key_write) begin
+            key_pending <= 1'b0;
+        end
+    end
+
     for (genvar s = 0; s < 4; s++) begin : g_slot
         logic         slot_enable;
         logic         slot_clk;
         logic [127:0] key;
         logic [63:0]  nonce;
 
-        assign slot_enable = key_copy && (index == 4'(s));
+        assign slot_enable = key_write && (index == 4'(s));
 
         xip_clock_gate u_gate (
             .clk       (clk),
@@ -341,8 +351,8 @@ module xip_cfg_parser #(
                 key   <= '0;
                 nonce <= '0;
             end else begin
-                key   <= prior_key;
-                nonce <= prior_nonce;
+                key   <= pending_key;
+                nonce <= pending_nonce;
             end
         end
 

@@ -85,8 +85,9 @@ module xip_miss_seq (
     input  logic [3:0][63:0]      slot_nonce,
     input  logic                  key_copy,
     input  logic [1:0]            key_copy_slot,
-    input  logic [127:0]          prior_key,
-    input  logic [63:0]           prior_nonce,
+    input  logic                  key_pending,
+    input  logic [127:0]          pending_key,
+    input  logic [63:0]           pending_nonce,
     output logic                  prior_key_held
 );
 
@@ -345,9 +346,14 @@ module xip_miss_seq (
     assign aes_start = key_candidate_valid && aes_free && !aes_clear;
     assign key_copy_ok = aes_ready && !aes_start;
 
+    // Between a key copy and the slot's write, the slot holds the old key,
+    // which only the fills marked prior keep
+    logic new_key;
+
     assign aes_entry = aes_start ? key_candidate : aes_owner;
-    assign aes_key   = prior[aes_entry] ? prior_key : slot_key[key_slot[aes_entry]];
-    assign aes_nonce = prior[aes_entry] ? prior_nonce : slot_nonce[key_slot[aes_entry]];
+    assign new_key   = key_pending && (key_slot[aes_entry] == key_copy_slot) && !prior[aes_entry];
+    assign aes_key   = new_key ? pending_key : slot_key[key_slot[aes_entry]];
+    assign aes_nonce = new_key ? pending_nonce : slot_nonce[key_slot[aes_entry]];
     assign aes_line  = line[aes_entry];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -492,8 +498,7 @@ module xip_miss_seq (
         end
     end
 
-    // A second key write must not overwrite the staging register before
-    // such an entry is keyed
+    // The slot keeps its old key until every such entry is keyed
     assign prior_key_held = |(valid & prior & ~keyed & ~aborted & ~ended);
 
     for (genvar i = 0; i < 2; i++) begin : g_waiter_on
@@ -544,7 +549,7 @@ module xip_miss_seq (
         // A packet that took effect after the lookup of one of the entry's
         // reads, followed by a key copy into its slot before its keystream,
         // would mix two configurations, so the entry keeps the slot's
-        // previous key, which the copy leaves in the staging register.
+        // previous key.
         assign moved_now[i] = moved[i] || buffer_clear || (join_fill && (match_entry == i) && !result_keep);
         assign prior_now[i] = key_copy && moved_now[i] && !keyed[i] && (key_slot[i] == key_copy_slot);
 
