@@ -94,9 +94,13 @@ stream, and 9.0 ns for the flash PHY ports, each as input and output delay
 against the port's clock. Scan test runs at 25 MHz on both clocks with
 ``test_mode`` high, and ``scan_en`` is high in shift and low in capture. In
 test both clock pins must take one test clock, and the test clock must
-reach ``phy_clk`` 0 to 0.43 ns after ``clk`` at the pins, so that hold is
-met between the domains. In the ``shift`` mode every port has a budget of
-10 ns against its clock, and ``scan_en`` is timed against ``clk``.
+reach ``phy_clk`` 0 to 0.43 ns after ``clk`` at the pins. The ``shift``
+constraints carry that window, as an uncertainty of 0.43 ns beyond the
+specification's on hold from ``clk`` into ``phy_clk`` and on setup from
+``phy_clk`` into ``clk``, so the block's hold repair and sign-off meet
+hold between the domains at both ends of it. In the ``shift`` mode every
+port has a budget of 10 ns against its clock, and ``scan_en`` is timed
+against ``clk``.
 
 The block's clock network adds its own delay from each clock pin to the
 registers. The port budgets count from the mean register arrival, and the
@@ -346,13 +350,7 @@ the chip must still check:
 - The timing models carry no derate or uncertainty, and their setup and
   hold arcs are scalars, so the chip's input transition does not reach
   them.
-- Hold between the two domains in test rests on the skew between the test
-  clock at the two pins (section 3). The window of 0 to 0.43 ns was derived
-  on release run R9's frozen level before the flow repaired hold in
-  ``shift``. R11, built with that repair, leaves 0.081 ns of hold from
-  ``phy_clk`` into ``clk`` and 0.490 ns the other way in the flow's own
-  timing, so the window holds with room. ``test_mode`` is not read and has
-  no arc in either mode.
+- ``test_mode`` is not read and has no arc in either mode.
 - The ``shift`` SDC holds ``rst_n`` high but leaves ``phy_rst_n`` free, so
   the ``shift`` models carry the recovery and removal of ``phy_rst_n``
   against ``phy_clk``, although section 4 asks the chip to hold both resets
