@@ -1172,47 +1172,46 @@ RTL and the patch therefore keep every gate off it:
   port. The port's output budget leaves about 1.4 ns for the added gate.
 - A key write after the lock is marked malformed at its payload words, by
   the flag that the payload check already ORs into the next malformed flag
-  (pin ``B1`` of ``_67589_``), rather than at its header. The ports see the
+  (pin ``B1`` of ``_67980_``), rather than at its header. The ports see the
   same packet, dropped with one ``cfg_error`` pulse after its last word.
 - The lock decode feeds only the two new flops.
 
 The nets that the patch taps are listed below. The base netlist's decode
-keeps no net for the index and opcode fields alone, so the patch decodes
-bits 24 to 31 from the port buffers' outputs.
+keeps no net for index bits 24 and 25 or opcode bits 30 and 31 alone, so
+the patch takes those from the port buffers' outputs.
 
 .. table:: Base nets that the key lock patch taps
 
    ===========================  ===============================================
    net (driver pin)             function
    ===========================  ===============================================
-   ``_34727_/Y``                not (word taken and state HEADER)
-   ``_34694_/Y``                reserved bits 7 to 0 not all zero
-   ``_34698_/Y``                reserved bits 11 to 8 zero
-   ``_34709_/Y``                reserved bits 15 to 12 zero
-   ``_34721_/Y``                length bits 19 to 16 zero
-   ``_34703_/Y``                length bits 23 to 20 zero
-   ``_67517_/Y``                not a window packet
-   ``cfg_data`` 24 to 31        the port buffers' outputs
+   ``_34868_/Y``                not (word taken and state HEADER)
+   ``_34925_/X``                reserved bits 7 to 0 zero
+   ``_34899_/Y``                reserved bits 15 to 8 zero
+   ``_34886_/Y``                length bits 23 to 16 not all zero
+   ``_34929_/Y``                index bits 27 and 26 zero
+   ``_67932_/Y``                opcode bit 28 or 29 set
+   ``_67977_/Y``                not a window packet
+   ``cfg_data`` 24, 25, 30, 31  the port buffers' outputs
    ``cfg_error_reg/Q``          the error flag, ahead of the port buffer
-   ``_67589_/B1``               the malformed flag into the next malformed flag
+   ``_67980_/B1``               the malformed flag into the next malformed flag
    ``rst_n`` leaf               the reset of the parser's registers
    ===========================  ===============================================
 
-Fourteen gates decode a key-lock header taken in state HEADER. A
-multiplexer holds the lock flop set until ``rst_n``, the second flop takes
-the decode directly, a multiplexer at the port drops the error, and a NAND
-and a multiplexer mark a locked key write malformed. The patch is 20 cells,
-as below.
+Nine gates decode a key-lock header taken in state HEADER. A multiplexer
+holds the lock flop set until ``rst_n``, the second flop takes the decode
+directly, a multiplexer at the port drops the error, and a NAND and a
+multiplexer mark a locked key write malformed. The patch is 15 cells, as
+below.
 
 .. table:: Spares taken by the key lock patch
 
    ====================  =====  ===========================  ===============
    cell                  taken  within 180 um of the parser  in all clusters
    ====================  =====  ===========================  ===============
-   ``sg13g2_nand2_1``    7      20                           182
-   ``sg13g2_nor2_1``     7      20                           182
+   ``sg13g2_nand2_1``    5      20                           182
+   ``sg13g2_nor2_1``     5      20                           182
    ``sg13g2_mux2_1``     3      10                           91
-   ``sg13g2_inv_1``      1      10                           91
    ``sg13g2_sdfrbpq_1``  2      10                           37
    ====================  =====  ===========================  ===============
 

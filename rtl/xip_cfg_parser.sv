@@ -312,12 +312,13 @@ module xip_cfg_parser #(
     // A key is copied only while the AES engine is idle, so no line mixes two
     // keys. From the copy on, fills take the new key from the staging
     // register. The slot itself is written once no fill that must keep the
-    // old key still waits for its keystream, and no header is taken before.
+    // old key still waits for its keystream, again while the engine is idle,
+    // since it reads the key at both blocks' loads. No header is taken before.
     logic key_write;
 
     assign key_copy = (state == KEY_WAIT) && aes_ready;
     assign key_copy_slot = index[1:0];
-    assign key_write = key_pending && !prior_key_held;
+    assign key_write = key_pending && !prior_key_held && aes_ready;
     assign pending_key = {staging[0], staging[1], staging[2], staging[3]};
     assign pending_nonce = {staging[4], staging[5]};
 
