@@ -72,8 +72,10 @@ address windows, which is fixed at synthesis (section 4).
 ----------
 
 ``clk`` runs at 120 MHz and ``phy_clk`` at 50 MHz, with no phase relation.
-Both clocks must run whenever either reset is asserted or released. In scan
-shift both run at 25 MHz.
+Both clocks must run whenever either reset is asserted or released. Either
+clock may be stopped, low, once no read, packet or sweep has been in progress
+and ``phy_cs_n`` has been high for 200 ``clk`` cycles. In scan shift both run
+at 25 MHz.
 
 2.2 Resets
 ----------
@@ -122,9 +124,12 @@ block.
    ==============================  ===============================================  ===============================================
 
 When ``phy_rst_n`` falls, the core domain sees it at most 8 ``clk`` edges
-later (two ``phy_clk`` edges to sample it, then two ``clk`` stages). From then on the fill in flight and the queued fills are dropped and are
-never installed, and every read that waits for one of them completes with the
-two-cycle ERROR response. A read that completes before the reset is seen
+later (two ``phy_clk`` edges to sample it, then two ``clk`` stages). From
+then on the fill in flight and the queued fills are dropped and are never
+installed, and every read that waits for one of them completes with the
+two-cycle ERROR response within 3 ``clk`` edges. A read that waits for a free
+queue entry is looked up again and is answered as a new miss, which gets ERROR
+while the PHY side is in reset. A read that completes before the reset is seen
 completes normally with correct data. A read never completes with OKAY and
 wrong data. After ``phy_rst_n`` rises, misses are served again from at most 8
 ``clk`` edges later; a miss whose lookup falls in those 8 cycles may get ERROR.
@@ -137,13 +142,15 @@ reaches the core side.
 2.3 First access after a reset
 ------------------------------
 
-An AHB address phase in the first ``clk`` cycle after ``rst_n`` rises is
-taken. Its data phase holds ``hreadyout`` low until the tag sweep that follows
-every release of ``rst_n`` has ended (at most 260 cycles). The read is then looked up,
-misses, and, since every window is disabled after ``rst_n``, completes with
-ERROR unless a window has been written in the meantime. The configuration
-stream takes no word until the sweep ends. A configuration word may be offered
-in the first cycle after release and is taken once ``cfg_ready`` rises.
+An AHB read in the first ``clk`` cycle after ``rst_n`` rises is taken. Its
+data phase holds ``hreadyout`` low until the tag sweep that follows every
+release of ``rst_n`` has ended (at most 260 cycles). The read is then looked
+up, misses, and, since every window is disabled after ``rst_n``, completes
+with ERROR unless a window has been written in the meantime. A write or a
+transfer wider than 32 bits in that cycle gets its ERROR after 2 edges, as in
+section 3.2. The configuration stream takes no word until the sweep ends. A
+configuration word may be offered in the first cycle after release and is
+taken once ``cfg_ready`` rises.
 
 After ``phy_rst_n`` rises, a miss is served normally from the ninth ``clk``
 edge on.
@@ -165,17 +172,17 @@ high with ``hreadyout`` high.
 
 .. table:: Responses
 
-   =========================================================  ==========================================
+   =========================================================  ==============================================
    transfer                                                    response
-   =========================================================  ==========================================
+   =========================================================  ==============================================
    read, ``hsize`` 0 to 2, address in an enabled window        OKAY with the decrypted word
    read, ``hsize`` 0 to 2, address in no enabled window        ERROR
    write (``hwrite`` high)                                     ERROR, nothing is written
    ``hsize`` above 2 (wider than 32 bits)                      ERROR
    read that waits for a fill that the PHY reset dropped       ERROR
    miss while the PHY side is in reset                         ERROR
-   fill that ended without all of its data (section 9.3)       ERROR for the reads that wait for it
-   =========================================================  ==========================================
+   fill that ended without all of its data (section 9.3)       ERROR for the reads whose word has not arrived
+   =========================================================  ==============================================
 
 ``hrdata`` carries the whole aligned word that holds the address
 (``haddr[1:0]`` is ignored), in little-endian order: ``hrdata[7:0]`` is the
@@ -191,18 +198,20 @@ to the edge at which ``hreadyout`` is seen high.
 
 .. table:: Read latency
 
-   =====================================================  ==============================
+   =====================================================  ==================================
    case                                                    latency in ``clk`` edges
-   =====================================================  ==============================
+   =====================================================  ==================================
    hit in the port's stream buffer                         1 (no wait state)
    hit in the cache                                        4
    hit in the cache after a lost arbitration               5
-   miss, critical word                                     at most 6 after the
-                                                           ``phy_clk`` edge that delivers
-                                                           its second halfword
+   miss or join, the read's word                           at most 6 after the ``phy_clk``
+                                                           edge that delivers its second
+                                                           halfword, or after the address
+                                                           phase if that is later
    write or size ERROR                                     2
-   address in no enabled window                            at most 6
-   =====================================================  ==============================
+   address in no enabled window                            at most 6, counted from the end of
+                                                           a sweep that the request meets
+   =====================================================  ==================================
 
 A cache hit never takes more than 5 edges. A request that finds the other port
 granted waits exactly one cycle and is then granted. Tag sweeps (after
@@ -215,12 +224,12 @@ so no hit waits for a sweep.
 
 Each port keeps the last two 16-byte half-lines that it looked up, tagged by
 bus address. A read that falls in either completes with no wait state. When a
-port takes the first word of a half-line, it looks up the next half-line
-(bus address plus 16) in the background, so a port that reads sequential words
-completes one word per cycle. A background lookup that misses or falls in no
-enabled window is dropped; it never starts a fill and never gives ERROR. With
-both ports reading sequential words that hit, each port completes at least
-0.99 words per cycle.
+port takes the word at offset 0 of a half-line (``haddr[3:2]`` = 0), it looks
+up the next half-line (bus address plus 16) in the background, so a port that
+reads sequential words completes one word per cycle. A background lookup that
+misses or falls in no enabled window is dropped; it never starts a fill and
+never gives ERROR. With both ports reading sequential words that hit, each
+port completes at least 0.99 words per cycle.
 
 A window write, a key write, a flush and ``rst_n`` empty both stream buffers.
 A lookup or fill that was in flight at that moment may still answer the read
@@ -292,8 +301,10 @@ neither port has a request, so they never delay a hit. The fill keeps
 answering lookups of its line until every lookup that read the old tag has
 completed, so a line is never fetched twice.
 
-A fill is not installed if a key write, a flush or a PHY reset took effect
-after it started, or if it ended without all its data.
+A fill is not installed if a key write, a flush or a PHY reset took effect in
+or after the cycle in which its lookup allocated it, or if it ended without
+all its data. A flush takes effect in the cycle after its last word, a key
+write in the cycle after its copy.
 
 6 Decryption
 ============
@@ -369,13 +380,16 @@ write whose header is taken after a key lock is malformed there
 
 A window write takes effect within 2 cycles after its last word is taken.
 A key write first waits until the AES engine is between two lines' keystreams
-(at most 22 cycles), is then copied into its slot in one cycle, and flushes the
+(at most 44 cycles), is then copied into its slot in one cycle, and flushes the
 whole cache. A flush sweeps the 256 sets of tags invalid in 256 cycles. A
 window write, a key write and a flush empty both stream buffers when they take
-effect. ``cfg_ready`` is low from the edge that takes the last word of a key
-write or flush until its sweep has ended, and may be low for up to 2 cycles
-after the last word of a window write. A fill that started before a key write
-or flush still answers the reads that wait for it but is not installed.
+effect. A fill allocated before a key write or flush takes effect still
+answers the reads that wait for it but is not installed.
+
+``cfg_ready`` is low at the 2 ``clk`` edges that follow the edge that takes the
+last word of a window write, at the 258 that follow it for a flush, and at 259
+plus the wait for the AES engine for a key write. It is high at every other
+edge once the sweep that follows ``rst_n`` has ended.
 
 Reads relate to a packet as follows. A read whose address phase ends before
 the edge that takes the packet's last word is answered under the old
@@ -383,7 +397,9 @@ configuration or, if it is still waiting in its data phase when the packet
 takes effect, under either the old or the new one, never a mixture. A read
 whose address phase ends after ``cfg_ready`` is next high is answered under the
 new configuration only. After a flush or key write such a read misses and is
-fetched again.
+fetched again. A read whose address phase ends between those two edges is
+answered under the old or the new configuration. Across several packets, a
+read is answered under one configuration that the block held while it waited.
 
 7.4 Key lock (metal revision)
 -----------------------------
@@ -460,9 +476,12 @@ line, set or resource are listed below with their outcome.
                                                     if it is for the victim's address and key, or starts a new fill
    a lookup of the line being installed             joins the fill until the install ends, then hits
    two queued fills in one set                      never the same victim way (sibling rule, section 5.2)
-   a miss with the fill queue full                  waits in its data phase until an entry frees
+   a miss with the fill queue full                  waits in its data phase until an entry frees, and is then
+                                                    looked up again
    a demand miss while a prefetch is queued         the prefetch is dropped
-   a demand miss while a prefetch is served         the prefetch is aborted; its data is discarded and not installed
+   a demand miss while a prefetch is served (its    the prefetch is aborted; its data is discarded and not installed
+   command issued and its last halfword not yet
+   received)
    a demand for a line whose prefetch is queued     the prefetch becomes a demand fill and is not aborted
    or in flight and not yet aborted
    a demand for a line whose prefetch abort has     a new fill is queued for it
@@ -486,11 +505,11 @@ line, set or resource are listed below with their outcome.
 --------------------
 
 Each fill is one read transaction: a wrap burst of 32 bytes that starts at the
-critical word, the word that the first waiting read asked for. The block
-drives ``phy_cs_n`` low for exactly 29 ``phy_clk`` cycles, as below, and then
-high for at least one cycle before the next transaction. Flash cycle k lasts
-from edge k to edge k+1, where edge 1 is the edge at which ``phy_cs_n`` goes
-low.
+critical word, the word that the first waiting read asked for. A prefetch
+starts at word 0 of its line. The block drives ``phy_cs_n`` low for exactly 29
+``phy_clk`` cycles, as below, and then high for at least one cycle before the
+next transaction. Flash cycle k lasts from edge k to edge k+1, where edge 1 is
+the edge at which ``phy_cs_n`` goes low.
 
 .. table:: Transaction cycles
 
@@ -514,8 +533,8 @@ The flash drives halfword j of the burst (j = 0 to 15) in flash cycle 14 + j.
 Halfword j holds the bytes at line offsets (F + 2j) mod 32 and (F + 2j + 1)
 mod 32, the lower in ``phy_rx_data[7:0]``. The PHY delivers halfword j with
 ``phy_rx_valid`` high at edge 15 + j + L, where its return delay L is fixed
-between 0 and 4. The block takes halfwords only while it is waiting for the
-data of a transaction and ignores ``phy_rx_valid`` at every other edge.
+between 0 and 4. The block takes halfwords at edges 15 to 34 of a
+transaction, until its 16th, and ignores ``phy_rx_valid`` at every other edge.
 
 9.3 Abort and incomplete transactions
 -------------------------------------
@@ -523,8 +542,9 @@ data of a transaction and ignores ``phy_rx_valid`` at every other edge.
 A prefetch can be aborted. The block then raises ``phy_cs_n`` at the next
 edge and discards every halfword that arrives in the 6 edges after that, so
 the latest halfword of the aborted burst is never taken as data of the next
-one. A transaction whose 16th halfword has not arrived by edge 34 ends without
-data, and the reads that wait for it complete with ERROR.
+one. A transaction whose 16th halfword has not arrived by edge 34 ends at that
+edge, and another halfword delivered at edge 34 is discarded. The reads whose
+word has not arrived then complete with ERROR.
 
 10 Scan and test
 ================

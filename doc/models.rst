@@ -388,7 +388,9 @@ stated to write the models. Each one should go into the specification.
         as a demand miss for the next-line prefetch.
    4    A miss with the queue full drops or aborts the prefetch at once and then
         waits. When an entry frees it joins or allocates without a new lookup,
-        ahead of the L3 miss of the same cycle.
+        ahead of the L3 miss of the same cycle. The design differs here: it
+        looks the read up again (Awasa-XIP interface, section 8), so the read
+        can then hit or be answered under a newer configuration.
    5    Commands are written in queue order, in any cycle after allocation, so a
         queued prefetch can be dropped until its command is written.
    6    The abort toggle is part of the abort register. The core side's clear on

@@ -77,10 +77,12 @@ then writes the entry with the last and no-data marks.
 After a demand miss on a line, the miss sequencer queues a prefetch of the
 next line (flash address plus 32, same key slot) when that line lies in the
 same window, is absent from the cache, has no fill queued, and a queue entry
-is free. A demand miss that needs the flash drops a queued prefetch or aborts
-one that has been issued. A demand for the line of a prefetch that has not
-been aborted turns it into a demand fill. A demand for the line of a prefetch
-whose abort has been sent gets a new fill.
+is free. A prefetch lookup takes a cycle with no port request or install
+write, and one that meets a sweep is made when the sweep ends. A demand miss
+that needs the flash drops a queued prefetch or aborts one that has been
+issued. A demand for the line of a prefetch that has not been aborted turns it
+into a demand fill. A demand for the line of a prefetch whose abort has been
+sent gets a new fill.
 
 5 Resets
 ========

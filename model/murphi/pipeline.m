@@ -492,6 +492,8 @@ ruleset read0: read_t; line0: line_t; read1: read_t; line1: line_t;
     end;
 
     -- misses waiting for a queue entry
+    -- The design looks such a miss up again; the model lets it join or
+    -- allocate at once.
     for p: port_t do
       if port[p].state = WAIT_ENTRY
          & exists s: slot_t do !queue[s].valid end then
