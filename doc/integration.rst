@@ -151,6 +151,12 @@ therefore assert ``rst_n`` for at least its minimum length whenever it leaves
 test mode, before the block is used, and the boot code must then write the
 keys and the key lock again.
 
+Every flip-flop of the block is on a scan chain, the key slots and nonces
+included. A scan shift reads out the key slots, the nonces, the key staging
+register and decrypted data, and ``rst_n`` does not clear the staging register
+or the fill and stream buffers (interface document, section 10). The chip
+must keep scan access closed while the block holds keys or decrypted data.
+
 5 Scan
 ======
 

@@ -574,5 +574,11 @@ ordinary scan flip-flops in the chains.
 The shift mode's timing holds ``rst_n`` high by case analysis, which removes
 the functional crossing from ``rst_n`` into the PHY-side reset status.
 
+Every flip-flop is on a scan chain, the key slots and nonces included. A scan
+shift reads out the key slots, the nonces, the key staging register and
+decrypted data, and ``rst_n`` does not clear the staging register or the fill
+and stream buffers. The chip must keep scan access closed while the block
+holds keys or decrypted data.
+
 In the metal revision the key lock is one of the flip-flops of the chains, and
 shift and capture can set or clear it (section 7.4).
