@@ -316,9 +316,14 @@ key slot and the counter block C is, most significant bit first: the slot's
 64-bit nonce, 43 zero bits, and F bits 24 to 4. Keystream byte 0 (the first
 byte of the AES output) decrypts the byte at F, byte 15 the byte at F + 15.
 
-A fill is decrypted with the key and nonce that its slot holds when the fill's
-keystream is started. A key write is copied into its slot only between two
-lines' keystreams, so no line is decrypted with a mixture of keys.
+A fill is decrypted with the key and nonce that its slot holds when its
+keystream starts, with one exception. If a window write, key write or flush
+took effect during or after the lookup that allocated the fill, and a key write
+to the fill's slot is then copied, in or after the cycle of that allocation but
+before the fill's keystream starts, the fill is decrypted with the key and
+nonce that the slot held before that copy. Such a fill is never installed
+(section 5.3). A key write is copied into its slot only between two lines'
+keystreams, so no line is decrypted with a mixture of keys.
 
 7 Configuration stream
 ======================
@@ -389,7 +394,12 @@ answers the reads that wait for it but is not installed.
 ``cfg_ready`` is low at the 2 ``clk`` edges that follow the edge that takes the
 last word of a window write, at the 258 that follow it for a flush, and at 259
 plus the wait for the AES engine for a key write. It is high at every other
-edge once the sweep that follows ``rst_n`` has ended.
+edge once the sweep that follows ``rst_n`` has ended. After a key write,
+``cfg_ready`` also stays low until every fill that keeps its slot's previous
+key (section 6) has started its keystream, because that key is held in the key
+staging register, which takes the payload of the next packet. At the clocks of
+section 2.1 such a fill starts its keystream before the key write's sweep has
+ended, so the figures above hold.
 
 Reads relate to a packet as follows. A read whose address phase ends before
 the edge that takes the packet's last word is answered under the old
