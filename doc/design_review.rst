@@ -84,8 +84,8 @@ status are listed below.
    DR20   a miss during a key write whose words arrive    serious   key words are collected in a staging register   bench ``config``
           slowly is decrypted with half the old and half            and copied into the slot in one cycle, only
           the new key                                               between two lines' keystreams
-   DR21   a read waiting across a window write and then   serious   the fill keeps the slot's previous key, which   bench ``config_order`` of the
-          a key write to its slot is answered with the              the key copy leaves in the staging register     testbench patch
+   DR21   a read waiting across a window write and then   serious   the fill keeps the slot's previous key, since   bench ``config_order`` of the
+          a key write to its slot is answered with the              the slot is written only after its keystream    testbench patch
           old window's line under the new key                       (interface section 6)                           ``eco/config_order_tb.patch``;
                                                                                                                     its bad case
                                                                                                                     ``config_order_unmend.patch``

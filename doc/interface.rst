@@ -396,10 +396,11 @@ last word of a window write, at the 258 that follow it for a flush, and at 259
 plus the wait for the AES engine for a key write. It is high at every other
 edge once the sweep that follows ``rst_n`` has ended. After a key write,
 ``cfg_ready`` also stays low until every fill that keeps its slot's previous
-key (section 6) has started its keystream, because that key is held in the key
-staging register, which takes the payload of the next packet. At the clocks of
-section 2.1 such a fill starts its keystream before the key write's sweep has
-ended, so the figures above hold.
+key (section 6) has had its keystream, because the slot is written only then,
+between two lines' keystreams, and the new key waits meanwhile in the key
+staging register, which takes the payload of the next packet. At the clocks
+of section 2.1 this ends before the key write's sweep does, so the figures
+above hold.
 
 Reads relate to a packet as follows. A read whose address phase ends before
 the edge that takes the packet's last word is answered under the old
