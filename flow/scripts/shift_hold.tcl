@@ -44,13 +44,15 @@ proc shift_hold::read_mode {path} {
     }
 }
 
-# Path exceptions, case analysis and disabled arcs of the session
+# Path exceptions, case analysis, disabled arcs and uncertainties between
+# clocks of the session
 proc shift_hold::mode_commands {} {
     variable exception_commands
     set found {}
     foreach command [written_commands] {
         set name [lindex [split $command] 0]
-        if {$name in [concat $exception_commands set_case_analysis set_disable_timing]} {
+        if {$name in [concat $exception_commands set_case_analysis set_disable_timing]
+                || ($name eq "set_clock_uncertainty" && [regexp -- {_from } $command])} {
             lappend found $command
         }
     }
@@ -78,9 +80,23 @@ proc shift_hold::unset_case {value pins} {
     unset_case_analysis $pins
 }
 
+# An uncertainty between clocks is unset by its clocks and its side.
+proc shift_hold::unset_uncertainty {args} {
+    set keep {}
+    for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
+        if {[regexp {^-(rise_|fall_)?(from|to)$} $word]} {
+            lappend keep $word [lindex $args [incr index]]
+        } elseif {$word in {-setup -hold}} {
+            lappend keep $word
+        }
+    }
+    unset_clock_uncertainty {*}$keep
+}
+
 # read_sdc adds to the session's constraints and never removes one, so the
-# exceptions, case analysis and disabled arcs of the mode before are unset
-# first. Clocks, port budgets, derates, drivers and loads are set by both
+# exceptions, case analysis, disabled arcs and uncertainties between clocks
+# of the mode before are unset first. Clocks, port budgets, derates, drivers and loads are set by both
 # SDCs and are replaced as the next one is read.
 proc shift_hold::clear_mode {} {
     variable exception_commands
@@ -90,6 +106,8 @@ proc shift_hold::clear_mode {} {
             uplevel #0 [list ::shift_hold::unset_exception $name] [string range $command [string length $name] end]
         } elseif {$name eq "set_case_analysis"} {
             uplevel #0 ::shift_hold::unset_case [string range $command [string length $name] end]
+        } elseif {$name eq "set_clock_uncertainty"} {
+            uplevel #0 ::shift_hold::unset_uncertainty [string range $command [string length $name] end]
         } else {
             uplevel #0 unset_disable_timing [string range $command [string length $name] end]
         }
