@@ -565,3 +565,4 @@ include mk/eco.mk
 include mk/meco.mk
 include mk/workload.mk
 include mk/meco_bench.mk
+include mk/order_bench.mk

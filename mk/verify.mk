@@ -27,6 +27,6 @@ ci-early: ci-flow
 	signoff run $(SIGNOFF_CFG) --early $(EARLY_DB) --out build/signoff/early
 
 # Everything that runs on each landing
-ci: ci-function meco-bench test-model test-units ci-flow ci-early check-floorplan check-floorplan-selftest \
-    check-flow-selftest check-scan stage-check-selftest
+ci: ci-function meco-bench order-bench order-bench-selftest test-model test-units ci-flow ci-early check-floorplan \
+    check-floorplan-selftest check-flow-selftest check-scan stage-check-selftest
 	@echo "CI: every stage passed"
