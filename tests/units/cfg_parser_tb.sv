@@ -34,6 +34,7 @@ module cfg_parser_tb;
     logic [3:0][127:0]            slot_key;
     logic [3:0][63:0]             slot_nonce;
     logic                         aes_ready = 1'b1;
+    logic                         prior_key_held = 1'b0;
     logic                         buffer_clear;
     logic                         flush_start;
     logic                         sweep_busy = 1'b0;
@@ -58,6 +59,12 @@ module cfg_parser_tb;
         .slot_key     (slot_key),
         .slot_nonce   (slot_nonce),
         .aes_ready    (aes_ready),
+        .key_copy     (),
+        .key_copy_slot(),
+        .key_pending  (),
+        .pending_key  (),
+        .pending_nonce(),
+        .prior_key_held(prior_key_held),
         .buffer_clear (buffer_clear),
         .flush_start  (flush_start),
         .sweep_busy   (sweep_busy)
@@ -166,6 +173,10 @@ module cfg_parser_tb;
     int          errors_expected = 0;
     int          errors_seen = 0;
     int          key_commits = 0;
+    bit          write_pending = 1'b0;
+    int          write_slot;
+    logic [127:0] write_key;
+    logic [63:0] write_nonce;
     int          taken_in_sweep = 0;
     int          ready_in_sweep = 0;
     bit          ready_expected = 1'b0;
@@ -223,10 +234,12 @@ module cfg_parser_tb;
     // Every output is compared in every cycle; the model changes at the edge the rules give
     initial begin
         bit taken;
+        bit pending_before;
         forever begin
             @(posedge clk);
             edge_number++;
             taken = cfg_valid && cfg_ready;
+            pending_before = write_pending;
 
             if (!rst_n) begin
                 check(!cfg_ready && !cfg_error && !buffer_clear && !flush_start, "outputs quiet in reset");
@@ -239,6 +252,7 @@ module cfg_parser_tb;
                 flush_due.delete();
                 ready_expected = 1'b0;
                 last_sweep_busy = 1'b1;
+                write_pending = 1'b0;
                 continue;
             end
 
@@ -248,6 +262,14 @@ module cfg_parser_tb;
             check(buffer_clear == clear_due.exists(edge_number), $sformatf("buffer_clear %0b", buffer_clear));
             check(flush_start == flush_due.exists(edge_number), $sformatf("flush_start %0b", flush_start));
             check(cfg_ready == ready_expected, $sformatf("cfg_ready %0b in phase %s", cfg_ready, phase.name()));
+
+            // A copied key reaches its slot once no fill keeps the old key
+            // and the engine is idle
+            if (write_pending && !prior_key_held && aes_ready) begin
+                model_slot_key[write_slot] = write_key;
+                model_slot_nonce[write_slot] = write_nonce;
+                write_pending = 1'b0;
+            end
             check(!(cfg_ready && sweep_busy), "cfg_ready low during a sweep");
             if (cfg_error) begin
                 errors_seen++;
@@ -304,8 +326,10 @@ module cfg_parser_tb;
                     end
                     KEY_WAIT: begin
                         if (aes_ready) begin
-                            model_slot_key[staged[0][25:24]] = {staged[1], staged[2], staged[3], staged[4]};
-                            model_slot_nonce[staged[0][25:24]] = {staged[5], staged[6]};
+                            write_pending = 1'b1;
+                            write_slot = staged[0][25:24];
+                            write_key = {staged[1], staged[2], staged[3], staged[4]};
+                            write_nonce = {staged[5], staged[6]};
                             flush_due[edge_number + 1] = 1'b1;
                             clear_due[edge_number + 1] = 1'b1;
                             key_commits++;
@@ -326,7 +350,7 @@ module cfg_parser_tb;
                     end
                 endcase
             end
-            ready_expected = (phase == ACCEPT) && !sweep_busy;
+            ready_expected = (phase == ACCEPT) && !sweep_busy && !pending_before;
             last_sweep_busy = sweep_busy;
         end
     end
@@ -515,6 +539,18 @@ module cfg_parser_tb;
             check(key_commits == commits_before + 1, $sformatf("mode %0d: one commit", mode));
         end
         aes_mode = 0;
+
+        // The slot write and the next packet wait while a fill keeps the
+        // old key, past the end of the sweep
+        prior_key_held = 1'b1;
+        commits_before = key_commits;
+        key_words(2, words);
+        send(words);
+        idle(400);
+        check(key_commits == commits_before + 1 && !cfg_ready && write_pending, "slot write and cfg_ready wait for a fill that keeps the old key");
+        prior_key_held = 1'b0;
+        settle();
+        check(!write_pending && slot_key == model_slot_key, "slot written once no fill keeps the old key");
 
         // A late-starting sweep, and random traffic with idle gaps
         for (int delay = 0; delay <= 2; delay++) begin
