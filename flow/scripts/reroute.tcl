@@ -140,7 +140,7 @@ proc size_up_overloaded_buffers {report} {
     foreach line [split [read $handle] \n] {
         if {![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)$} $line -> inst_name pin_name]} continue
         set inst [find_reported_inst $inst_name]
-        if {![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName]] -> size]
+        if {![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> size]
             || ![[$inst findITerm $pin_name] isOutputSignal]} continue
 
         # Only a weaker buffer is swapped: a clock tree buffer over its fanout
