@@ -102,7 +102,7 @@ def main():
     released = set()
     if args.released:
         with open(args.released) as handle:
-            released = {line.strip() for line in handle if line.strip()}
+            released = {line.strip().replace("\\", "") for line in handle if line.strip()}
 
     order, tech_vias = technology(args.tech_lef)
     start = Layout(args.start)

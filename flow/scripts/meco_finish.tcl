@@ -15,23 +15,24 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 set routes [read_steps $route_dir/routes.steps]
 set released [read_names $route_dir/released.txt]
-set touched [concat [read_names $apply_dir/touched.txt] $released]
+set touched [lmap name [concat [read_names $apply_dir/touched.txt] $released] {plain_name $name}]
 
 # A released neighbour keeps its old wire in the patched database
 foreach name $released {
-    set net [$block findNet $name]
+    set net [meco_net $name]
     if {$net eq "NULL"} { error "released net $name is not in the database" }
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+set route_names [lmap name [dict keys $routes] {plain_name $name}]
 foreach name $touched {
-    set net [$block findNet $name]
+    set net [meco_net $name]
     if {$net eq "NULL"} { error "changed net $name is not in the database" }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![dict exists $routes $name]} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && $name ni $route_names} {
         error "changed net $name has no route"
     }
 }
 dict for {name steps} $routes {
-    if {$name ni $touched} { error "the routes hold $name, which is no changed net" }
+    if {[plain_name $name] ni $touched} { error "the routes hold $name, which is no changed net" }
 }
 set encoded [encode_routes $routes]
 
@@ -40,7 +41,7 @@ set encoded [encode_routes $routes]
 # ----------------------------------------------------------------------------
 set antenna_violations 0
 foreach name $touched {
-    if {[[$block findNet $name] getWire] eq "NULL"} continue
+    if {[[meco_net $name] getWire] eq "NULL"} continue
     incr antenna_violations [check_antennas -net $name]
 }
 check_macros

@@ -13,6 +13,19 @@ set final_dir  $meco_dir/final
 set report_dir $meco_dir/reports
 file mkdir $report_dir
 
+# A DEF escapes the brackets of a bus bit's net name, which a database read
+# from the DEF keeps and one read from an odb does not.
+proc plain_name {name} {
+    return [string map {\\ {}} $name]
+}
+
+proc meco_net {name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [plain_name $name]] }
+    return $net
+}
+
 proc read_names {path} {
     set handle [open $path]
     set names [lsearch -all -inline -not [split [read $handle] \n] ""]
@@ -151,7 +164,7 @@ proc encode_routes {nets} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     dict for {name steps} $nets {
-        set net [$block findNet $name]
+        set net [meco_net $name]
         if {$net eq "NULL"} { error "routed net $name is not in the database" }
         if {[$net getWire] ne "NULL"} { error "routed net $name already has a wire" }
         set encoder [odb::dbWireEncoder]

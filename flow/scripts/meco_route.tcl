@@ -49,18 +49,6 @@ puts "nets to route: [llength $routed]"
 # ----------------------------------------------------------------------------
 # Routes
 # ----------------------------------------------------------------------------
-# The router's report escapes brackets in net names
-proc plain_name {name} {
-    return [string map {\\ {}} $name]
-}
-
-proc report_net {name} {
-    set block [ord::get_db_block]
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { set net [$block findNet [plain_name $name]] }
-    return $net
-}
-
 # Violations in the router's report, as changed and held counts and the held
 # nets that meet a changed net. The names given are plain.
 proc route_violations {path touched} {
@@ -117,7 +105,7 @@ while 1 {
     # Neighbours released, and every changed net routed again from scratch
     incr release_round
     foreach name $neighbours {
-        set net [report_net $name]
+        set net [meco_net $name]
         if {$net eq "NULL" || ![$net isSpecial]} { error "violation neighbour $name is no held net" }
         set name [$net getName]
         foreach swire [$net getSWires] {
