@@ -85,7 +85,7 @@ lappend summary shift_hold_buffers [repair_shift_hold $post_hold_margin $post_se
 legalize_changed
 lassign [route_changed $before] cells_changed nets_rerouted
 lappend summary repaired 1 buffers_sized $sized pin_buffers $pin_buffers driver_buffers $driver_buffers \
-    cells_changed $cells_changed nets_rerouted $nets_rerouted
+    cells_changed $cells_changed nets_rerouted $nets_rerouted global_overflow $::route_overflow
 
 # ----------------------------------------------------------------------------
 # Checkpoint

@@ -62,17 +62,25 @@ proc legalize_changed {} {
 
 # Incremental global route stopped inside repair_timing with GRT-0703, so
 # the guides are made again for every net, and the detailed router routes
-# the nets that have no wires.
+# the nets that have no wires. Those nets run among fixed wires and may
+# leave a little global overflow where new cells crowd a channel mouth (run
+# R12, round 1: 2 at the east column's mouth between the two lowest
+# macros), which the detailed router resolves; any DRC violation that it
+# leaves still stops the round.
+set repair_overflow_limit 10
+
 proc route_changed {before} {
     set counts [destroy_changed_wires $before]
-    tee -variable log [list global_route -verbose -congestion_iterations $::grt_congestion_iterations \
+    tee -variable log [list global_route -verbose -allow_congestion -congestion_iterations $::grt_congestion_iterations \
         -congestion_report_file $::report_dir/repair_congestion.rpt]
     if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $log -> overflow]} {
         error "global route printed no final congestion report"
     }
-    if {$overflow} {
+    if {$overflow > $::repair_overflow_limit} {
         error "global route overflow $overflow"
     }
+    puts "global route overflow: $overflow"
+    set ::route_overflow $overflow
     detailed_route -output_drc $::report_dir/repair_drc.rpt -output_maze $::stage_dir/maze.log \
         -droute_end_iter $::drt_end_iteration -drc_report_iter_step 1 -verbose 1
     return $counts
