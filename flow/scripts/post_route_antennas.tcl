@@ -60,7 +60,30 @@ if {$unrouted} {
 # ----------------------------------------------------------------------------
 # Checkpoint and extracted timing after repair
 # ----------------------------------------------------------------------------
-extract_routed_parasitics $stage_dir/${design_top}_repair.odb $stage_dir/${design_top}_repair.spef
+# A net that extraction reads in pieces is routed again, at most twice.
+set open_rounds 0
+set reopened {}
+while 1 {
+    extract_routed_parasitics $stage_dir/${design_top}_repair.odb $stage_dir/${design_top}_repair.spef
+    set open_nets [partial_nets]
+    if {![llength $open_nets] || $open_rounds >= 2} break
+    foreach name $open_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [regsub -all {([][])} $name {\\\1}]] }
+        if {$net eq "NULL"} { error "net $name is not in the database" }
+        odb::dbWire_destroy [$net getWire]
+        lappend reopened [$net getName]
+    }
+    puts "nets read in pieces, routed again: [join $open_nets { }]"
+    global_route -verbose -allow_congestion -congestion_iterations $grt_congestion_iterations
+    detailed_route -output_drc $report_dir/repair_drc.rpt -output_maze $stage_dir/maze.log \
+        -droute_end_iter $drt_end_iteration -drc_report_iter_step 1 -verbose 1
+    incr open_rounds
+}
+if {[llength $open_nets]} {
+    error "extraction reads [llength $open_nets] nets in pieces after $open_rounds new routes: [join $open_nets { }]"
+}
+lappend summary open_nets_rerouted [llength $reopened] open_route_rounds $open_rounds
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $report_dir/repair_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $report_dir/repair_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/repair_electrical.rpt
