@@ -229,26 +229,3 @@ proc buffer_macro_antenna_pins {report} {
     }
     return [dict size $pins]
 }
-
-# Nets whose extracted parasitics reach only some of their pins. The
-# detailed router can end two paths of a net at one point with no junction,
-# and the extractor then reads the net as two pieces although its shapes
-# touch (run R12: spare_90_low_2, partial parasitics at sign-off).
-proc partial_nets {} {
-    tee -variable text -quiet [list report_parasitic_annotation -report_unannotated]
-    set nets {}
-    set partial 0
-    foreach line [split $text \n] {
-        if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
-            set partial 1
-        } elseif {[regexp {^Found } $line]} {
-            set partial 0
-        } elseif {$partial && [regexp {^ (\S+)$} $line -> driver]} {
-            set pin [get_pins -quiet $driver]
-            if {![llength $pin]} { set pin [get_ports -quiet $driver] }
-            if {![llength $pin]} { error "annotation report names $driver, which is not in the design" }
-            dict set nets [get_full_name [get_nets -of_objects $pin]] 1
-        }
-    }
-    return [dict keys $nets]
-}
