@@ -98,7 +98,8 @@ while 1 {
         lappend reopened [$net getName]
     }
     puts "nets read in pieces, routed again: [join $open_nets { }]"
-    global_route -verbose -allow_congestion -congestion_iterations $grt_congestion_iterations
+    global_route -verbose -allow_congestion -congestion_iterations $grt_congestion_iterations \
+        -congestion_report_file $report_dir/open_nets_congestion.rpt
     detailed_route -output_drc $report_dir/repair_drc.rpt -output_maze $stage_dir/maze.log \
         -droute_end_iter $drt_end_iteration -drc_report_iter_step 1 -verbose 1
     incr open_rounds
