@@ -60,7 +60,12 @@ meco: eco-kit $(MECO_START_STAGE)
 	    --outputs $(addprefix $(MECO_ROUTE)/, awasa_xip_routed.def released.txt rerouted.txt) $(TOOLS) \
 	    --inputs $(addprefix $(MECO_APPLY)/, awasa_xip_patched.def touched.txt held.steps) $(MECO_INPUTS) \
 	             $(KIT_LEFS) flow/settings/route.tcl flow/scripts/meco_route.tcl \
-	    -- $(MECO_ENV) $(OPENROAD) flow/scripts/meco_route.tcl
+	    -- bash -c 'rm -f $(MECO_ROUTE)/released_in.txt; \
+	        for round in 0 1 2; do \
+	            $(MECO_ENV) MECO_RELEASE_ROUND=$$round $(OPENROAD) flow/scripts/meco_route.tcl; status=$$?; \
+	            [ $$status -eq 3 ] || exit $$status; \
+	            mv $(MECO_ROUTE)/release_request.txt $(MECO_ROUTE)/released_in.txt || exit 1; \
+	        done; exit 1'
 	$(RUN_STAGE) meco_routes --dir $(MECO_ROUTE) --outputs $(MECO_ROUTE)/routes.steps \
 	    --inputs $(MECO_ROUTE)/awasa_xip_routed.def $(MECO_ROUTE)/rerouted.txt flow/scripts/def_routes.py \
 	    -- python3 flow/scripts/def_routes.py --def $(MECO_ROUTE)/awasa_xip_routed.def \

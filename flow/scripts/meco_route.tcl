@@ -24,16 +24,31 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 set touched [read_names $apply_dir/touched.txt]
 
+# Held nets that an earlier session of this stage released, since the router
+# met them in a violation with a changed net, are routed with the changed
+# nets here. A router session that held a net cannot route it afterwards
+# (DRT-0218 on its guides), so each release starts a new session.
+set released {}
+if {[file exists $stage_dir/released_in.txt]} {
+    set released [read_names $stage_dir/released_in.txt]
+}
+set released_plain [lmap name $released {plain_name $name}]
+
 set held 0
 set shapes 0
 dict for {name steps} [read_steps $apply_dir/held.steps] {
     if {$name in $touched} { error "held net $name is among the changed nets" }
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "held net $name is not in the DEF" }
+    if {[plain_name $name] in $released_plain} {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        continue
+    }
     incr shapes [hold_net $net $steps]
     incr held
 }
-puts "held nets: $held with $shapes shapes"
+puts "held nets: $held with $shapes shapes, released: [llength $released]"
+set touched [concat $touched $released]
 
 # Only the changed nets may be left to route.
 set routed {}
@@ -80,45 +95,32 @@ set_routing_layers -signal Metal2-$meco_top_layer -clock Metal2-$meco_top_layer
 set route_args [list -output_drc $stage_dir/meco_drc.rpt -output_maze $stage_dir/maze.log \
     -droute_end_iter $drt_end_iteration -drc_report_iter_step 1 -verbose 1 -min_access_points $meco_min_access_points]
 
-set released {}
-set release_round 0
-while 1 {
-    global_route -congestion_iterations $grt_congestion_iterations -verbose
+global_route -congestion_iterations $grt_congestion_iterations -verbose
+detailed_route {*}$route_args
+
+# Antenna violations are mended by layer jumpers and a new route, never by
+# diodes, since no cell may be added.
+set rounds 0
+while {[check_antennas] && $rounds < $meco_antenna_rounds} {
+    repair_antennas $antenna_diode -jumper_only
     detailed_route {*}$route_args
+    incr rounds
+}
 
-    # Antenna violations are mended by layer jumpers and a new route, never
-    # by diodes, since no cell may be added.
-    set rounds 0
-    while {[check_antennas] && $rounds < $meco_antenna_rounds} {
-        repair_antennas $antenna_diode -jumper_only
-        detailed_route {*}$route_args
-        incr rounds
-    }
-
-    # A violation between held wires alone was in the start database and is
-    # no fault of the change.
-    lassign [route_violations $stage_dir/meco_drc.rpt [lmap name [concat $touched $released] {plain_name $name}]] \
-        violations held_violations neighbours
-    if {!$violations || ![llength $neighbours] || $release_round >= $meco_release_rounds
-        || [llength $released] + [llength $neighbours] > $meco_release_limit} break
-
-    # Neighbours released, and every changed net routed again from scratch
-    incr release_round
-    foreach name $neighbours {
-        set net [meco_net $name]
-        if {$net eq "NULL" || ![$net isSpecial]} { error "violation neighbour $name is no held net" }
-        set name [$net getName]
-        foreach swire [$net getSWires] {
-            odb::dbSWire_destroy $swire
-        }
-        $net clearSpecial
-        lappend released $name
-        lappend routed $net
-    }
-    foreach net $routed {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts "release round $release_round: $violations violations on changed nets, released [join $neighbours { }]"
+# A violation between held wires alone was in the start database and is no
+# fault of the change. Held nets in a violation with a changed net are
+# released for the next session, within the limits.
+lassign [route_violations $stage_dir/meco_drc.rpt [lmap name $touched {plain_name $name}]] \
+    violations held_violations neighbours
+set release_round [expr {[info exists ::env(MECO_RELEASE_ROUND)] ? $::env(MECO_RELEASE_ROUND) : 0}]
+if {$violations && [llength $neighbours] && $release_round < $meco_release_rounds
+        && [llength $released] + [llength $neighbours] <= $meco_release_limit} {
+    set names [concat $released [lmap name $neighbours {[meco_net $name] getName}]]
+    set handle [open $stage_dir/release_request.txt w]
+    puts -nonewline $handle [join [lmap name $names {string cat $name \n}] {}]
+    close $handle
+    puts "release round [expr {$release_round + 1}]: $violations violations on changed nets, releasing [join $neighbours { }]"
+    exit 3
 }
 set antenna_violations [check_antennas -report_file $stage_dir/meco_antennas.rpt]
 
@@ -129,14 +131,14 @@ set unrouted [lmap net $routed {expr {[$net getWire] eq "NULL" ? [$net getName] 
 if {[llength $unrouted]} { error "[llength $unrouted] changed nets have no wire: $unrouted" }
 
 # Released neighbours, and every net with a new wire
-foreach {file names} [list released.txt $released rerouted.txt [concat $touched $released]] {
+foreach {file names} [list released.txt $released rerouted.txt $touched] {
     set handle [open $stage_dir/$file w]
     puts -nonewline $handle [join [lmap name $names {string cat $name \n}] {}]
     close $handle
 }
 
 write_def $stage_dir/${design_top}_routed.def
-write_summary $stage_dir/meco_route.rpt [list held_nets [expr {$held - [llength $released]}] held_shapes $shapes \
+write_summary $stage_dir/meco_route.rpt [list held_nets $held held_shapes $shapes \
     routed_nets [llength $routed] released_nets [llength $released] released [join $released ,] \
     release_rounds $release_round router_violations $violations held_violations $held_violations \
     antenna_violations $antenna_violations antenna_rounds $rounds]
