@@ -36,7 +36,8 @@ set released_plain [lmap name $released {plain_name $name}]
 
 set held 0
 set shapes 0
-dict for {name steps} [read_steps $apply_dir/held.steps] {
+set held_steps [read_steps $apply_dir/held.steps]
+dict for {name steps} $held_steps {
     if {$name in $touched} { error "held net $name is among the changed nets" }
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "held net $name is not in the DEF" }
@@ -113,6 +114,28 @@ while {[check_antennas] && $rounds < $meco_antenna_rounds} {
 lassign [route_violations $stage_dir/meco_drc.rpt [lmap name $touched {plain_name $name}]] \
     violations held_violations neighbours
 set release_round [expr {[info exists ::env(MECO_RELEASE_ROUND)] ? $::env(MECO_RELEASE_ROUND) : 0}]
+
+# A held net with wiring above the changed nets' top layer is never
+# released, since its new route would change those layers' masks (run R13:
+# net27990's Via4 and Metal5 shapes).
+proc above_top_layer {steps} {
+    set top [[[ord::get_db_tech] findLayer $::meco_top_layer] getRoutingLevel]
+    foreach step $steps {
+        lassign $step kind name
+        if {$kind eq "path"} {
+            set layer [[ord::get_db_tech] findLayer $name]
+        } elseif {$kind eq "via"} {
+            set layer [[find_via $name] getTopLayer]
+        } else {
+            continue
+        }
+        if {[$layer getRoutingLevel] > $top} { return 1 }
+    }
+    return 0
+}
+set neighbours [lmap name $neighbours {
+    expr {[dict exists $held_steps $name] && [above_top_layer [dict get $held_steps $name]] ? [continue] : $name}
+}]
 if {$violations && [llength $neighbours] && $release_round < $meco_release_rounds
         && [llength $released] + [llength $neighbours] <= $meco_release_limit} {
     set names [concat $released [lmap name $neighbours {[meco_net $name] getName}]]
