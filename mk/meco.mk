@@ -43,6 +43,10 @@ MECO_REPORT := $(MECO_DIR)/reports
 MECO_DB     := $(MECO_FINAL)/awasa_xip.odb
 MECO_INPUTS := $(COMMON) flow/scripts/meco_lib.tcl flow/settings/meco.tcl
 
+# The route stage runs its sessions in one shell, pinned as a whole, so that
+# its digest, which leaves out a leading taskset, does not hold the cores.
+MECO_ROUTE_OPENROAD := env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
+
 MECO_CHECK_WIRES = python3 tests/check_meco_wires.py --start $(MECO_START_DEF) --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 
 meco: eco-kit $(MECO_START_STAGE)
@@ -60,9 +64,9 @@ meco: eco-kit $(MECO_START_STAGE)
 	    --outputs $(addprefix $(MECO_ROUTE)/, awasa_xip_routed.def released.txt rerouted.txt) $(TOOLS) \
 	    --inputs $(addprefix $(MECO_APPLY)/, awasa_xip_patched.def touched.txt held.steps) $(MECO_INPUTS) \
 	             $(KIT_LEFS) flow/settings/route.tcl flow/scripts/meco_route.tcl \
-	    -- bash -c 'rm -f $(MECO_ROUTE)/released_in.txt; \
+	    -- taskset -c $(CORES) bash -c 'rm -f $(MECO_ROUTE)/released_in.txt; \
 	        for round in 0 1 2; do \
-	            $(MECO_ENV) MECO_RELEASE_ROUND=$$round $(OPENROAD) flow/scripts/meco_route.tcl; status=$$?; \
+	            $(MECO_ENV) MECO_RELEASE_ROUND=$$round $(MECO_ROUTE_OPENROAD) flow/scripts/meco_route.tcl; status=$$?; \
 	            [ $$status -eq 3 ] || exit $$status; \
 	            mv $(MECO_ROUTE)/release_request.txt $(MECO_ROUTE)/released_in.txt || exit 1; \
 	        done; exit 1'
