@@ -98,7 +98,11 @@ reach ``phy_clk`` 0 to 0.43 ns after ``clk`` at the pins. The ``shift``
 constraints carry that window, as an uncertainty of 0.43 ns beyond the
 specification's on hold from ``clk`` into ``phy_clk`` and on setup from
 ``phy_clk`` into ``clk``, so the block's hold repair and sign-off meet
-hold between the domains at both ends of it. In the ``shift`` mode every
+hold between the domains at both ends of it. In release run R13 the
+sign-off's hold in ``shift`` is met at the frozen and ECO levels with the
+window applied (+0.059 and +0.057 ns at the fast corner), and the flow's
+last repair round left 0.089 ns from ``clk`` into ``phy_clk`` at the
+window's late end. In the ``shift`` mode every
 port has a budget of 10 ns against its clock, and ``scan_en`` is timed
 against ``clk``.
 
@@ -119,7 +123,10 @@ run R11 (frozen level).
 
 Release 2.0's ``clk`` arrival was 1.938 ns and release 1.2's 2.089 ns at
 the slow corner, so a chip tree balanced to an earlier release must be
-balanced again.
+balanced again. Release 3.0 (run R13) moves it again: 2.149 ns for ``clk``
+at the slow corner on the frozen level and 2.231 ns on the ECO level, the
+sign-off's figures; the table's other entries were not read from R13, and
+the hand-off views of R13 carry its own latencies.
 
 4 Resets
 ========

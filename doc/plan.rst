@@ -703,8 +703,11 @@ and 1,294,000 um2 of macros, 1,965,000 um2 in all. At 56% this needed a core of
 placement script places the columns against the core edges, so the spine
 widened to 736 um and the north band to about 306 um.
 
-The RTL is frozen at commit 739994a. From there on an RTL change needs a
-reason from a report, a review or a failing test. The outline was derived
+The RTL was frozen at commit 739994a. From there on an RTL change needs a
+reason from a report, a review or a failing test. Release 3.0 changes it
+once, for review finding DR21 (the deferred key write, interface sections 6
+and 7.3), which adds about 5,900 um2 at the floorplan and keeps the outline
+below. The outline was derived
 again from the frozen design, measured in the same way: the stitched design
 after global placement (run P9), before the clock tree and the repairs that
 follow it.
@@ -1103,11 +1106,14 @@ within 42 um, then add about 0.5 ns.
 15.3 Count and utilization
 --------------------------
 
-The spare stage finds 44 grid sites, 37 squares around control logic (9 at
-the parser, 11 at the lookup control, 10 at the miss sequencer and 7 at the
-flash sequencer) and 10 cover sites, 91 clusters in all, with a flop in the
-37 around control logic. Their cells are listed below against the placed
-design of run D3 (before the clock tree).
+On run D3's placement the spare stage finds 44 grid sites, 37 squares
+around control logic (9 at the parser, 11 at the lookup control, 10 at the
+miss sequencer and 7 at the flash sequencer) and 10 cover sites, 91
+clusters in all, with a flop in the 37 around control logic. Their cells
+are listed below against that placed design (before the clock tree). On
+release run R13's placement, with the RTL of finding DR21, it finds 44 grid
+sites, 37 squares (11, 11, 9 and 6) and 11 cover sites, 92 clusters with
+828 gates, 37 flops and 276 ties.
 
 .. table:: Spare cells in the base revision
 
@@ -1235,8 +1241,12 @@ may end with no load, and the script fails if a cell was added, removed,
 resized or moved, or a net has more than 8 loads. The wires of every
 touched net are removed, and the touched nets are routed in a session read
 from the DEF, in which every other net is held as special wiring, so that
-the router cannot move it. Their routes are then written into the patched
-database. Antennas may be mended only by layer changes and rerouting, as no
+the router cannot move it. A held net that the router meets in a violation
+with a touched net is released and routed with the touched nets in a new
+session (a session that held a net cannot route it), at most twice and 8
+nets in all, and listed; a net with wiring above Metal4 is never released,
+since its new route would change those masks. Their routes are then written
+into the patched database. Antennas may be mended only by layer changes and rerouting, as no
 diode can be added. A check compares every untouched net's wires and vias
 with the start and fails on any difference, and lists the layers on which
 shapes changed. The base has no metal fill (its fill is filler cells, a base

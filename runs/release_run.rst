@@ -645,9 +645,166 @@ frozen level and 2.82 ps on the ECO level, at every corner in both modes,
 and each level's eight bad cases failed as expected.
 
 
-11 Not run or not checked
+11 Release runs R12 and R13 (release 3.0)
+=========================================
+
+Release 3.0 brings the spare cells and the metal-only level of plan
+section 15, the RTL change of review finding DR21 (a fill keeps its slot's
+previous key after a packet and a later key write, interface sections 6
+and 7.3), the test-clock window in the ``shift`` constraints (integration
+notes, section 3) and the fixes of development runs D2 and D3
+(runs/spare_cells.rst). Both runs used ``make signoff RECORD=1`` with the
+frozen stages on 8 threads and the later levels on 7.
+
+11.1 Run R12
+------------
+
+R12 started from a clean clone with an empty build folder at commit
+f4e539a and stopped in the clock tree stage on the flow's own check that
+the functional constraints come back unchanged after the hold repair in
+``shift``::
+
+   Error: cts.tcl, 186 the functional constraints differ after the shift hold repair
+
+The new uncertainties between the clocks survived the change of mode,
+since ``read_sdc`` of the functional SDC does not replace them; commit
+48470ef unsets them. R12 started again from an empty folder at 48470ef and
+stopped twice in the first repair round, each time continued in its folder
+with the stages before it up to date:
+
+- at 48470ef, on a Tcl error in the step that swaps overloaded buffers,
+  whose size match had closed its command early since e7a44cc (fixed in
+  72f9838);
+- at 72f9838, on a global route overflow of 2 on Metal3 at the east
+  column's mouth between the two lowest macros, among the 1,170 nets that
+  the round had unrouted (``GRT-0116``). Since 3ebe2b5 a round's global
+  route allows up to 10 of overflow and records it, and the detailed
+  router's DRC count still stops the round.
+
+At 3ebe2b5 the repair rounds started at -0.218, -0.940 and +0.109 ns at the
+slow corner (round 1 changed 1,066 cells and added 22 hold buffers in
+``shift``), round 1's route ended with overflow 2 and no DRC violation, and
+the last stage left +0.093 ns of setup and +0.059 ns of hold in the flow's
+timing at 56.84% utilization. The frozen sign-off then failed one item::
+
+   FAIL  parasitics   0 of 3 items passed
+         fail slow_1p08V_125C: 1 of 46445 loaded nets have no or partial parasitics
+         (unrouted or open?): spare_90_low_2
+
+The spare tie net's extracted network came in two pieces (the tie and the
+multiplexer on one, the buffer and the XOR on the other): two of its Metal2
+paths end at one point with no junction in the wire, so the extractor does
+not join them. The shapes touch, and R12's LVS passed (11 of 11). The flow's
+own extraction reads the net the same way. Since 0387571 the last repair
+stage extracts, routes again every net that extraction reads in pieces, at
+most twice, and stops if one is left. Every other item of R12's frozen
+sign-off that had ended passed (slack, clocks with the port skew now within
+its bound, power, electrical, equivalence, gate simulation, coverage,
+mutants, LVS); its DRC and ECO rounds were stopped for R13.
+
+11.2 Run R13
+------------
+
+R13 is a copy of R12's build folder without its sign-off and ECO folders,
+run at commit 0387571, so every stage up to the third repair round is R12's
+(up to date by its digest), and the last repair stage and all later ones
+ran in R13. The last repair stage found ``spare_90_low_2`` again, routed it
+again once, and read every net whole on the second extraction.
+
+The stage times of R13's last stages: the last repair stage 1,211 s (its
+antenna round, one extraction, the one net routed again and a second
+extraction), finish 134 s, stream 22 s; the ECO rounds 219 and 153 s of
+repair and 625 and 378 s of routing.
+
+- Frozen level: **SIGNOFF PASS** (30 passed; frozen, levels, faults and
+  record not applicable, the record written), with DRC in 2,459 s. Setup
+  +0.093 ns at the slow corner in ``func``, +24.97 ns in ``shift``, hold
+  +0.059 ns at the fast corner in both modes. Power 18.29 mW, 3.52 mW of
+  it in the clock network and 6.46 mW in the SRAMs, against goals of 18.6
+  and 4.0 mW. Port skew 0.410 ns, clock-pin slew 89.1 ps at the typical
+  corner, 0.53 mV of static drop. The own checks passed, each with its bad
+  cases: floorplan (56.84%, 9 macros, 242 ports, chains of 586 or 585 and
+  247 flops, 92 spare clusters with the farthest logic 162.1 um away), scan
+  shift of all nine chains, 675 hold cells (0.707% of the cell area), and
+  the four-state reset run (88 output bits, ``cfg_ready`` rising 258 cycles
+  after ``rst_n``).
+- ECO level: **SIGNOFF PASS** (31 passed; levels, faults and record not
+  applicable, the record written), with DRC in 2,228 s. The first round
+  started at -0.311 ns at the slow corner on the updated kit and ended at
+  +0.063 ns in its own timing, sizing one ``sg13g2_buf_1`` for its load
+  and no clock buffer; the second started at +0.028 ns. Setup +0.026 ns at
+  the slow corner in ``func``, +24.76 ns in ``shift``, hold +0.057 ns at
+  the fast corner. Power 18.66 mW, 3.64 mW of it in the clock network,
+  against goals of 19.0 and 4.1 mW. Port skew 0.423 ns, clock-pin slew
+  96.3 ps at the typical corner, 0.58 mV of static drop. The frozen check
+  passed with no exception, and 0.708% of the instances changed (130
+  added, 160 resized, 41 moved). The own checks passed, each with its bad
+  cases: floorplan (56.93%), scan shift, reset run, the kit test with its
+  four bad kits and the census checks with their six (0.753% changed, no
+  banned cell, no pin or macro changed, 1,141 spare cells unchanged, hold
+  cells at 0.709%).
+- ``make views views-check`` and ``make views-eco views-check-eco`` on
+  R13's folder after those sign-offs (``VIEWS_PREREQUISITES`` empty, so no
+  stage ran again) wrote both levels' views and passed their checks: the
+  models lie within 1.67 ps of the block on the frozen level and 1.85 ps on
+  the ECO level, at every corner in both modes, and each level's bad cases
+  failed as expected.
+
+The metal-only level's first route in R13's ``make signoff`` met one
+Metal2 spacing fault between the held ``net27990`` and the rerouted spare
+tie net ``spare_7_high_1``, released the held net and routed again in the
+same session, where the router stopped::
+
+   [ERROR DRT-0218] Guide is not connected to design for net net27990
+
+``make signoff`` therefore ended after the ECO level's own checks with
+"metal-only ECO level: the patch or its route failed". Commit 0b9d31d runs
+each release in a new session. R13's folder was moved to it and the
+metal-only stages were run with ``make meco-stream meco-synth`` (cores 0
+to 6, 7 threads): the first session released ``net27990``, the second
+routed the 42 nets with no violation, and the applier's 15 spares lay
+within 82.1 um of the decode cells. The wire check then listed Via4 and
+Metal5 among the changed layers, since ``net27990`` had two Via4 and three
+Metal5 shapes that its new route up to Metal4 removed. Since 16e38e4 a net
+with wiring above Metal4 is not released (that form has not been run).
+
+The metal-only sign-off, run directly with ``--record`` on R13's folder,
+gave **SIGNOFF FAIL** (30 passed, frozen failed; levels, faults and record
+not applicable, the record written)::
+
+   FAIL  frozen       10 of 12 items passed
+         fail layer/Via4: 1 changes: net27990 (Via4_YX gone from 866.88 1481.34)
+         fail layer/Metal5: 1 changes: net27990 (Via4_YX gone from 866.88 1481.34)
+
+Every other item passed: equivalence with the patched RTL's own synthesis,
+the patched bench, gate simulation, coverage and mutants, setup +0.028 ns
+at the slow corner and hold +0.057 ns at the fast corner, power 18.66 mW
+(clock 3.64 mW), DRC in 2,512 s and LVS. In the flow's timing the lock
+paths have +0.130 ns of setup at the slow corner and +0.170 ns of hold at
+the fast corner. The level's own checks, run by their scripts on R13's
+database, passed: floorplan (56.93%, 15 spares used), scan shift, the reset
+run and the hold cells (0.709%).
+
+12 Not run or not checked
 =========================
 
+- Release 3.0 has no single run from an empty build folder to the end: R12
+  built the frozen stages from an empty folder up to its third repair round
+  (after a first start that stopped in the clock tree stage), and R13 took
+  a copy of that folder on. The metal-only stages of R13 ran outside its
+  ``make signoff``, and its metal-only sign-off was run by the command
+  directly (``signoff run`` with ``--record`` and the level's variables),
+  since ``make signoff-meco`` on other cores would have routed the level
+  again: the route stage's command held its cores inside a ``bash -c``
+  string, which the stage digest does not strip (since 6d717f9 the shell is
+  pinned as a whole).
+- No level of R13 was run with ``signoff run --release``.
+- The metal-only level's own checks were run by their scripts on R13's
+  database (floorplan with 15 spares used, scan shift, reset run and hold
+  cells, all passing); ``make meco-selftest``, the applier's and wire
+  check's bad cases, was not run on R13. Its hand-off views were not written.
+- The stricter antenna deck of section 7, ``make clock-report``, the clock
+  picture and the workload report were not run on R13.
 - Release 2.0 has no single run from an empty build folder to the end:
   R8 built the frozen level from an empty folder up to its third repair
   round, R9 finished it on R8's folder, and R10 took the ECO level on a

@@ -197,6 +197,17 @@ Areas are standard-cell areas without macros (1,294,000 um2).
                    metal-only route                                                                         3.67 mW), port skew 17 ps over; ECO setup
                    stopped                                                                                  met, one capacitance miss, one clock buffer
                                                                                                             sized; metal-only route two Metal2 faults
+   R12   48470ef   GDS, frozen        +0.093     0.000      +0.059     2         0      695,122     56.8%   release 3.0 from an empty folder (first
+                   sign-off, stopped  (flow)                (flow)     (rnd 1)                              start at f4e539a stopped in the clock
+                                                                                                            tree stage); continued at 72f9838 and
+                                                                                                            3ebe2b5 in repair round 1; frozen
+                                                                                                            sign-off failed parasitics on one spare
+                                                                                                            tie net read in pieces; LVS passed
+   R13   0387571   GDS, three         +0.093     0.000      +0.059     0         0      695,122     56.8%   R12's folder to its third repair round;
+                   levels, whole      (extr.)    (extr.)    (extr.)                                         frozen and ECO levels signed off (ECO
+                   sign-off                                                                                 +0.026 ns, 0.708% changed); metal-only
+                                                                                                            level failed the frozen check on Via4
+                                                                                                            and Metal5 of a released neighbour
    ====  ========  =================  =========  =========  =========  ========  =====  ==========  ======  =========================================
 
 2 Function runs

@@ -10,15 +10,15 @@ commands arrive as packets on a 32-bit configuration stream.
 
 ![Routed design](doc/images/awasa_xip_final.png)
 
-The picture shows the streamed GDS of the frozen level from release run R11
-(commit 0a56d1a): eight data macros in two columns, the tag macro at the
+The picture shows the streamed GDS of the frozen level from release run R13
+(commit 0387571): eight data macros in two columns, the tag macro at the
 south end of the spine, the logic in the spine and the north band below the
 AHB and configuration pins, and the TopMetal1 and Metal5 supply stripes over
 everything.
 
 ![Clock network](doc/images/awasa_xip_clock_tree.png)
 
-The second picture draws R11's clock network over Metal1, TopMetal1 and the
+The second picture draws release 2.1's clock network (run R11) over Metal1, TopMetal1 and the
 SRAM outlines, one straight line from each clock driver to each of its
 loads: red for the top tree from the port to the clock gates and
 stand-ins, blue for the subtree drivers and middle buffers, thin green for
@@ -28,97 +28,99 @@ stand-ins (plan section 10). Since release 2.1 no leaf spans more than
 400 um and no middle net more than 600 um (half perimeter at the clock tree
 stage), and gates whose registers spread along the spine are cloned.
 
-**Status.** Release 3.0 is in development and **not signed off**. The
-latest signed-off release is 2.1 (release run R11, commit 0a56d1a), summed
-up in the next section, and it stays buildable: `git checkout 0a56d1a` and
+**Status.** Release 3.0 was built in release run R13 (commit 0387571,
+runs/release_run.rst, section 11) at all three levels. The frozen and ECO
+levels are **signed off: SIGNOFF PASS**. The metal-only level is **not
+signed off**: its sign-off fails the frozen check on Via4 and Metal5, which
+one released neighbour's new route changed (signoff/pending).
+The last release signed off at both earlier levels is 2.1 (release run R11,
+commit 0a56d1a), which stays buildable with `git checkout 0a56d1a` and
 `make signoff RECORD=1` on an empty build folder.
 
-Release 3.0 opens a new base revision with spare cells and takes a key lock
-on the configuration stream (interface section 7.4) as a third, metal-only
-level (plan section 15). The RTL stays frozen at 739994a; the key lock is a
-patch in `eco/` that make applies to a copy. The levels are:
+Release 3.0 opens a new base revision with spare cells, takes a key lock on
+the configuration stream (interface section 7.4) as a third, metal-only
+level (plan section 15), and changes the RTL once, for review finding DR21:
+a read that waited across a window write and then a key write to its slot
+was answered with the old window's flash line under the new key, a
+configuration that the block never held. A fill that saw a packet take
+effect after one of its reads' lookups, and whose slot is rewritten before
+its keystream starts, now keeps the slot's previous key (interface
+sections 6 and 7.3). The RTL was frozen at 739994a and is changed at
+f4e539a; the fix adds about 5,900 um2 at the floorplan. The testbench
+patch `eco/config_order_tb.patch` adds the test `config_order` (96 waiting
+reads across both packet orders, demand, joined and prefetch fills), which
+`make order-bench` runs on the RTL; it fails on the RTL before the fix
+(`make order-bench-selftest`, from tests/cases/config_order_unmend.patch).
+The `shift` constraints now time the test-clock window of the integration
+notes (section 3), 0 to 0.43 ns from `clk` to `phy_clk`, as an uncertainty
+on the crossings that it shortens, so the flow's hold repair in `shift`
+and the sign-off meet hold between the domains at both ends of it.
 
 | level | start | kit | change |
 |---|---|---|---|
-| `awasa_xip` | RTL | installed | 91 spare clusters placed after global placement, 37 of them with a spare flop |
+| `awasa_xip` | RTL | installed | 92 spare clusters placed after global placement (run R13), 37 of them with a spare flop |
 | `awasa_xip_eco` | `awasa_xip` final database | updated | kit-update repairs, no spare touched |
-| `awasa_xip_meco` | `awasa_xip_eco` final database | updated | key lock on 19 spare cells, metal and via layers only |
+| `awasa_xip_meco` | `awasa_xip_eco` final database | updated | key lock on 15 spare cells, metal and via layers only |
 
-The release run of release 3.0 has not been made. Development run D2
-(runs/spare_cells.rst) built all three levels from the RTL at commits
-adae8b3 (base and ECO) and 203fcaf (metal-only level) and found three
-misses, each addressed in a later commit that run D3 then checked:
+### Release 3.0 (run R13)
 
-- Frozen level: every check passes but the power goals, 20.28 mW against
-  18.6 mW and 5.22 mW of clock against 4.0 mW. A spare flop in every one of
-  the 91 clusters, each on a full-rate ungated subtree, cost 2.1 mW (0.44 mW
-  in the flops, the rest in their subtrees and a top tree of 70
-  `sg13g2_buf_16` against R11's 38). Since b7c5fa8 only the 37 clusters
-  around control logic hold a flop.
-- ECO level: setup -0.101 ns at the slow corner (`ahbc_haddr[11]` to
-  `ahbc_hrdata[30]_reg`, 9 endpoints), which the ECO's repair could take
-  only from -0.388 to -0.109 ns, and the frozen check's clock tree item,
-  since the ECO sized two subtree drivers from `sg13g2_buf_8` to
-  `sg13g2_buf_16`. Since 73a9812 the frozen level's post-route repair keeps
-  0.25 ns of setup margin, and since 757b91e and 77f1b22 subtree drivers
-  are sized up at 100 ps at the slow corner.
-- Metal-only level: the patch took 19 spares within 78 um of the parser's
-  decode cells and routed its 45 nets with every other net held (0 router
-  violations, 46,662 untouched nets unchanged), on Metal1 to Metal4 and
-  Via1 to Via3. The lock paths have +0.340 ns of setup at the slow corner
-  and +0.200 ns of hold at the fast corner. Its sign-off passed 29 checks,
-  among them frozen, equivalence with the patched RTL's own synthesis, rtl,
-  the patched bench, gate simulation, DRC and LVS, and failed only on the
-  slack and power that it inherits from the ECO level; its own checks pass.
+R13 ran `make signoff RECORD=1` at commit 0387571 on a copy of run R12's
+build folder, whose stages up to the third repair round it took as up to
+date; R12 itself had started from a clean clone with an empty folder
+(runs/release_run.rst, section 11).
 
-Run D3 (commit 77f1b22, runs/spare_cells.rst) shows the power fix working:
-the frozen level's sign-off passed 29 checks with 18.44 mW (clock
-3.67 mW; release 2.1: 18.20 and 3.60 mW; goals 18.6 and 4.0 mW), setup
-+0.111 ns, hold +0.051 ns and DRC, with 37 spare flops, 7 stand-ins and
-109 top-tree sinks as in release 2.1, and its own checks pass (floorplan
-with the spares, largest distance 151.2 um; scan shift of chains of 585,
-584 and 249 flops; 759 hold cells, 0.798%; reset run). It failed the
-record (no release 3.0 row yet) and the port skew, by 17 ps:
-`c_demand_addr[17]_reg` arrives 0.517 ns after the mean of the port registers at the slow corner (22 of
-2,534 over 0.5 ns). Its clock passes `clkbuf_4_1_0_clk`, a top-tree
-buffer that the first post-route repair round turned from `sg13g2_buf_16`
-into `sg13g2_buf_8`: the round's step that swaps overloaded buffers for the
-strong buffer took it for its fanout of 12. D3's kit-update ECO then met
-setup (+0.060 ns in its own timing, from -0.152 ns) but sized that same
-buffer for 0.250 ns at the typical corner, which the frozen check's clock
-tree item does not allow. Since e7a44cc the step swaps only a weaker
-buffer; no routed run of that fix has been made. D3's ECO level met
-setup (+0.066 ns) and its power goals (18.86 and 3.82 mW), and also left
-one repair buffer at 306.7 fF against 300 fF, and D3's metal-only route
-stopped with two Metal2 spacing faults between the lock flops' reset leaf,
-which the flow routes again whole, and a held neighbour. These are the
-next work, before the release run.
-
-The table compares D3 with release 2.1 (R11); the figures are the sign-off
-command's. D3's ECO level passed 29 checks and failed the frozen check's
-clock tree item, the capacitance item and the record.
-
-| figure | R11 frozen | D3 frozen | R11 ECO | D3 ECO |
-|---|---|---|---|---|
-| spare gates, flops, ties | none | 819, 37, 273 | none | 819, 37, 273 |
-| utilization | 56.30% | 56.72% (56.37% without spares) | 56.41% | 56.84% |
-| setup slack, slow, `func` | +0.108 ns | +0.111 ns | +0.132 ns | +0.066 ns |
-| hold slack, fast | +0.080 ns | +0.051 ns | +0.063 ns | +0.058 ns |
-| hold cells | 537 (0.582%) | 759 (0.798%) | 538 | not read |
-| workload power, clock network | 18.20, 3.60 mW | 18.44, 3.67 mW | 18.60, 3.74 mW | 18.86, 3.82 mW |
-| clock skew, port skew figure, `clk`, slow | 0.810, 0.506 ns | 0.989, 0.678 ns | 0.880, 0.546 ns | 0.909, 0.579 ns |
-| instances changed by the ECO | | | 0.861% | 0.973% |
-| chains 0 to 7, chain 8 | 581, 242 | 585 or 584, 249 | as frozen | as frozen |
-
-The rest of D2 passed: on the frozen level the sign-off's equivalence, rtl,
-slack (+0.009 ns setup, +0.080 ns hold), clocks, electrical, DRC, LVS, IR
-drop and gate simulation, and the own checks (floorplan with the spare
-section, largest distance from logic to a cluster 156.8 um against 180 um;
-scan shift of all nine chains of 592 to 251 flops; 603 hold cells, 0.629%;
-four-state reset run); on the ECO level every check but the two above and
-the power goals, with 1,183 spares unchanged. The
-patched testbench passes its twelve runs on the patched RTL, with coverage
-of 99.6% of lines and 29 of 30 mutants killed, and fails on the base RTL.
+- Frozen level `awasa_xip`: **SIGNOFF PASS** (30 passed; frozen, levels,
+  faults and record not applicable, the record written). Setup +0.093 ns
+  at the slow corner in `func`, +24.97 ns in `shift`, hold +0.059 ns at
+  the fast corner in both modes, with hold from `clk` into `phy_clk` timed
+  in `shift` at the 0.43 ns late end of the test-clock window. Workload
+  power 18.29 mW (goal 18.6 mW), 3.52 mW of it in the clock network (goal
+  4.0 mW). Port skew 0.410 ns against 0.5 ns, clock-pin slew 89.1 ps at the
+  typical corner, static drop 0.044% (0.53 mV). DRC (2,459 s) and LVS
+  pass. The own checks pass, each with its bad cases: floorplan (56.84%,
+  92 spare clusters, farthest logic 162.1 um from a cluster against
+  180 um), scan shift of chains of 586 or 585 flops and 247, 675 hold cells
+  (0.707% of the cell area) and the four-state reset run (88 output bits).
+  The hand-off views were written and checked: every model lies within
+  1.67 ps of the block at every corner in both modes, and the bad cases
+  fail as expected.
+- ECO level `awasa_xip_eco` (the late kit update): **SIGNOFF PASS** (31
+  passed; levels, faults and record not applicable, the record written),
+  the frozen check among them with no exception. The first ECO round
+  started at -0.311 ns at the slow corner on the updated kit and ended at
+  +0.063 ns in its own timing, the second started at +0.028 ns; neither
+  sized a clock buffer, and the load guard sized one `sg13g2_buf_1`. Setup
+  +0.026 ns at the slow corner in `func`, +24.76 ns in `shift`, hold
+  +0.057 ns at the fast corner. Power 18.66 mW (goal 19.0 mW), 3.64 mW of
+  it in the clock network (goal 4.1 mW). Port skew 0.423 ns, clock-pin
+  slew 96.3 ps at the typical corner, static drop 0.048% (0.58 mV). DRC
+  (2,228 s) and LVS pass. It changed 0.708% of the instances by the
+  sign-off's count (130 added, 160 resized, 41 moved; 0.753% in the own
+  census). The own checks pass, each with its bad cases: floorplan
+  (56.93%), scan shift, reset run, the kit test and the census checks (no
+  banned cell, no pin or macro changed, all 1,141 spare cells unchanged,
+  hold cells at 0.709%). The hand-off views were written and checked:
+  within 1.85 ps of the block at every corner in both modes, the bad cases
+  failing as expected.
+- Metal-only level `awasa_xip_meco`: **not signed off**. The key lock took
+  15 spares within 82.1 um of the parser's decode cells. Its route met one
+  Metal2 spacing fault between a held net, `net27990`, and the rerouted
+  spare tie net `spare_7_high_1`; the stage released `net27990` and routed
+  again in a new session with no violation (42 nets, 46,546 held). But
+  `net27990` had Via4 and Metal5 shapes, and its new route up to Metal4
+  removed them, so the sign-off's frozen check fails on those two layers
+  (signoff/pending). Its other 30 sign-off items pass: equivalence with the
+  patched RTL's own synthesis, the patched bench, gate simulation, setup
+  +0.028 ns at the slow corner in `func` and hold +0.057 ns, power
+  18.66 mW (clock 3.64 mW) within the ECO level's goals, DRC (2,512 s) and
+  LVS among them. Its own checks pass when run by their scripts
+  (floorplan with 15 spares used, scan shift, reset run, hold cells);
+  `make meco-selftest` was not run on R13. In the flow's timing the lock paths
+  have +0.130 ns of setup at the slow corner and +0.170 ns of hold at the
+  fast corner. Since 16e38e4 a net with wiring above Metal4 is not
+  released, and the route stops on such a fault instead; a route that
+  clears it on Metal1 to Metal4 is open. The metal-only level's hand-off
+  views were not written in R13.
 
 ### Release 2.1 (signed off)
 
@@ -164,118 +166,105 @@ off the frozen level and failed the ECO level on two clock edges (156.16
 ps), and it was never built in one run. Release 1.2 (run R4) is rebuilt
 from e5a8e96 the same way and signed off both levels; runs R3b and R4
 showed its databases to be the same files from one build to the next. The
-RTL is frozen at commit 739994a throughout.
+RTL of releases 1.2 to 2.1 is the one frozen at commit 739994a.
 
-## Release 2.1 against release 2.0
+## Release 3.0 against release 2.1
 
-The table compares the release runs at both levels. Power, slack, clock
-edges at the typical corner, insertion delay and skew are the sign-off
-command's (skew is its spread of register clock arrivals in `func` at the
-slow corner, useful skew included). Clock cells, capacitance, the slow and
-fast clock edges and the longest leaf net (its extracted wire capacitance
-over the capacitance per um) come from `make clock-report` on each final
-database with that sign-off run's extracted parasitics (`CLOCK_SPEF_DIR`);
-for R9 and R10 the report's script was run on their databases at commit
-04a4376, since their build folders were made by older Makefiles.
+The table compares release runs R11 and R13 at both base levels. The
+figures are the sign-off command's (skew is its spread of register clock
+arrivals in `func` at the slow corner, useful skew included; the port skew
+figure is the largest distance of a port register's arrival from the mean).
 
-| figure | R9 frozen | R11 frozen | R10 ECO | R11 ECO |
+| figure | R11 frozen | R13 frozen | R11 ECO | R13 ECO |
 |---|---|---|---|---|
-| workload power | 17.61 mW | 18.20 mW | 17.97 mW | 18.60 mW |
-| clock network power | 3.03 mW | 3.60 mW | 3.14 mW | 3.74 mW |
-| clock buffers `buf_16` / `buf_8` / `buf_4` | 94 / 392 / 609 | 66 / 414 / 744 | 94 / 392 / 609 | 66 / 414 / 744 |
-| clock gates and clones | 100 | 113 | 100 | 113 |
-| clock pin / wire capacitance | 22.50 / 44.59 pF | 22.79 / 45.58 pF | 22.50 / 44.59 pF | 22.79 / 50.13 pF |
-| clock edges at register pins, typical | 143.0 ps | 100.3 ps | 156.2 ps | 107.5 ps |
-| clock edges at register pins, slow / fast | 194 / 112 ps | 165 / 62 ps | 211 / 122 ps | 171 / 66 ps |
-| longest leaf net | 1,643 um | 577 um | 1,808 um | 635 um |
-| insertion delay, `clk`, slow | 1.938 ns | 2.108 ns | 2.011 ns | 2.191 ns |
-| skew, `clk`, slow | 0.542 ns | 0.810 ns | 0.571 ns | 0.880 ns |
-| setup slack, slow, `func` | +0.073 ns | +0.108 ns | +0.230 ns | +0.132 ns |
-| hold slack, both modes | +0.080 ns | +0.080 ns | +0.066 ns | +0.063 ns |
-| hold cells | 142 (0.154%) | 537 (0.582%) | 142 (0.153%) | 538 (0.583%) |
-| utilization | 56.13% | 56.30% | 56.21% | 56.41% |
+| spare gates, flops, ties | none | 828, 37, 276 | none | 828, 37, 276 |
+| utilization | 56.30% | 56.84% | 56.41% | 56.93% |
+| setup slack, slow, `func` | +0.108 ns | +0.093 ns | +0.132 ns | +0.026 ns |
+| hold slack, both modes | +0.080 ns | +0.059 ns | +0.063 ns | +0.057 ns |
+| hold cells | 537 (0.582%) | 675 (0.707%) | 538 (0.583%) | 0.709% |
+| workload power, clock network | 18.20, 3.60 mW | 18.29, 3.52 mW | 18.60, 3.74 mW | 18.66, 3.64 mW |
+| insertion delay, `clk`, slow | 2.108 ns | 2.149 ns | 2.191 ns | 2.231 ns |
+| skew, port skew figure, `clk`, slow | 0.810, 0.506 ns | 0.694, 0.410 ns | 0.880, 0.546 ns | 0.728, 0.423 ns |
+| clock edges at register pins, typical | 100.3 ps | 89.1 ps | 107.5 ps | 96.3 ps |
+| instances changed by the ECO | | | 0.861% | 0.708% |
+| chains 0 to 7, chain 8 | 581, 242 | 586 or 585, 247 | as frozen | as frozen |
 
-R11's hold cells include 46 buffers of the hold repair in `shift`, which
-release 2.0 did not time between the clocks. The clock tree stage's
-functional hold repair added 94 against release 2.0's 11, and the repair
-rounds the rest; why the bounded subtrees call for more hold cells was not
-read path by path. The frozen level leaves
-the ECO room on its clock edges: 100.3 ps against the 137 ps that the ECO's
-9.2% rise allows (plan section 10.2).
+R13's frozen hold cells include 24 buffers of the hold repair in `shift` at
+the clock tree stage and 23 in the repair rounds, which now time the
+test-clock window. The ECO level's setup margin is smaller than R11's
+(+0.026 against +0.132 ns); its worst path was not broken down.
 
 ## Targets and results
 
 The tables give each target of the specification against the figures of
-release run R11 at both levels; runs/runs.rst lists every run and its
+release run R13 at all three levels; runs/runs.rst lists every run and its
 commit. Setup and hold figures are those of the sign-off command.
 
 ### Frozen level `awasa_xip`
 
-| target | specification | measured (run R11) | status |
+| target | specification | measured (run R13) | status |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | 120 MHz (8.333 ns), WNS >= 0 | +0.108 ns | met |
+| core clock, slow corner, 5% OCV | 120 MHz (8.333 ns), WNS >= 0 | +0.093 ns | met |
 | PHY clock | 50 MHz | met | met |
-| hold, every corner and mode | >= 0 | +0.080 ns at the fast corner | met |
-| scan shift timing | 25 MHz, both clocks as one test clock | setup +25.098 ns, hold +0.080 ns | met |
+| hold, every corner and mode | >= 0 | +0.059 ns at the fast corner | met |
+| scan shift timing | 25 MHz, both clocks as one test clock, `phy_clk` 0 to 0.43 ns after `clk` | setup +24.97 ns, hold +0.059 ns | met |
 | hit latency | at most 5 cycles | 5 | met |
 | miss latency | at most 6 cycles after the PHY edge | 6 (only where a PHY edge meets a clk edge) | met, no margin |
 | hit throughput, both ports | at least 0.99 words per cycle | 0.9966 | met |
-| workload power | goal 18.6 mW | 18.20 mW | met |
-| clock network power | goal 4.0 mW | 3.60 mW | met |
-| utilization | 56% at RTL freeze | 55.35% placed, 56.30% routed | met |
+| workload power | goal 18.6 mW | 18.29 mW | met |
+| clock network power | goal 4.0 mW | 3.52 mW | met |
+| utilization | 56% at RTL freeze | 55.83% placed, 56.84% routed | met |
 | outline | 3:2, at most 3,580,538 um2 | 2,317.5 x 1,545 um | met |
 | pins | AHB and configuration north, PHY south | floorplan check on the final database | met |
 | routing layers | Metal1 to TopMetal1 | routing check; no shape on TopMetal2 | met |
-| static IR drop | 2% per rail | 0.078% (0.93 mV) at 18.2 mW | met |
-| hold buffers | under 8% of cell area | 537 hold cells, 0.582% of cell area | met |
+| static IR drop | 2% per rail | 0.044% (0.53 mV) at 18.3 mW | met |
+| hold buffers | under 8% of cell area | 675 hold cells, 0.707% of cell area | met |
 | antennas | clean | no fault | met |
 | slew, capacitance, fanout | Liberty and SDC | met | met |
-| clock edges | 150 ps at the typical corner | 100.3 ps | met |
-| DRC, LVS | clean, no waiver | DRC (kit deck, 2,424 s) and LVS pass | met |
-| estimate against extraction | within 0.2 ns at the slow corner | -0.336 ns at global route, -0.193 ns routed before repair: 0.143 ns | met |
-| SRAM clock advance (review finding DR10) | about 0.7 ns at the slow corner | 0.798 ns after the tree, no delay buffer | met |
-| timing models against the block | within 10 ps at the ports | within 2.19 ps at every corner in both modes (run V16, on R11's database) | met |
+| clock edges | 150 ps at the typical corner | 89.1 ps | met |
+| port skew | 0.5 ns at the port registers | 0.410 ns | met |
+| DRC, LVS | clean, no waiver | DRC (kit deck, 2,459 s) and LVS pass | met |
+| estimate against extraction (plan) | within 0.2 ns at the slow corner | -0.008 ns at global route, -0.218 ns routed before repair: 0.210 ns | missed by 10 ps; the repair rounds met setup |
+| SRAM clock advance (review finding DR10) | about 0.7 ns at the slow corner | 0.684 ns after the tree | met |
+| timing models against the block | within 10 ps at the ports | within 1.67 ps at every corner in both modes (R13's database) | met |
 
 ### ECO level `awasa_xip_eco`
 
-| target | specification | measured (run R11) | status |
+| target | specification | measured (run R13) | status |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, updated kit | WNS >= 0 | +0.132 ns | met |
-| hold, every corner and mode | >= 0 | +0.063 ns at the fast corner | met |
-| scan shift timing | 25 MHz | setup +25.099 ns, hold +0.063 ns | met |
-| workload power | goal 19.0 mW | 18.60 mW | met |
-| clock network power | goal 4.1 mW | 3.74 mW | met |
+| core clock, slow corner, 5% OCV, updated kit | WNS >= 0 | +0.026 ns | met |
+| hold, every corner and mode | >= 0 | +0.057 ns at the fast corner | met |
+| scan shift timing | 25 MHz, `phy_clk` 0 to 0.43 ns after `clk` | setup +24.76 ns, hold +0.057 ns | met |
+| workload power | goal 19.0 mW | 18.66 mW | met |
+| clock network power | goal 4.1 mW | 3.64 mW | met |
 | banned delay gates | none left | none | met |
-| instances changed | at most 6% | 0.861% (the sign-off's count of 155 added, 186 resized, 51 moved; 0.906% in the own census) | met |
-| hold buffers | under 8% of cell area | 538 hold cells, 0.583% | met |
-| utilization | 56% within 2 points | 56.41% | met |
+| instances changed | at most 6% | 0.708% (the sign-off's count of 130 added, 160 resized, 41 moved; 0.753% in the own census) | met |
+| hold buffers | under 8% of cell area | 0.709% | met |
+| utilization | 56% within 2 points | 56.93% | met |
 | macros, pins, pin order, outline, clock tree | kept | frozen check, no exception | met |
-| clock edges | 150 ps at the typical corner | 107.5 ps | met |
+| spare cells | kept for the metal-only level | 1,141 unchanged | met |
+| clock edges | 150 ps at the typical corner | 96.3 ps | met |
 | slew, capacitance, fanout | Liberty and SDC | met | met |
-| static IR drop | 2% per rail | 0.082% (0.98 mV) at 18.6 mW | met |
-| DRC, LVS | clean, no waiver | DRC (kit deck, 2,512 s) and LVS pass | met |
-| timing models against the block | within 10 ps at the ports | within 2.82 ps at every corner in both modes (run V17, on R11's database) | met |
+| static IR drop | 2% per rail | 0.048% (0.58 mV) at 18.7 mW | met |
+| DRC, LVS | clean, no waiver | DRC (kit deck, 2,228 s) and LVS pass | met |
+| timing models against the block | within 10 ps at the ports | within 1.85 ps at every corner in both modes (R13's database) | met |
 
-### Metal-only level `awasa_xip_meco` (development run D2, not signed off)
+### Metal-only level `awasa_xip_meco` (run R13, not signed off)
 
-The metal-only level has the ECO level's limits. The table gives its figures
-in run D2, whose ECO level it inherits (Status above).
+The metal-only level has the ECO level's limits.
 
-| target | specification | measured (run D2) | status |
+| target | specification | measured (run R13) | status |
 |---|---|---|---|
-| changed masks | metal and via layers only | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 | met |
-| base layers, placement, ports, pins, pin order, outline | kept | frozen check passes | met |
-| cells added, removed, resized or moved | none | none (applier's check and frozen check) | met |
-| untouched nets | wiring kept | 46,662 nets held, none changed (own wire check) | met |
-| function | the patched RTL | equivalence with its own synthesis, rtl, patched bench and gate simulation pass | met |
-| key-lock paths, slow corner | setup >= 0 | +0.340 ns | met |
-| key-lock paths, fast corner | hold >= 0 | +0.200 ns | met |
-| core clock, slow corner, updated kit | WNS >= 0 | -0.101 ns, the ECO level's AHB paths | missed |
-| workload power | goal 19.0 mW | 20.77 mW | missed |
-| clock network power | goal 4.1 mW | 5.43 mW | missed |
-| spares used | within reach of the parser | 19, at most 78 um from the decode cells | met |
-| DRC, LVS | clean, no waiver | pass (DRC 2,946 s) | met |
-| own checks | floorplan, scan shift, reset, hold cells, applier and wire-check cases | pass | met |
+| changed masks | metal and via layers only, Metal1 to Metal4 and Via1 to Via3 by the plan | Metal1 to Metal4, Via1 to Via3, and Via4 and Metal5 of one released net | missed (Via4, Metal5) |
+| base layers, placement, ports, pins, pin order, outline | kept | frozen check, those items pass | met |
+| untouched nets | wiring kept | 46,546 nets held; one released neighbour rerouted and listed | met, one net released |
+| function | the patched RTL | equivalence with its own synthesis, the patched bench and gate simulation pass | met |
+| key-lock paths, slow corner | setup >= 0 | +0.130 ns (flow's timing) | met |
+| key-lock paths, fast corner | hold >= 0 | +0.170 ns (flow's timing) | met |
+| core clock, slow corner, updated kit | WNS >= 0 | +0.028 ns; hold +0.057 ns | met |
+| spares used | within reach of the parser | 15, at most 82.1 um from the decode cells | met |
+| workload power, clock network | goals 19.0 and 4.1 mW | 18.66, 3.64 mW | met |
+| DRC, LVS | clean, no waiver | DRC (kit deck, 2,512 s) and LVS pass | met |
 
 ## Layout of the repository
 
@@ -302,8 +291,10 @@ kit in `$PDK_ROOT`.
 ## Use
 
 The test command is `make ci`. It runs the sign-off command's function checks
-(lock, design, bench, coverage, mutants), the patched testbench on the
-patched RTL, the reference model's tests, the unit tests, the flow through
+(lock, design, bench, coverage, mutants), the key lock's patched testbench
+on the patched RTL, the test `config_order` of the testbench patch
+eco/config_order_tb.patch on the RTL and its bad case on the RTL before the
+DR21 fix, the reference model's tests, the unit tests, the flow through
 global placement, the spare clusters and scan stitching, the early
 sign-off of the placed database, the floorplan check with its bad cases, the
 flow's own stop checks with their bad cases, the stage check on an empty
@@ -311,13 +302,14 @@ flow folder, and the scan shift simulation.
 
 | command | what it does |
 |---|---|
-| `make ci` | everything that runs on each landing, about 15 minutes on 4 cores (a clean clone with an empty HOME at commit 60e35a8) |
+| `make ci` | everything that runs on each landing, about 29 minutes on 4 cores shared with a flow run (a clean clone with an empty HOME at commit b75b169) |
 | `make place` | synthesis to detailed placement |
 | `make stream` | the whole flow to the routed, repaired, filled database and its GDS, about 70 minutes on 8 cores |
 | `make signoff` | all three levels: `make stream`, the feed points, the frozen level's `signoff run` and own checks, beside them the ECO rounds on `ECO_CORES`, then the ECO level's `signoff run` and own checks with the metal-only ECO built beside them, then the metal-only level's `signoff run` and own checks; for the first two levels 114 minutes on 15 cores in run R3 and 166 in R11; `RECORD=1` writes runs/signoff.csv |
 | `make signoff-frozen`, `make signoff-eco`, `make signoff-meco` | one level's sign-off and own checks |
 | `make spares` | the spare clusters after global placement, with their report in build/flow/reports/spares.rpt |
 | `make meco` | the key lock applied to the ECO level's final database (eco/key_lock.gates), the touched nets routed with every other net held, the wire check and the timing of every corner, with the record in build/flow/meco/reports/meco.rpt; `make meco-selftest` runs the bad cases of the applier and the wire check |
+| `make order-bench`, `make order-bench-selftest` | the testbench with eco/config_order_tb.patch applied, built with Verilator on the RTL and run on its test `config_order` (reads that wait across a window write and a key write), which must pass; the selftest runs it on the RTL before the DR21 fix (tests/cases/config_order_unmend.patch), where it must fail |
 | `make meco-sources`, `make meco-bench`, `make meco-synth` | the patched RTL and testbench copies, the patched testbench through the sign-off's bench check, and the patched RTL's own synthesis (the metal-only level's equivalence reference) |
 | `make views` | the hand-off views of a level (GDS, LEF, netlists, SPEF by corner, Liberty models by mode and corner, SDCs, pin order) |
 | `make views-check` | each timing model against the block's own port timing in its mode, and the bad cases (`views-check-selftest`) |
@@ -364,12 +356,6 @@ failing on an empty flow folder without writing there.
 
 ## Known weaknesses
 
-- Release 3.0 is not signed off. Run D2 missed the frozen level's power
-  goals and the ECO level's setup and clock tree items (Status above). The
-  fixes since then (flops only in the 37 control clusters, 0.25 ns of
-  post-route setup margin, subtree drivers to 100 ps) are checked by run D3
-  in this session only as far as its own timing reports; no sign-off run of
-  them has been made.
 - Spare gate outputs are open, so the base router runs Metal2 over some of
   them: on D2's ECO database 25 inverters, 16 multiplexers and 7 XORs had no
   room for a via on the output, and the patch applier skips them. The base
@@ -378,7 +364,7 @@ failing on an empty flow folder without writing there.
   out, since the repairs stand them along long wires after the spares are
   placed: two repair buffers of D2 lay 235 and 238 um from a cluster.
   Distances are straight lines between centres, not routed wire.
-- Only the clusters around control logic hold a spare flop (37 of 91), for
+- Only the clusters around control logic hold a spare flop (37 of 92 in R13), for
   power; a metal change that needs a register elsewhere must wire further.
 - The patched RTL sets the lock as the plan says, but uses a second flop to
   drop the key lock's error pulse at the `cfg_error` port, and marks a key
@@ -395,22 +381,23 @@ failing on an empty flow folder without writing there.
 - A scan shift that changes the lock (review finding DR16) is stated in the
   interface and integration notes but not tested, since the RTL bench has
   no chains.
-- The metal-only route holds every other net as special wiring, so a
-  spacing fault against a held net cannot be mended by moving that net. A
-  tapped net is routed again whole: in run D3 the lock flops' reset leaf
-  (7 loads) met a held neighbour in two Metal2 spacing faults, and the
-  route stopped, as on a scratch database (trial M4). A tie net may end
-  with no load once its spares are taken.
-- The hand-off views of the metal-only level (run D2) fail their check on
-  `cfg_error`'s earliest clock-to-output: the model is 22 to 59 ps later
-  than the block at every corner in both modes, against 10 ps. Since the
-  key lock, two flops meet at that port through a multiplexer
-  (`cfg_error_reg` and the lock-taken flop); why the model's earliest arc
-  is later than the block's was not traced. The other ports are within the
-  bound.
-- In D2's build folder an aborted command rebuilt three early stages at
-  another thread count, so the stamps there no longer chain; D2's report
-  and picture targets were not run (runs/spare_cells.rst, section 3).
+- The metal-only route holds every other net as special wiring. A held
+  net that the router meets in a violation with a changed net is released
+  and routed in a new session, at most twice and 8 nets in all; in run R13
+  one such net, `net27990`, had Via4 and Metal5 shapes, and its new route up
+  to Metal4 changed those masks (see Status). Since 16e38e4 a net with
+  wiring above Metal4 is never released, and the stage stops on the
+  violation instead; that form has not been run. A tapped net is routed
+  again whole, and a tie net may end with no load once its spares are
+  taken.
+- The timing model writer (OpenSTA's `write_timing_model`) builds one
+  clock-to-output arc per clock edge and output edge from one analysis
+  side, the latest path, so a port fed by two registers gets the later of
+  them. Since the key lock, `cfg_error` is fed by `cfg_error_reg` and the
+  lock-taken flop through a multiplexer, and on run D2's metal-only level
+  the model's earliest clock-to-output was 22 to 59 ps later than the
+  block's, against the views check's 10 ps. The chip must allow that much
+  extra hold margin at `cfg_error` on the metal-only level.
 - The clock pins of the clock gates see slower edges than the registers:
   225 ps at the typical corner on the ECO level and 213 ps on the frozen
   level (`u_miss_seq.g_fill_buffer[1].g_halfword[12].u_gate.u_cell/CLK`,
@@ -429,10 +416,33 @@ failing on an empty flow folder without writing there.
   4.27 mW on the estimate (trial K26), so the bound and the driver split
   are tuned to stay under 128 sinks; a later RTL change that adds clock
   gates could cross that step.
-- The hold repair in `shift` rests on the chip driving one test clock on
-  both clock pins, with `phy_clk` 0 to 0.43 ns after `clk` (integration
-  notes, section 3). R11's last repair round left 0.081 ns of hold from
-  `phy_clk` into `clk` and 0.490 ns the other way in the flow's own timing.
+- Hold between the clocks in `shift` rests on the chip driving one test
+  clock on both clock pins with `phy_clk` 0 to 0.43 ns after `clk`
+  (integration notes, section 3). The `shift` SDC carries that window as
+  an uncertainty between the clocks, and R13's last repair round left
+  0.089 ns of hold from `clk` into `phy_clk` at the window's late end and
+  0.082 ns from `phy_clk` into `clk` at its early end, in the flow's own
+  timing; a chip outside the window is not covered.
+- The locked base testbench bounds `cfg_ready` low after a key write at 283
+  cycles, while interface section 7.3 allows 259 plus a wait of up to 44
+  for the AES engine (303). A key write that waited more than 24 cycles
+  would fail a correct design there. No run met this, and the testbench
+  cannot be changed.
+- The test `config_order` lives in the testbench patch and runs through
+  `make order-bench`, outside the sign-off's bench, whose twelve runs are
+  taken. So the sign-off's coverage, mutants and gate simulation do not
+  see it, and the base bench never reaches the fill that keeps a previous
+  key; the RTL lines of that path are covered by `config_order` alone.
+- A fill that keeps its slot's previous key holds `cfg_ready` low until its
+  keystream is done. At the clocks of interface section 2.1 that ends
+  inside the key write's 256-cycle sweep (about 180 cycles at most, by
+  reasoning on the queue of two fills, not measured), so the stated
+  `cfg_ready` times hold there; with a much slower `phy_clk` a key write
+  would hold `cfg_ready` low longer.
+- The last repair stage routes again any net that extraction reads in
+  pieces (run R12's `spare_90_low_2`); the ECO rounds and the metal-only
+  route have no such step, so a net split that way there would show only
+  in that level's parasitics check.
 - The register subtrees' span bounds hold at the clock tree stage on the
   placement estimate. After routing, the longest leaf net reads 577 um and
   the longest middle net 897 um on the extracted wire capacitance of the
@@ -461,11 +471,12 @@ failing on an empty flow folder without writing there.
 - Own flow reports count antenna diodes as fanout, so they list a few
   nets over the Liberty fanout limit of 8; the sign-off command counts
   diodes as capacitance only, and passes them.
-- Runs R1 to R11 built the frozen stages on 8 threads, and the ECO rounds
-  of R3, R4, R9, R10 and R11 ran on 8 threads. Trial K30's clock tree on 8
-  threads equals R11's, and K32's global route on 8 threads too; R3b ran 8
-  threads on seven cores and gave R4's databases. Other thread counts for
-  the routing and repair stages were not tried.
+- Runs R1 to R13 built the frozen stages on 8 threads (R13's last stages on
+  seven cores), the ECO rounds of R3, R4, R9, R10 and R11 ran on 8 threads
+  and those of R13 on 7. Trial K30's clock tree on 8 threads equals R11's,
+  and K32's global route on 8 threads too; R3b ran 8 threads on seven cores
+  and gave R4's databases. Other thread counts for the routing and repair
+  stages were not tried, and R13's ECO level was not rebuilt on 8.
 - The clock report's power is an estimate: placement parasitics, the
   typical corner, the frozen kit's views at both levels, and the workload
   activity of a sign-off run, with each clock tree net given the activity
