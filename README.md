@@ -32,8 +32,12 @@ stage), and gates whose registers spread along the spine are cloned.
 runs/release_run.rst, section 11) at all three levels. The frozen and ECO
 levels are **signed off: SIGNOFF PASS**. The metal-only level is **not
 signed off**: its sign-off fails the frozen check on Via4 and Metal5, which
-one released neighbour's new route changed (signoff/pending).
-The last release signed off at both earlier levels is 2.1 (release run R11,
+one released neighbour's new route changed (signoff/pending). R13's
+metal-only stages ran at 0b9d31d. Later commits change the last repair
+stage's congestion report path, the metal-only route (a net with wiring
+above Metal4 is no longer released, and the stage's cores left out of its
+digest) and documents, so a rebuild at the head would stop the metal-only
+route on that fault instead. The last release signed off at both earlier levels is 2.1 (release run R11,
 commit 0a56d1a), which stays buildable with `git checkout 0a56d1a` and
 `make signoff RECORD=1` on an empty build folder.
 
