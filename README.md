@@ -427,11 +427,6 @@ failing on an empty flow folder without writing there.
   0.089 ns of hold from `clk` into `phy_clk` at the window's late end and
   0.082 ns from `phy_clk` into `clk` at its early end, in the flow's own
   timing; a chip outside the window is not covered.
-- The locked base testbench bounds `cfg_ready` low after a key write at 283
-  cycles, while interface section 7.3 allows 259 plus a wait of up to 44
-  for the AES engine (303). A key write that waited more than 24 cycles
-  would fail a correct design there. No run met this, and the testbench
-  cannot be changed.
 - The test `config_order` lives in the testbench patch and runs through
   `make order-bench`, outside the sign-off's bench, whose twelve runs are
   taken. So the sign-off's coverage, mutants and gate simulation do not
