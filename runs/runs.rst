@@ -233,6 +233,11 @@ The runs of the sign-off command's function checks are listed below.
                    mutants                          99.4% of branches; 29 of 30 and 19 of 20 mutants caught, 2
                                                     survivors argued equivalent; miss latency 6 only where a PHY
                                                     edge meets a clk edge
+   B7    cbfe562   lock, design, bench, coverage,   all pass with the locked testbench's key-write bound of
+                   mutants; metal-only level:       44 + 1 + 256 + 4 cycles; coverage 99.57% of lines, 99.46% of
+                   lock, design, bench              branches; 29 of 30 and 19 of 20 mutants caught; hit 5, miss 5
+                                                    (6 at most), 0.9966; metal-only bench pass; order-bench pass
+                                                    and its self-test fails the unmended RTL as expected
    W1    cb74e5c   workload activity                bench pass; 94.1% of clk and 70.7% of phy_clk flops behind a
                    (``make workload-report``, R4's  gate; SRAM reads 5.20 mW, an estimated 0.52 mW less when the
                    final netlist)                   second half of a hit line skips the tag and other ways

@@ -37,7 +37,14 @@ metal-only stages ran at 0b9d31d. Later commits change the last repair
 stage's congestion report path, the metal-only route (a net with wiring
 above Metal4 is no longer released, and the stage's cores left out of its
 digest) and documents, so a rebuild at the head would stop the metal-only
-route on that fault instead. The last release signed off at both earlier levels is 2.1 (release run R11,
+route on that fault instead. The testbench is the locked copy that bounds `cfg_ready` low after a key
+write at 44 + 1 + 256 + 4 cycles (interface section 7.3) and any sweep at
+310 cycles; R13 ran with the copy before it (22 + 1 + 256 + 4 and 300
+cycles), and at commit cbfe562 the function checks pass with the current
+one on the frozen level and the bench on the metal-only level (function
+run B7, runs/runs.rst). No test is built to make a key write wait the full
+44 cycles for the AES engine, and how long the bench's key writes waited
+was not measured. The last release signed off at both earlier levels is 2.1 (release run R11,
 commit 0a56d1a), which stays buildable with `git checkout 0a56d1a` and
 `make signoff RECORD=1` on an empty build folder.
 
