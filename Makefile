@@ -185,7 +185,7 @@ GRT_DB := $(FLOW_DIR)/grt/awasa_xip_grt.odb
 grt: cts
 	$(RUN_STAGE) grt --dir $(FLOW_DIR)/grt --outputs $(GRT_DB) $(TOOLS) \
 	    --inputs $(CTS_DB) $(COMMON) $(CONSTRAINTS) $(KIT_VIEWS) \
-	             flow/settings/place.tcl flow/settings/route.tcl flow/scripts/global_route.tcl \
+	             flow/settings/place.tcl flow/settings/route.tcl flow/scripts/global_route.tcl flow/scripts/macro_diodes.tcl \
 	    -- $(OPENROAD) flow/scripts/global_route.tcl
 
 # ----------------------------------------------------------------------------
@@ -269,7 +269,8 @@ drt: grt
 REPAIR_ROUNDS := 1 2 3
 REPAIR_DB     := $(FLOW_DIR)/repair/awasa_xip_repair.odb
 REPAIR_INPUTS := $(COMMON) $(CONSTRAINTS) $(KIT_VIEWS) flow/settings/place.tcl flow/settings/route.tcl \
-                 flow/scripts/reroute.tcl flow/scripts/extract.tcl constraints/awasa_xip_shift.sdc flow/scripts/shift_hold.tcl
+                 flow/scripts/reroute.tcl flow/scripts/extract.tcl constraints/awasa_xip_shift.sdc flow/scripts/shift_hold.tcl \
+                 flow/scripts/macro_diodes.tcl
 
 # Each round reads the previous round's database, the first the routed one.
 round_db = $(if $(filter 0,$(1)),$(DRT_DB),$(FLOW_DIR)/repair/awasa_xip_round$(1).odb)
@@ -300,7 +301,7 @@ FINAL_VIEWS := $(addprefix $(FINAL_DIR)/awasa_xip., odb def v)
 finish: repair_antennas
 	$(RUN_STAGE) finish --dir $(FINAL_DIR) --outputs $(FINAL_VIEWS) $(TOOLS) \
 	    --inputs $(REPAIR_DB) $(COMMON) $(CONSTRAINTS) $(KIT_VIEWS) \
-	             flow/settings/route.tcl flow/scripts/finish.tcl \
+	             flow/settings/route.tcl flow/scripts/finish.tcl flow/scripts/macro_diodes.tcl \
 	    -- $(OPENROAD) flow/scripts/finish.tcl
 
 # ----------------------------------------------------------------------------
@@ -458,13 +459,20 @@ ECO_THREADS ?= 8
 # stages again.
 # Each sign-off is followed by its own checks, whatever its verdict, and any
 # failure fails the target.
+ANTENNA_ECO_CORES ?= 13
 LATER_LEVELS := CORES=$(ECO_CORES) THREADS=$(ECO_THREADS) FROZEN_STAGE= MECO_START_STAGE=
 
+# The strict antenna check of each level's GDS runs beside the sign-offs,
+# on a core of its own, and its verdict is read at the end.
 signoff: stream power-sources
-	@status=0; mkdir -p $(FLOW_DIR)/eco $(FLOW_DIR)/meco; \
+	@status=0; mkdir -p $(FLOW_DIR)/eco $(FLOW_DIR)/meco $(CHECKS_DIR); \
+	$(MAKE) --no-print-directory check-antenna-strict > $(CHECKS_DIR)/antenna_strict.log 2>&1 & antenna=$$!; \
+	antenna_eco=; \
 	$(MAKE) --no-print-directory eco-stream $(LATER_LEVELS) > $(FLOW_DIR)/eco/eco_stream.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory signoff-frozen || status=1; \
 	if wait $$eco; then \
+	    $(MAKE) --no-print-directory check-antenna-strict-eco ANTENNA_CORES=$(ANTENNA_ECO_CORES) \
+	        > $(CHECKS_DIR)/antenna_strict_eco.log 2>&1 & antenna_eco=$$!; \
 	    $(MAKE) --no-print-directory meco-stream meco-synth $(LATER_LEVELS) > $(FLOW_DIR)/meco/meco_stream.log 2>&1 & meco=$$!; \
 	    $(MAKE) --no-print-directory signoff-eco $(LATER_LEVELS) || status=1; \
 	    if wait $$meco; then \
@@ -477,6 +485,13 @@ signoff: stream power-sources
 	    tail -n 40 $(FLOW_DIR)/eco/eco_stream.log; \
 	    echo "ECO level: the rounds failed, so its sign-off and the metal-only ECO level did not run"; status=1; \
 	fi; \
+	for level in frozen eco; do \
+	    if [ $$level = frozen ]; then job=$$antenna; log=$(CHECKS_DIR)/antenna_strict.log; \
+	    else job=$$antenna_eco; log=$(CHECKS_DIR)/antenna_strict_eco.log; fi; \
+	    if [ -z "$$job" ]; then echo "own check check-antenna-strict ($$level level): did not run"; status=1; continue; fi; \
+	    if wait $$job; then tail -n 1 $$log; \
+	    else tail -n 45 $$log; echo "own check check-antenna-strict ($$level level): FAIL"; status=1; fi; \
+	done; \
 	exit $$status
 
 # The frozen level alone
@@ -566,3 +581,4 @@ include mk/meco.mk
 include mk/workload.mk
 include mk/meco_bench.mk
 include mk/order_bench.mk
+include mk/antenna.mk

@@ -28,5 +28,5 @@ ci-early: ci-flow
 
 # Everything that runs on each landing
 ci: ci-function meco-bench order-bench order-bench-selftest test-model test-units ci-flow ci-early check-floorplan \
-    check-floorplan-selftest check-flow-selftest check-scan stage-check-selftest
+    check-floorplan-selftest check-flow-selftest check-scan stage-check-selftest check-antenna-strict-selftest
 	@echo "CI: every stage passed"

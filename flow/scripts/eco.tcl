@@ -6,6 +6,7 @@
 source flow/scripts/eco_lib.tcl
 source flow/settings/route.tcl
 source flow/scripts/shift_hold.tcl
+source flow/scripts/macro_diodes.tcl
 
 set stage_dir $round_dir/repair
 file mkdir $stage_dir $eco_report_dir
@@ -109,6 +110,10 @@ dict for {name record} $frozen_cells {
 }
 lappend summary spare_cells_restored $spares_restored
 
+# A buffer that a repair put at an SRAM pin, or between an SRAM output and
+# its load, gets its diode (flow/scripts/macro_diodes.tcl).
+lappend summary macro_diodes_added [place_macro_diodes all]
+
 # ----------------------------------------------------------------------------
 # Legalization and routes
 # ----------------------------------------------------------------------------
@@ -119,6 +124,7 @@ detailed_placement
 foreach {inst status} $locked {
     $inst setPlacementStatus $status
 }
+release_macro_diodes
 check_placement -verbose
 global_connect
 

@@ -5,6 +5,7 @@
 
 source flow/scripts/eco_lib.tcl
 source flow/settings/route.tcl
+source flow/scripts/macro_diodes.tcl
 
 set stage_dir $round_dir/final
 file mkdir $stage_dir $eco_report_dir
@@ -31,6 +32,7 @@ foreach inst [$block getInsts] {
 check_macros
 check_supplies 1
 set antenna_violations [check_antennas -report_file $eco_report_dir/eco_final_antennas.rpt]
+set macro_diodes [require_macro_diodes]
 
 # ----------------------------------------------------------------------------
 # Final views
@@ -47,4 +49,4 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isFiller]} { incr fill_count }
 }
 write_summary $eco_report_dir/eco_finish.rpt [concat [design_summary] \
-    [list fill_cells $fill_count antenna_violations $antenna_violations]]
+    $macro_diodes [list fill_cells $fill_count antenna_violations $antenna_violations]]

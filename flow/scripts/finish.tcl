@@ -5,6 +5,7 @@
 
 source flow/scripts/lib.tcl
 source flow/settings/route.tcl
+source flow/scripts/macro_diodes.tcl
 
 set stage_dir $flow_dir/final
 file mkdir $stage_dir $report_dir
@@ -36,6 +37,7 @@ foreach inst [$block getInsts] {
 check_macros
 check_supplies 1
 set antenna_violations [check_antennas -report_file $report_dir/final_antennas.rpt]
+set macro_diodes [require_macro_diodes]
 
 # Signal wires stay at TopMetal1 and below
 set top_level [[[ord::get_db_tech] findLayer TopMetal1] getRoutingLevel]
@@ -93,5 +95,5 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isFiller]} { incr fill_count }
 }
 write_summary $report_dir/final.rpt [concat [design_summary] [timing_summary] \
-    [list fill_cells $fill_count antenna_violations $antenna_violations \
+    $macro_diodes [list fill_cells $fill_count antenna_violations $antenna_violations \
     electrical_violations $electrical_violations]]

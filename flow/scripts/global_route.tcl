@@ -6,6 +6,7 @@
 source flow/scripts/lib.tcl
 source flow/settings/place.tcl
 source flow/settings/route.tcl
+source flow/scripts/macro_diodes.tcl
 
 set stage_dir $flow_dir/grt
 file mkdir $stage_dir $report_dir
@@ -46,6 +47,18 @@ if {$macro_obstructions != 9} {
 set_global_route_adjustments
 
 # ----------------------------------------------------------------------------
+# SRAM pin diodes
+# ----------------------------------------------------------------------------
+# Before the first route, so that every repair below sees their load
+# (flow/scripts/macro_diodes.tcl).
+set macro_diodes_added [place_macro_diodes cells]
+global_connect
+detailed_placement
+release_macro_diodes
+check_placement -verbose
+check_macro_diodes
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 # Without -allow_congestion the router stops the stage on overflow. The
@@ -80,14 +93,20 @@ foreach {key value} [timing_summary] {
 if {$grt_repair_timing} {
     repair_design
     global_route -start_incremental
+    incr macro_diodes_added [place_macro_diodes cells]
+    global_connect
     detailed_placement
+    release_macro_diodes
     route_and_check -end_incremental -congestion_report_file $report_dir/grt_congestion_design.rpt
 
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $grt_setup_margin
     repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $grt_setup_margin
     global_route -start_incremental
+    incr macro_diodes_added [place_macro_diodes cells]
+    global_connect
     detailed_placement
+    release_macro_diodes
     route_and_check -end_incremental -congestion_report_file $report_dir/grt_congestion_timing.rpt
 }
 
@@ -105,7 +124,10 @@ foreach round {1 2} {
     estimate_parasitics -global_routing
     repair_design -slew_margin $grt_slew_margin
     global_route -start_incremental
+    incr macro_diodes_added [place_macro_diodes cells]
+    global_connect
     detailed_placement
+    release_macro_diodes
     route_and_check -end_incremental -congestion_report_file $report_dir/grt_congestion_antennas.rpt
 }
 
@@ -130,7 +152,10 @@ foreach line [split [read $handle] \n] {
     }
 }
 close $handle
+incr macro_diodes_added [place_macro_diodes cells]
+global_connect
 detailed_placement
+release_macro_diodes
 route_and_check -end_incremental -congestion_report_file $report_dir/grt_congestion_antennas.rpt
 puts "buffers sized up for slew: $upsized"
 global_connect
@@ -144,6 +169,7 @@ estimate_parasitics -global_routing
 check_macros
 check_supplies 1
 check_constraints
+set summary [concat $summary [list macro_diodes_added $macro_diodes_added] [require_macro_diodes]]
 write_db $stage_dir/${design_top}_grt.odb
 
 # ----------------------------------------------------------------------------

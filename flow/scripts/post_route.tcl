@@ -8,6 +8,7 @@ source flow/settings/place.tcl
 source flow/settings/route.tcl
 source flow/scripts/reroute.tcl
 source flow/scripts/shift_hold.tcl
+source flow/scripts/macro_diodes.tcl
 
 set stage_dir $flow_dir/repair
 file mkdir $stage_dir $report_dir
@@ -82,7 +83,10 @@ set setup_moves [expr {$round == 1 ? {} : {-skip_buffering}}]
 repair_timing -setup -setup_margin $post_setup_margin {*}$setup_moves
 repair_timing -hold -hold_margin $post_hold_margin -setup_margin $post_setup_margin
 lappend summary shift_hold_buffers [repair_shift_hold $post_hold_margin $post_setup_margin]
+lappend summary macro_diodes_added [place_macro_diodes all]
+global_connect
 legalize_changed
+release_macro_diodes
 lassign [route_changed $before] cells_changed nets_rerouted
 lappend summary repaired 1 buffers_sized $sized pin_buffers $pin_buffers driver_buffers $driver_buffers \
     cells_changed $cells_changed nets_rerouted $nets_rerouted global_overflow $::route_overflow
@@ -93,7 +97,7 @@ lappend summary repaired 1 buffers_sized $sized pin_buffers $pin_buffers driver_
 set handle [open $report_dir/repair_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
-lappend summary router_violations $violations
+lappend summary router_violations $violations {*}[require_macro_diodes]
 write_summary $report_dir/repair_round$round.rpt $summary
 if {$violations} {
     error "the router left $violations DRC violations in round $round, see $report_dir/repair_drc.rpt"

@@ -7,6 +7,7 @@ source flow/scripts/lib.tcl
 source flow/settings/place.tcl
 source flow/settings/route.tcl
 source flow/scripts/reroute.tcl
+source flow/scripts/macro_diodes.tcl
 
 set stage_dir $flow_dir/repair
 file mkdir $stage_dir $report_dir
@@ -29,17 +30,21 @@ set summary {}
 # ----------------------------------------------------------------------------
 set rounds 0
 set pin_buffers 0
+set macro_diodes_added 0
 while {[check_antennas -report_file $report_dir/repair_antennas.rpt] && $rounds < $post_antenna_rounds} {
     set before [snapshot]
     incr pin_buffers [buffer_macro_antenna_pins $report_dir/repair_antennas.rpt]
+    incr macro_diodes_added [place_macro_diodes all]
     repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
     global_connect
     legalize_changed
+    release_macro_diodes
     route_changed $before
     incr rounds
 }
 set antenna_violations [check_antennas -report_file $report_dir/repair_antennas.rpt]
-lappend summary antenna_rounds $rounds antenna_pin_buffers $pin_buffers antenna_violations $antenna_violations
+lappend summary antenna_rounds $rounds antenna_pin_buffers $pin_buffers antenna_violations $antenna_violations \
+    macro_diodes_added $macro_diodes_added {*}[require_macro_diodes]
 
 # ----------------------------------------------------------------------------
 # Checks and checkpoint
