@@ -32,11 +32,12 @@ define antenna_deck
 	done
 endef
 
-# $(1) GDS, $(2) top cell, $(3) report database, $(4) log
+# $(1) GDS, $(2) top cell, $(3) report database, $(4) log. The deck reads a
+# relative report path from the GDS's folder, so both paths are absolute.
 define antenna_run
 	rm -f $(3)
-	taskset -c $(ANTENNA_CORES) klayout -b -r $(ANTENNA_DECK) -rd input=$(1) -rd topcell=$(2) \
-	    -rd report=$(3) -rd threads=1 > $(4) 2>&1 \
+	taskset -c $(ANTENNA_CORES) klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $(1)) -rd topcell=$(2) \
+	    -rd report=$(abspath $(3)) -rd threads=1 > $(4) 2>&1 \
 	    || { tail -n 20 $(4); echo "FAIL: the strict antenna deck stopped on $(1)"; exit 1; }
 endef
 
