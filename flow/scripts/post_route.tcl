@@ -85,7 +85,7 @@ repair_timing -hold -hold_margin $post_hold_margin -setup_margin $post_setup_mar
 lappend summary shift_hold_buffers [repair_shift_hold $post_hold_margin $post_setup_margin]
 lappend summary macro_diodes_added [place_macro_diodes all]
 global_connect
-legalize_changed
+legalize_changed $before
 release_macro_diodes
 lassign [route_changed $before] cells_changed nets_rerouted
 lappend summary repaired 1 buffers_sized $sized pin_buffers $pin_buffers driver_buffers $driver_buffers \

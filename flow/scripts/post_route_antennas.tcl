@@ -37,7 +37,7 @@ while {[check_antennas -report_file $report_dir/repair_antennas.rpt] && $rounds 
     incr macro_diodes_added [place_macro_diodes all]
     repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
     global_connect
-    legalize_changed
+    legalize_changed $before
     release_macro_diodes
     route_changed $before
     incr rounds

@@ -54,8 +54,22 @@ proc destroy_changed_wires {before} {
 }
 
 # Locked neighbours break the padding check of legalization, so every cell
-# may move, and each one that does has its nets routed again.
-proc legalize_changed {} {
+# may move, and each one that does has its nets routed again. The SRAM pin
+# diodes that stood before the edit (flow/scripts/macro_diodes.tcl) are
+# the exception: they are held FIRM while the legalizer runs, since it
+# pushed 38 of them up to 32 um from their pins for new repair buffers
+# otherwise, and the caller releases them afterwards.
+proc legalize_changed {before} {
+    set cells [lindex $before 1]
+    set held 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $::macro_diode_prefix* [$inst getName]] || ![dict exists $cells [$inst getName]]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            incr held
+        }
+    }
+    puts "macro pin diodes held in legalization: $held"
     detailed_placement
     check_placement -verbose
 }
