@@ -82,3 +82,7 @@ set eco_macro_load_guard  {slow 0.0608}
 # corner is over 85% of its 0.3 pF limit becomes a sg13g2_buf_2, since the
 # last round's reroute can add to it unseen (run D3: 306.7 fF at sign-off).
 set eco_buffer_load_guard {slow sg13g2_buf_1 0.255 sg13g2_buf_2}
+
+# The ECO's legalization sets no cell padding, so a new SRAM pin diode
+# (flow/scripts/macro_diodes.tcl) takes a free site on that rule too.
+set cell_padding          0
