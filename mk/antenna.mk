@@ -78,3 +78,22 @@ check-antenna-strict-selftest:
 	@grep -qF "FAIL: no report" $(ANTENNA_CASE_DIR)/missing.rpt \
 	    || { echo "antenna_strict_missing: stopped without 'FAIL: no report'"; exit 1; }
 	@echo "antenna_strict_missing: failed as expected"
+
+# ----------------------------------------------------------------------------
+# Picture of an SRAM pin and its diode
+# ----------------------------------------------------------------------------
+# The streamed GDS round one SRAM pin, by default the tag macro's A_ADDR[5],
+# whose net broke the strict rule before the pin diodes.
+PIN_PICTURE_INST   ?= u_lookup.u_tag.u_macro
+PIN_PICTURE_PIN    ?= A_ADDR[5]
+PIN_PICTURE_LEF    ?= $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+PIN_PICTURE        := $(FLOW_DIR)/reports/awasa_xip_pin_diodes.png
+README_PIN_PICTURE := doc/images/awasa_xip_pin_diodes.png
+
+.PHONY: pin-picture
+pin-picture:
+	$(call check_built,$(FINAL_GDS))
+	taskset -c $(CORES) $(STREAM_PYTHON) flow/scripts/pin_picture.py --def $(FINAL_DIR)/awasa_xip.def \
+	    --lef $(PIN_PICTURE_LEF) --inst $(PIN_PICTURE_INST) --pin '$(PIN_PICTURE_PIN)' \
+	    --gds $(FINAL_GDS) --lyp $(PLATFORM_DIR)/sg13g2.lyp --png $(PIN_PICTURE)
+	convert $(PIN_PICTURE) -colors 64 PNG8:$(README_PIN_PICTURE)
