@@ -289,7 +289,7 @@ repair: repair_3
 
 repair_antennas: repair
 	$(RUN_STAGE) repair_antennas --dir $(FLOW_DIR)/repair --outputs $(REPAIR_DB) $(TOOLS) \
-	    --inputs $(call round_db,3) $(REPAIR_INPUTS) flow/scripts/post_route_antennas.tcl \
+	    --inputs $(call round_db,3) $(REPAIR_INPUTS) flow/scripts/post_route_antennas.tcl flow/scripts/gate_diodes.tcl \
 	    -- $(OPENROAD) flow/scripts/post_route_antennas.tcl
 
 # ----------------------------------------------------------------------------

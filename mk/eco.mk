@@ -65,7 +65,7 @@ eco-kit-test: eco-kit
 # stage before it.
 ECO_INPUTS    := $(ECO_KIT_MANIFEST) $(COMMON) flow/scripts/eco_lib.tcl flow/settings/eco.tcl \
                  constraints/awasa_xip_func.sdc constraints/awasa_xip_shift.sdc /opt/signoff/sdc.tcl \
-                 flow/scripts/shift_hold.tcl flow/scripts/macro_diodes.tcl
+                 flow/scripts/shift_hold.tcl flow/scripts/macro_diodes.tcl flow/scripts/gate_diodes.tcl
 ECO_CORNERS   := slow typ fast
 ECO_FINAL_DIR := $(ECO_DIR)/final
 ECO_FINAL_DB  := $(ECO_FINAL_DIR)/awasa_xip.odb

@@ -7,6 +7,7 @@ source flow/scripts/eco_lib.tcl
 source flow/settings/route.tcl
 source flow/scripts/shift_hold.tcl
 source flow/scripts/macro_diodes.tcl
+source flow/scripts/gate_diodes.tcl
 
 set stage_dir $round_dir/repair
 file mkdir $stage_dir $eco_report_dir
@@ -112,7 +113,7 @@ lappend summary spare_cells_restored $spares_restored
 
 # A buffer that a repair put at an SRAM pin, or between an SRAM output and
 # its load, gets its diode (flow/scripts/macro_diodes.tcl).
-lappend summary macro_diodes_added [place_macro_diodes all]
+lappend summary macro_diodes_added [place_macro_diodes all] gate_diodes_held [hold_gate_diodes [lindex $before 0]]
 
 # ----------------------------------------------------------------------------
 # Legalization and routes

@@ -8,6 +8,7 @@ source flow/settings/place.tcl
 source flow/settings/route.tcl
 source flow/scripts/reroute.tcl
 source flow/scripts/macro_diodes.tcl
+source flow/scripts/gate_diodes.tcl
 
 set stage_dir $flow_dir/repair
 file mkdir $stage_dir $report_dir
@@ -26,15 +27,59 @@ set block [ord::get_db_block]
 set summary {}
 
 # ----------------------------------------------------------------------------
+# SRAM output load guard
+# ----------------------------------------------------------------------------
+# The sign-off counts an SRAM output pin's own capacitance in its load, and
+# the timer's capacitance check leaves it out, so a pin can pass the repair
+# rounds within a femtofarad of the 64 fF limit and fail the sign-off. Each
+# SRAM output whose extracted load at the slow corner, pin included, is over
+# the guard gets a buffer at the pin that drives all its loads, as on the
+# ECO level, and the buffer's input its diode.
+set macro_output_load_limit 0.064
+set macro_output_load_guard 0.0608
+
+proc macro_output_loads {} {
+    set scene [sta::find_scene slow]
+    set loads {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} continue
+        lappend loads [list [expr {[$net pin_capacitance $scene max] + [$net wire_capacitance $scene max]}] $pin]
+    }
+    return [lsort -real -decreasing -index 0 $loads]
+}
+
+extract_routed_parasitics $stage_dir/${design_top}_round$post_repair_rounds.odb $stage_dir/${design_top}_guard.spef 0
+set before [snapshot]
+set guarded 0
+foreach entry [macro_output_loads] {
+    lassign $entry load pin
+    if {$load <= $macro_output_load_guard * 1e-12} break
+    puts [format "SRAM output load guard: %s %.2f fF, buffered" [get_full_name $pin] [expr {$load * 1e15}]]
+    buffer_macro_pin $pin load_guard_pin
+    incr guarded
+}
+set macro_diodes_added 0
+if {$guarded} {
+    incr macro_diodes_added [place_macro_diodes all]
+    hold_gate_diodes [lindex $before 1]
+    global_connect
+    legalize_changed $before
+    release_macro_diodes
+    route_changed $before
+}
+lappend summary macro_output_load_buffers $guarded
+
+# ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 set rounds 0
 set pin_buffers 0
-set macro_diodes_added 0
 while {[check_antennas -report_file $report_dir/repair_antennas.rpt] && $rounds < $post_antenna_rounds} {
     set before [snapshot]
     incr pin_buffers [buffer_macro_antenna_pins $report_dir/repair_antennas.rpt]
     incr macro_diodes_added [place_macro_diodes all]
+    hold_gate_diodes [lindex $before 1]
     repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
     global_connect
     legalize_changed $before
@@ -113,6 +158,14 @@ if {[llength $open_nets]} {
     error "extraction reads [llength $open_nets] nets in pieces after $open_rounds new routes: [join $open_nets { }]"
 }
 lappend summary open_nets_rerouted [llength $reopened] open_route_rounds $open_rounds
+
+# SRAM outputs against their limit, pin included, on the final extraction
+lassign [lindex [macro_output_loads] 0] worst_load worst_pin
+lappend summary macro_output_worst_load_ff [format %.2f [expr {$worst_load * 1e15}]]
+if {$worst_load > $macro_output_load_limit * 1e-12} {
+    error [format "SRAM output %s has %.2f fF at the slow corner, pin included, against %.0f fF" \
+        [get_full_name $worst_pin] [expr {$worst_load * 1e15}] [expr {$macro_output_load_limit * 1e3}]]
+}
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $report_dir/repair_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $report_dir/repair_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/repair_electrical.rpt
