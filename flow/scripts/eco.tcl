@@ -126,6 +126,27 @@ foreach {inst status} $locked {
     $inst setPlacementStatus $status
 }
 release_macro_diodes
+
+# A repair buffer that the legalizer moved can end beyond reach of the idle
+# diode that it was given before. Such a pin gets a new diode in a free
+# site; one with no free site is legalized with every other cell held.
+set placed [lindex [eco_snapshot] 0]
+set late_diodes [place_macro_diodes all]
+if {$late_diodes} {
+    hold_gate_diodes $placed
+    set held {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $placed [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    release_macro_diodes
+}
+lappend summary late_macro_diodes $late_diodes
 check_placement -verbose
 global_connect
 
