@@ -370,11 +370,11 @@ the chip must still check:
   high during shift.
 - The miss latency of 6 cycles is met with no margin where a PHY edge meets
   a core edge.
-- A stricter copy of the kit's antenna deck, which counts a diode only from
-  the layer where it joins the gate, flags gates inside three SRAM macros
-  of the frozen level (one of the ECO level) at cumulative ratios of 200.24
-  to 200.76 against 200, on nets without a diode, in release runs R3 and
-  R4; the kit's own deck and the sign-off command pass them (run record of
-  the release runs, section 7). It was not run on the GDS of release 2.0 or
-  2.1. A
-  chip that runs such a deck on its own GDS may see such gates.
+- Every SRAM input pin and every gate that an SRAM output drives has an
+  antenna diode beside it. A stricter copy of the kit's antenna deck, which
+  counts a diode or a driver only from the layer where it joins the gate
+  (``make check-antenna-strict``), finds no gate over the limit on the GDS
+  of either base level in run R14, SRAM wires and gates included. The
+  kit's own deck and the sign-off command pass both levels too. A chip that
+  routes its own wire into a block pin still owns that wire's antenna
+  ratio (see above).

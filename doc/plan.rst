@@ -310,6 +310,17 @@ the tag compare lie at the spine's south mouth. The PHY-domain logic lies in
 the south band west of the tag macro, below the PHY pins, and the 60 um under
 the tag macro is kept for routing.
 
+Every SRAM input pin has an antenna diode (``sg13g2_antennanp``) in the rows
+just off its pin edge, held in the nearest free site while the other cells
+are legalized round it, and every standard-cell input that an SRAM output
+drives has one beside it. They are placed before the first global route, so
+that no gate behind an SRAM pin depends on the route that reaches it: the
+SRAM abstracts give the gate area behind a pin but not the macro's own wire
+to it, nor where the macro's output drivers join their pins, so
+``check_antennas`` cannot judge those nets. Every later edit that moves an
+SRAM pin or an SRAM's load to a new net gives it a diode again, and the
+stages stop on a pin with no diode within 20 um of it.
+
 9 Power grid
 ============
 

@@ -208,6 +208,11 @@ Areas are standard-cell areas without macros (1,294,000 um2).
                    sign-off                                                                                 +0.026 ns, 0.708% changed); metal-only
                                                                                                             level failed the frozen check on Via4
                                                                                                             and Metal5 of a released neighbour
+   R14   d39390d   GDS, frozen and    +0.272     0.000      +0.070     0         0      712,167     57.3%   SRAM pin diodes (3,123) from an empty
+                   ECO sign-off       (extr.)    (extr.)    (extr.)                                         folder; started at 48380c7, stopped and
+                                                                                                            went on at 0b26b48 and d39390d, ECO
+                                                                                                            rounds at 3830c0a; strict antenna check
+                                                                                                            clean (release run record, section 12)
    ====  ========  =================  =========  =========  =========  ========  =====  ==========  ======  =========================================
 
 2 Function runs

@@ -1,11 +1,12 @@
 # ============================================================================
 # meco_spares_taken.tcl
-# Bad spare case: all but five spare NAND gates already in use
+# Bad spare case: all but four spare NAND gates already in use, one fewer
+# than the patch's five
 # ============================================================================
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
-set left 5
+set left 4
 foreach inst [$block getInsts] {
     if {![regexp {^spare_\d+_nand2_\d+$} [$inst getName]]} continue
     if {$left > 0} {

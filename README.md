@@ -10,8 +10,8 @@ commands arrive as packets on a 32-bit configuration stream.
 
 ![Routed design](doc/images/awasa_xip_final.png)
 
-The picture shows the streamed GDS of the frozen level from release run R13
-(commit 0387571): eight data macros in two columns, the tag macro at the
+The picture shows the streamed GDS of the frozen level from run R14
+(commit d39390d): eight data macros in two columns, the tag macro at the
 south end of the spine, the logic in the spine and the north band below the
 AHB and configuration pins, and the TopMetal1 and Metal5 supply stripes over
 everything.
@@ -28,25 +28,37 @@ stand-ins (plan section 10). Since release 2.1 no leaf spans more than
 400 um and no middle net more than 600 um (half perimeter at the clock tree
 stage), and gates whose registers spread along the spine are cloned.
 
-**Status.** Release 3.0 was built in release run R13 (commit 0387571,
-runs/release_run.rst, section 11) at all three levels. The frozen and ECO
-levels are **signed off: SIGNOFF PASS**. The metal-only level is **not
-signed off**: its sign-off fails the frozen check on Via4 and Metal5, which
-one released neighbour's new route changed (signoff/pending). R13's
-metal-only stages ran at 0b9d31d. Later commits change the last repair
-stage's congestion report path, the metal-only route (a net with wiring
-above Metal4 is no longer released, and the stage's cores left out of its
-digest) and documents, so a rebuild at the head would stop the metal-only
-route on that fault instead. The testbench is the locked copy that bounds `cfg_ready` low after a key
+**Status.** Every SRAM input pin and every standard-cell input that an
+SRAM output drives has an antenna diode beside it, placed before the first
+global route (plan section 8). The layouts of release run R13 lacked them,
+and their GDS broke the antenna rule on the net of the tag macro's
+`A_ADDR[5]`: 258 on Metal2 against 200, counted with the SRAM's own wire
+and gate, which the abstract lacks, so `check_antennas` and the sign-off
+passed it. Release 3.0 was built again with the diodes in run R14
+(runs/release_run.rst, section 12): the frozen level from an empty build
+folder, its last stages at commit d39390d, and the ECO level's rounds at
+3830c0a. The frozen and ECO levels are **signed off: SIGNOFF PASS**, each with its own checks passing. The strict antenna check
+(`make check-antenna-strict`, the kit's antenna deck counting a diode or a
+driver only from the layer that joins it to the gate) finds no gate over
+the limit on the GDS of either level. The metal-only level is **not signed off: SIGNOFF OPEN**, its one
+failing check listed in signoff/pending: its route routes a tapped net
+again whole, and the new route of `net10683` up to Metal4 removed that
+net's Via4 and Metal5 shapes, so the frozen check fails on those two
+layers. The testbench is the locked copy that bounds `cfg_ready` low after a key
 write at 44 + 1 + 256 + 4 cycles (interface section 7.3) and any sweep at
-310 cycles; R13 ran with the copy before it (22 + 1 + 256 + 4 and 300
-cycles), and at commit cbfe562 the function checks pass with the current
-one on the frozen level and the bench on the metal-only level (function
-run B7, runs/runs.rst). No test is built to make a key write wait the full
-44 cycles for the AES engine, and how long the bench's key writes waited
-was not measured. The last release signed off at both earlier levels is 2.1 (release run R11,
-commit 0a56d1a), which stays buildable with `git checkout 0a56d1a` and
-`make signoff RECORD=1` on an empty build folder.
+310 cycles, with which R14's sign-offs ran. No test is built to make a key
+write wait the full 44 cycles for the AES engine, and how long the bench's
+key writes waited was not measured. Release 2.1 (release run R11, commit
+0a56d1a), signed off at both of its levels, stays buildable with `git
+checkout 0a56d1a` and `make signoff RECORD=1` on an empty build folder.
+
+![SRAM pin diodes](doc/images/awasa_xip_pin_diodes.png)
+
+The picture above (`make pin-picture`, run R14's frozen GDS) shows 30 by
+20 um at the tag macro's pin edge round `A_ADDR[5]`: the macro at the
+bottom, its Metal2 pins running up through the 4 um halo, and the diodes
+in the first two rows above the halo, with the Metal2 wires from the pins
+up to them (Activ, Metal1, Via1 and Metal2 shown).
 
 Release 3.0 opens a new base revision with spare cells, takes a key lock on
 the configuration stream (interface section 7.4) as a third, metal-only
@@ -69,11 +81,74 @@ and the sign-off meet hold between the domains at both ends of it.
 
 | level | start | kit | change |
 |---|---|---|---|
-| `awasa_xip` | RTL | installed | 92 spare clusters placed after global placement (run R13), 37 of them with a spare flop |
+| `awasa_xip` | RTL | installed | 92 spare clusters placed after global placement (runs R13 and R14), 37 of them with a spare flop |
 | `awasa_xip_eco` | `awasa_xip` final database | updated | kit-update repairs, no spare touched |
 | `awasa_xip_meco` | `awasa_xip_eco` final database | updated | key lock on 15 spare cells, metal and via layers only |
 
-### Release 3.0 (run R13)
+### Release 3.0 with the SRAM pin diodes (run R14)
+
+R14 built the stages up to the clock tree at 48380c7 from an empty build
+folder, with the same placement as R13 (55.83% utilization), and the later
+stages at the commits that mended what its first attempts met
+(runs/release_run.rst, section 12). The diodes: 3,123 in the frozen
+layout for 3,130 pins, the farthest 19.9 um from its pin, and 108 more of
+the antenna repair.
+
+- Frozen level `awasa_xip`: **SIGNOFF PASS** (30 passed; frozen, levels,
+  faults and record not applicable, the record written). Setup +0.272 ns
+  at the slow corner in `func`, +24.97 ns in `shift`, hold +0.070 ns at
+  the fast corner in both modes. Workload power 18.29 mW (goal 18.6 mW),
+  3.52 mW of it in the clock network (goal 4.0 mW). Port skew 0.436 ns
+  against 0.5 ns, clock-pin slew 92.6 ps at the typical corner, static
+  drop 0.048% (0.58 mV). DRC (2,644 s) and LVS pass. The own checks pass,
+  each with its bad cases: floorplan (57.33%, 92 spare clusters, farthest
+  logic 162.1 um from a cluster against 180 um), scan shift of chains of
+  586 or 585 flops and 247, 678 hold cells (0.693% of the cell area), the
+  four-state reset run (88 output bits) and the strict antenna check (31
+  rules, no gate over the limit). The last repair stage buffered five SRAM
+  outputs whose load, pin included, was over 60.8 fF, since the sign-off
+  counts the driver pin and the flow's timer does not; the worst SRAM
+  output is left at 60.47 fF against 64 fF. The hand-off views were written and checked on R14's database: every model lies within 1.77 ps of the block at every corner in both modes, and the eight bad cases fail as expected.
+- ECO level `awasa_xip_eco` (the late kit update): **SIGNOFF PASS** (31
+  passed; levels, faults and record not applicable, the record written),
+  the frozen check among them with no exception. The first ECO round
+  started at -0.109 ns at the slow corner on the updated kit and ended at
+  +0.153 ns in its own timing, the second started at +0.035 ns; neither
+  sized a clock buffer. Setup +0.162 ns at the slow corner in `func`,
+  +24.76 ns in `shift`, hold +0.055 ns at the fast corner. Power
+  18.67 mW (goal 19.0 mW), 3.66 mW of it in the clock network (goal
+  4.1 mW). Port skew 0.457 ns, clock-pin slew 99.5 ps at the typical
+  corner, static drop 0.053% (0.64 mV). DRC (3,526 s, beside the
+  metal-only sign-off) and LVS pass. It changed 0.660% of the instances
+  by the sign-off's count (0.715% in the own census: 156 added, 151
+  resized, 49 moved), and gave a diode to 104 SRAM pins and SRAM-driven gates whose
+  nets its buffers changed: 94 idle diodes moved to the new net, 10 new. The own
+  checks pass, each with its bad cases: floorplan (57.41%), scan shift,
+  reset run, the kit test and the census checks (no banned cell, no pin
+  or macro changed, all 1,141 spare cells unchanged, hold cells at
+  0.698%), and the strict antenna check (no gate over the limit). The
+  hand-off views were not written on R14.
+- Metal-only level `awasa_xip_meco`: **SIGNOFF OPEN** (30 passed, the
+  frozen check open on two pending items; levels, faults and record not
+  applicable, the record written), with DRC in 3,392 s and LVS passing.
+  The key lock took 15 spares within 107.2 um of the parser's decode
+  cells; its route changed 39 nets with 46,573 held, released none, and
+  left no violation. But it routes a tapped net again whole, and
+  `net10683` (the `cfg_data[25]` branch that the lock taps) lost its Via4
+  and Metal5 shapes to a new route up to Metal4: the frozen check fails on
+  `layer/Via4` and `layer/Metal5`. Setup +0.161 ns at the slow corner in
+  `func`, hold +0.055 ns, power 18.68 mW (clock 3.66 mW) within the ECO
+  level's goals. Its own checks pass when run again by `make meco-own-checks`: floorplan
+  (57.41%, 15 spares used), scan shift, reset run and hold cells (0.698%);
+  its `meco-selftest` failed once on a stale bad case, which left five
+  spare NAND gates free for a patch that now needs five, and passed with
+  the case leaving four.
+
+### Release 3.0 before the SRAM pin diodes (run R13)
+
+R13's layouts lack the SRAM pin diodes, and their GDS breaks the antenna
+rule as the status above says, at both base levels; its sign-off verdicts
+stand for those layouts only.
 
 R13 ran `make signoff RECORD=1` at commit 0387571 on a copy of run R12's
 build folder, whose stages up to the third repair round it took as up to
@@ -181,101 +256,103 @@ RTL of releases 1.2 to 2.1 is the one frozen at commit 739994a.
 
 ## Release 3.0 against release 2.1
 
-The table compares release runs R11 and R13 at both base levels. The
-figures are the sign-off command's (skew is its spread of register clock
-arrivals in `func` at the slow corner, useful skew included; the port skew
-figure is the largest distance of a port register's arrival from the mean).
+The table compares release runs R11 and R14 at both base levels (R13's
+layouts lack the SRAM pin diodes). The figures are the sign-off command's
+(skew is its spread of register clock arrivals in `func` at the slow
+corner, useful skew included; the port skew figure is the largest distance
+of a port register's arrival from the mean).
 
-| figure | R11 frozen | R13 frozen | R11 ECO | R13 ECO |
+| figure | R11 frozen | R14 frozen | R11 ECO | R14 ECO |
 |---|---|---|---|---|
 | spare gates, flops, ties | none | 828, 37, 276 | none | 828, 37, 276 |
-| utilization | 56.30% | 56.84% | 56.41% | 56.93% |
-| setup slack, slow, `func` | +0.108 ns | +0.093 ns | +0.132 ns | +0.026 ns |
-| hold slack, both modes | +0.080 ns | +0.059 ns | +0.063 ns | +0.057 ns |
-| hold cells | 537 (0.582%) | 675 (0.707%) | 538 (0.583%) | 0.709% |
-| workload power, clock network | 18.20, 3.60 mW | 18.29, 3.52 mW | 18.60, 3.74 mW | 18.66, 3.64 mW |
-| insertion delay, `clk`, slow | 2.108 ns | 2.149 ns | 2.191 ns | 2.231 ns |
-| skew, port skew figure, `clk`, slow | 0.810, 0.506 ns | 0.694, 0.410 ns | 0.880, 0.546 ns | 0.728, 0.423 ns |
-| clock edges at register pins, typical | 100.3 ps | 89.1 ps | 107.5 ps | 96.3 ps |
-| instances changed by the ECO | | | 0.861% | 0.708% |
+| SRAM pin diodes | none | 3,123 | none | 3,138 |
+| utilization | 56.30% | 57.33% | 56.41% | 57.41% |
+| setup slack, slow, `func` | +0.108 ns | +0.272 ns | +0.132 ns | +0.162 ns |
+| hold slack, both modes | +0.080 ns | +0.070 ns | +0.063 ns | +0.055 ns |
+| hold cells | 537 (0.582%) | 678 (0.693%) | 538 (0.583%) | 679 (0.698%) |
+| workload power, clock network | 18.20, 3.60 mW | 18.29, 3.52 mW | 18.60, 3.74 mW | 18.67, 3.66 mW |
+| insertion delay, `clk`, slow | 2.108 ns | 2.134 ns | 2.191 ns | 2.223 ns |
+| skew, port skew figure, `clk`, slow | 0.810, 0.506 ns | 0.726, 0.436 ns | 0.880, 0.546 ns | 0.768, 0.457 ns |
+| clock edges at register pins, typical | 100.3 ps | 92.6 ps | 107.5 ps | 99.5 ps |
+| instances changed by the ECO | | | 0.861% | 0.660% |
 | chains 0 to 7, chain 8 | 581, 242 | 586 or 585, 247 | as frozen | as frozen |
 
-R13's frozen hold cells include 24 buffers of the hold repair in `shift` at
-the clock tree stage and 23 in the repair rounds, which now time the
-test-clock window. The ECO level's setup margin is smaller than R11's
-(+0.026 against +0.132 ns); its worst path was not broken down.
+R14's frozen hold cells include 24 buffers of the hold repair in `shift` at
+the clock tree stage and 20 in the repair rounds, which time the test-clock
+window. The ECO level keeps +0.162 ns of setup at the slow corner against R11's +0.132 ns; its worst path was not broken down.
 
 ## Targets and results
 
 The tables give each target of the specification against the figures of
-release run R13 at all three levels; runs/runs.rst lists every run and its
+run R14 at all three levels; runs/runs.rst lists every run and its
 commit. Setup and hold figures are those of the sign-off command.
 
 ### Frozen level `awasa_xip`
 
-| target | specification | measured (run R13) | status |
+| target | specification | measured (run R14) | status |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | 120 MHz (8.333 ns), WNS >= 0 | +0.093 ns | met |
+| core clock, slow corner, 5% OCV | 120 MHz (8.333 ns), WNS >= 0 | +0.272 ns | met |
 | PHY clock | 50 MHz | met | met |
-| hold, every corner and mode | >= 0 | +0.059 ns at the fast corner | met |
-| scan shift timing | 25 MHz, both clocks as one test clock, `phy_clk` 0 to 0.43 ns after `clk` | setup +24.97 ns, hold +0.059 ns | met |
+| hold, every corner and mode | >= 0 | +0.070 ns at the fast corner | met |
+| scan shift timing | 25 MHz, both clocks as one test clock, `phy_clk` 0 to 0.43 ns after `clk` | setup +24.97 ns, hold +0.070 ns | met |
 | hit latency | at most 5 cycles | 5 | met |
 | miss latency | at most 6 cycles after the PHY edge | 6 (only where a PHY edge meets a clk edge) | met, no margin |
 | hit throughput, both ports | at least 0.99 words per cycle | 0.9966 | met |
 | workload power | goal 18.6 mW | 18.29 mW | met |
 | clock network power | goal 4.0 mW | 3.52 mW | met |
-| utilization | 56% at RTL freeze | 55.83% placed, 56.84% routed | met |
+| utilization | 56% at RTL freeze | 55.83% placed, 57.33% routed (3,123 SRAM pin diodes, 17,000 um2) | met |
 | outline | 3:2, at most 3,580,538 um2 | 2,317.5 x 1,545 um | met |
 | pins | AHB and configuration north, PHY south | floorplan check on the final database | met |
 | routing layers | Metal1 to TopMetal1 | routing check; no shape on TopMetal2 | met |
-| static IR drop | 2% per rail | 0.044% (0.53 mV) at 18.3 mW | met |
-| hold buffers | under 8% of cell area | 675 hold cells, 0.707% of cell area | met |
-| antennas | clean | no fault | met |
+| static IR drop | 2% per rail | 0.048% (0.58 mV) at 18.3 mW | met |
+| hold buffers | under 8% of cell area | 678 hold cells, 0.693% of cell area | met |
+| antennas | clean | sign-off antenna item passes; strict antenna check on the GDS, SRAM wires and gates included: no gate over 200 | met |
 | slew, capacitance, fanout | Liberty and SDC | met | met |
-| clock edges | 150 ps at the typical corner | 89.1 ps | met |
-| port skew | 0.5 ns at the port registers | 0.410 ns | met |
-| DRC, LVS | clean, no waiver | DRC (kit deck, 2,459 s) and LVS pass | met |
-| estimate against extraction (plan) | within 0.2 ns at the slow corner | -0.008 ns at global route, -0.218 ns routed before repair: 0.210 ns | missed by 10 ps; the repair rounds met setup |
+| clock edges | 150 ps at the typical corner | 92.6 ps | met |
+| port skew | 0.5 ns at the port registers | 0.436 ns | met |
+| DRC, LVS | clean, no waiver | DRC (kit deck, 2,644 s) and LVS pass | met |
+| estimate against extraction (plan) | within 0.2 ns at the slow corner | +0.003 ns at global route, -0.418 ns routed before repair: 0.421 ns | missed by 221 ps; the repair rounds met setup |
 | SRAM clock advance (review finding DR10) | about 0.7 ns at the slow corner | 0.684 ns after the tree | met |
-| timing models against the block | within 10 ps at the ports | within 1.67 ps at every corner in both modes (R13's database) | met |
+| timing models against the block | within 10 ps at the ports | within 1.77 ps at every corner in both modes (R14's database) | met |
 
 ### ECO level `awasa_xip_eco`
 
-| target | specification | measured (run R13) | status |
+| target | specification | measured (run R14) | status |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, updated kit | WNS >= 0 | +0.026 ns | met |
-| hold, every corner and mode | >= 0 | +0.057 ns at the fast corner | met |
-| scan shift timing | 25 MHz, `phy_clk` 0 to 0.43 ns after `clk` | setup +24.76 ns, hold +0.057 ns | met |
-| workload power | goal 19.0 mW | 18.66 mW | met |
-| clock network power | goal 4.1 mW | 3.64 mW | met |
+| core clock, slow corner, 5% OCV, updated kit | WNS >= 0 | +0.162 ns | met |
+| hold, every corner and mode | >= 0 | +0.055 ns at the fast corner | met |
+| scan shift timing | 25 MHz, `phy_clk` 0 to 0.43 ns after `clk` | setup +24.76 ns, hold +0.055 ns | met |
+| workload power | goal 19.0 mW | 18.67 mW | met |
+| clock network power | goal 4.1 mW | 3.66 mW | met |
 | banned delay gates | none left | none | met |
-| instances changed | at most 6% | 0.708% (the sign-off's count of 130 added, 160 resized, 41 moved; 0.753% in the own census) | met |
-| hold buffers | under 8% of cell area | 0.709% | met |
-| utilization | 56% within 2 points | 56.93% | met |
+| instances changed | at most 6% | 0.660% (the sign-off's count; 0.715% in the own census: 156 added, 151 resized, 49 moved) | met |
+| hold buffers | under 8% of cell area | 679 hold cells, 0.698% | met |
+| utilization | 56% within 2 points | 57.41% | met |
 | macros, pins, pin order, outline, clock tree | kept | frozen check, no exception | met |
 | spare cells | kept for the metal-only level | 1,141 unchanged | met |
-| clock edges | 150 ps at the typical corner | 96.3 ps | met |
+| antennas | clean | sign-off antenna item passes; strict antenna check on the GDS: no gate over 200 | met |
+| clock edges | 150 ps at the typical corner | 99.5 ps | met |
 | slew, capacitance, fanout | Liberty and SDC | met | met |
-| static IR drop | 2% per rail | 0.048% (0.58 mV) at 18.7 mW | met |
-| DRC, LVS | clean, no waiver | DRC (kit deck, 2,228 s) and LVS pass | met |
-| timing models against the block | within 10 ps at the ports | within 1.85 ps at every corner in both modes (R13's database) | met |
+| static IR drop | 2% per rail | 0.053% (0.64 mV) at 18.7 mW | met |
+| DRC, LVS | clean, no waiver | DRC (kit deck, 3,526 s) and LVS pass | met |
+| timing models against the block | within 10 ps at the ports | not written on R14 (R13's database: within 1.85 ps) | not run |
 
-### Metal-only level `awasa_xip_meco` (run R13, not signed off)
+### Metal-only level `awasa_xip_meco` (run R14, not signed off)
 
 The metal-only level has the ECO level's limits.
 
-| target | specification | measured (run R13) | status |
+| target | specification | measured (run R14) | status |
 |---|---|---|---|
-| changed masks | metal and via layers only, Metal1 to Metal4 and Via1 to Via3 by the plan | Metal1 to Metal4, Via1 to Via3, and Via4 and Metal5 of one released net | missed (Via4, Metal5) |
+| changed masks | metal and via layers only, Metal1 to Metal4 and Via1 to Via3 by the plan | Metal1 to Metal4, Via1 to Via3, and Via4 and Metal5 of one tapped net routed again | missed (Via4, Metal5) |
 | base layers, placement, ports, pins, pin order, outline | kept | frozen check, those items pass | met |
-| untouched nets | wiring kept | 46,546 nets held; one released neighbour rerouted and listed | met, one net released |
+| untouched nets | wiring kept | 46,573 nets held, none released | met |
 | function | the patched RTL | equivalence with its own synthesis, the patched bench and gate simulation pass | met |
-| key-lock paths, slow corner | setup >= 0 | +0.130 ns (flow's timing) | met |
-| key-lock paths, fast corner | hold >= 0 | +0.170 ns (flow's timing) | met |
-| core clock, slow corner, updated kit | WNS >= 0 | +0.028 ns; hold +0.057 ns | met |
-| spares used | within reach of the parser | 15, at most 82.1 um from the decode cells | met |
-| workload power, clock network | goals 19.0 and 4.1 mW | 18.66, 3.64 mW | met |
-| DRC, LVS | clean, no waiver | DRC (kit deck, 2,512 s) and LVS pass | met |
+| key-lock paths, slow corner | setup >= 0 | +0.260 ns (flow's timing) | met |
+| key-lock paths, fast corner | hold >= 0 | +0.150 ns (flow's timing) | met |
+| core clock, slow corner, updated kit | WNS >= 0 | +0.161 ns; hold +0.055 ns | met |
+| spares used | within reach of the parser | 15, at most 107.2 um from the decode cells | met |
+| workload power, clock network | goals 19.0 and 4.1 mW | 18.68, 3.66 mW | met |
+| DRC, LVS | clean, no waiver | DRC (kit deck, 3,392 s) and LVS pass | met |
 
 ## Layout of the repository
 
@@ -309,7 +386,8 @@ DR21 fix, the reference model's tests, the unit tests, the flow through
 global placement, the spare clusters and scan stitching, the early
 sign-off of the placed database, the floorplan check with its bad cases, the
 flow's own stop checks with their bad cases, the stage check on an empty
-flow folder, and the scan shift simulation.
+flow folder, the scan shift simulation, and the strict antenna check's bad
+cases.
 
 | command | what it does |
 |---|---|
@@ -326,6 +404,8 @@ flow folder, and the scan shift simulation.
 | `make views-check` | each timing model against the block's own port timing in its mode, and the bad cases (`views-check-selftest`) |
 | `make views-eco`, `make views-check-eco`, `make views-meco`, `make views-check-meco` | the same for the ECO and metal-only levels |
 | `make picture` | the README's picture from the streamed GDS |
+| `make pin-picture` | 30 by 20 um of the streamed GDS at one SRAM pin's edge (`PIN_PICTURE_INST`, `PIN_PICTURE_PIN`; the tag macro's `A_ADDR[5]` by default), with Activ, Metal1, Via1 and Metal2, in doc/images/awasa_xip_pin_diodes.png |
+| `make check-antenna-strict`, `make check-antenna-strict-eco` | the kit's antenna deck, changed at run time so that a diode or a driver counts only from the layer that joins it to the gate, on the frozen or ECO level's GDS (SRAM wires and gates included), about 17 minutes on one core (`ANTENNA_CORES`); every gate over a limit is named with its ratio and fails the check, as does an unfinished run; `make check-antenna-strict-selftest` runs its bad cases (a generated gate at 298 on Metal2, and a missing report) |
 | `make clock-report` | for a stage's database (`CLOCK_DB=`, the clock tree stage's by default, or the global route's): clock cells by size and role, clock pin and wire capacitance, the five longest leaf, middle and driver nets of the register subtrees, and at the typical, slow and fast corners the worst clock pin slew, register clock arrivals and skew of `clk` and `phy_clk`, and setup and hold slack; on global routes for a global route database, with its overflow, on a sign-off run's extraction with `CLOCK_SPEF_DIR=` its parasitics folder (for a final database), else on the placement estimate; the worst register clock pin apart from clock gate pins; with `ACTIVITY=` a sign-off run's activity file, the workload power estimate at the typical corner; `make clock-report-selftest` runs its bad cases |
 | `make clock-picture` | the built clock network over the streamed GDS, a line from each clock driver to each of its loads coloured by the driver's role, in doc/images/awasa_xip_clock_tree.png; `make clock-picture-selftest` runs its bad cases |
 | `make model` | the Murphi protocol models, outside CI |
@@ -338,7 +418,9 @@ cluster, ties, `dont_touch`, the clock and chain of each spare flop, and the
 farthest logic cell from a cluster against 180 um), the scan shift simulation of all
 nine chains, the hold-cell area against 8% of cell area, and a four-state
 Icarus run from unknown inputs through both resets in which no functional
-output may stay unknown. On the ECO level it runs the same floorplan, scan
+output may stay unknown. Beside the frozen and ECO levels' sign-offs it
+runs the strict antenna check on each level's GDS, and fails if either
+finds a gate over the limit or does not finish. On the ECO level it runs the same floorplan, scan
 and reset checks, and its own: instance changes against 6% of the frozen
 cells, no banned cell, no spare changed, hold cells under 8% of cell area,
 and utilization. On the metal-only level it runs the floorplan check with
@@ -396,11 +478,11 @@ failing on an empty flow folder without writing there.
   net that the router meets in a violation with a changed net is released
   and routed in a new session, at most twice and 8 nets in all; in run R13
   one such net, `net27990`, had Via4 and Metal5 shapes, and its new route up
-  to Metal4 changed those masks (see Status). Since 16e38e4 a net with
-  wiring above Metal4 is never released, and the stage stops on the
-  violation instead; that form has not been run. A tapped net is routed
-  again whole, and a tie net may end with no load once its spares are
-  taken.
+  to Metal4 changed those masks. Since 16e38e4 a net with wiring above
+  Metal4 is never released, and the stage stops on the violation instead;
+  in run R14 no net needed releasing. A tapped net is routed again whole,
+  so its wiring above Metal4 goes (R14: `net10683`, see Status), and a tie
+  net may end with no load once its spares are taken.
 - The timing model writer (OpenSTA's `write_timing_model`) builds one
   clock-to-output arc per clock edge and output edge from one analysis
   side, the latest path, so a port fed by two registers gets the later of
@@ -467,19 +549,23 @@ failing on an empty flow folder without writing there.
   was 0.101 pF against 0.167 pF routed. Nets that the ECO changes are still
   judged by their estimate until the next round extracts them, so a third
   kit update on this database could meet the same effect on another net.
-- A stricter copy of the kit's antenna deck, which counts a diode only
-  from the layer where it joins, run by hand on the GDS of R3 and of R4
-  (runs/release_run.rst, section 7), flags gates inside three SRAM macros
-  at cumulative ratios of 200.24 to 200.76 against 200 on the frozen level,
-  and one (200.27) on the ECO level, each on a net without a diode. The
-  kit's deck and the sign-off command pass both levels. The probe is not
-  part of `make signoff` and has no bad case.
+- The SRAM pin diodes are judged by distance: each lies within 20 um of
+  its pin (centre to centre, Manhattan), and the flow does not check which
+  layer the router joins it on. Only the strict antenna check on the GDS
+  shows that every SRAM gate is protected in time; it runs after the
+  stream, not inside the flow, so a fault it finds needs the flow's last
+  stages again. The diodes add 3,123 cells (about 17,000 um2) at the
+  frozen level, which took utilization to 57.33%, 0.67 points inside the
+  floorplan check's 2-point band round 56%.
+- With the diodes the extracted routes came out 0.421 ns worse than global
+  route's estimate before the first repair round (plan: within 0.2 ns);
+  the repair rounds closed setup, but the gap was not broken down by path.
 - Own flow reports count antenna diodes as fanout, so they list a few
   nets over the Liberty fanout limit of 8; the sign-off command counts
   diodes as capacitance only, and passes them.
-- Runs R1 to R13 built the frozen stages on 8 threads (R13's last stages on
-  seven cores), the ECO rounds of R3, R4, R9, R10 and R11 ran on 8 threads
-  and those of R13 on 7. Trial K30's clock tree on 8 threads equals R11's,
+- Runs R1 to R14 built the frozen stages on 8 threads (R13's last stages on
+  seven cores), the ECO rounds of R3, R4, R9, R10 and R11 ran on 8 threads,
+  those of R13 on 7 and those of R14 on 6. Trial K30's clock tree on 8 threads equals R11's,
   and K32's global route on 8 threads too; R3b ran 8 threads on seven cores
   and gave R4's databases. Other thread counts for the routing and repair
   stages were not tried, and R13's ECO level was not rebuilt on 8.
