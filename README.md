@@ -391,7 +391,7 @@ cases.
 
 | command | what it does |
 |---|---|
-| `make ci` | everything that runs on each landing, about 29 minutes on 4 cores shared with a flow run (a clean clone with an empty HOME at commit b75b169) |
+| `make ci` | everything that runs on each landing, about 24 minutes on 7 cores shared with sign-off runs (a clean clone with an empty HOME at commit 3830c0a) |
 | `make place` | synthesis to detailed placement |
 | `make stream` | the whole flow to the routed, repaired, filled database and its GDS, about 70 minutes on 8 cores |
 | `make signoff` | all three levels: `make stream`, the feed points, the frozen level's `signoff run` and own checks, beside them the ECO rounds on `ECO_CORES`, then the ECO level's `signoff run` and own checks with the metal-only ECO built beside them, then the metal-only level's `signoff run` and own checks; for the first two levels 114 minutes on 15 cores in run R3 and 166 in R11; `RECORD=1` writes runs/signoff.csv |
